@@ -3,6 +3,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW := $(ROOT)/flow
 BUILD ?= $(ROOT)/build/flow
+FINAL ?= $(ROOT)/build/final
 NUM_CORES ?= 8
 export NUM_CORES
 
@@ -18,7 +19,7 @@ TIME = /usr/bin/time -f '%e s, peak %M kB'
 SIGNOFF_CONFIG ?= $(ROOT)/signoff/usb_ep_engine.toml
 SHELL = /bin/bash
 
-.PHONY: all synth floorplan place ci checks early check-floorplan-test times clean FORCE
+.PHONY: all synth floorplan place cts route final ci checks early check-floorplan-test times clean FORCE
 all: place
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -26,6 +27,10 @@ place: $(BUILD)/8_detail_place.odb
 	@echo "== floorplan and scan check of the detailed placement"
 	PLACED_DB=$< openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan_placed.log | \
 	  grep -E '^(PASS|FAIL|check_floorplan:)'; grep -q '^check_floorplan: .* 0 failed' $(BUILD)/logs/check_floorplan_placed.log
+
+cts: $(BUILD)/11_capture_hold.odb
+route: $(BUILD)/13_detail_route.odb
+final: $(FINAL)/usb_ep_engine.gds
 
 # CI: the stages through chain stitching, then every check even after one fails
 ci:
@@ -72,11 +77,23 @@ $(BUILD)/7_scan_stitch.odb: $(BUILD)/keys/scan_stitch.key
 	$(call stage,scan_stitch)
 $(BUILD)/8_detail_place.odb: $(BUILD)/keys/detail_place.key
 	$(call stage,detail_place)
+$(BUILD)/9_cts.odb: $(BUILD)/keys/cts.key
+	$(call stage,cts)
+$(BUILD)/10_shift_hold.odb: $(BUILD)/keys/shift_hold.key
+	$(call stage,test_hold,HOLD_MODE=shift)
+$(BUILD)/11_capture_hold.odb: $(BUILD)/keys/capture_hold.key
+	$(call stage,test_hold,HOLD_MODE=capture)
+$(BUILD)/12_global_route.odb: $(BUILD)/keys/global_route.key
+	$(call stage,global_route)
+$(BUILD)/13_detail_route.odb: $(BUILD)/keys/detail_route.key
+	$(call stage,detail_route)
+$(FINAL)/usb_ep_engine.gds: $(BUILD)/keys/final.key
+	$(call stage,final)
 
 define stage
-	@echo "== $(1)"
+	@echo "== $(1) $(2)"
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(TIME) -o $(BUILD)/logs/$(notdir $(basename $@)).time $(OPENROAD) $(FLOW)/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
+	$(2) $(TIME) -o $(BUILD)/logs/$(notdir $(basename $@)).time $(OPENROAD) $(FLOW)/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(notdir $(basename $@)).log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	@cat $(BUILD)/logs/$(notdir $(basename $@)).time
 endef
@@ -95,6 +112,15 @@ $(BUILD)/keys/global_place.key: $(BUILD)/5_scan_swap.odb $(FLOW)/global_place.tc
 $(BUILD)/keys/scan_stitch.key: $(BUILD)/6_global_place.odb $(FLOW)/scan_stitch.tcl $(COMMON)
 $(BUILD)/keys/detail_place.key: $(BUILD)/7_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/report_placed.tcl \
 	$(FLOW)/layout_image.py $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+
+$(BUILD)/keys/cts.key: $(BUILD)/8_detail_place.odb $(FLOW)/cts.tcl $(FLOW)/report_stage.tcl $(FLOW)/layout_image.py \
+	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/shift_hold.key: $(BUILD)/9_cts.odb $(FLOW)/test_hold.tcl $(FLOW)/report_stage.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/capture_hold.key: $(BUILD)/10_shift_hold.odb $(FLOW)/test_hold.tcl $(FLOW)/report_stage.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/global_route.key: $(BUILD)/11_capture_hold.odb $(FLOW)/global_route.tcl $(FLOW)/report_stage.tcl \
+	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/detail_route.key: $(BUILD)/12_global_route.odb $(FLOW)/detail_route.tcl $(COMMON)
+$(BUILD)/keys/final.key: $(BUILD)/13_detail_route.odb $(FLOW)/final.tcl $(COMMON)
 
 # The synthesis key also holds the cells that synthesis may not use
 $(BUILD)/keys/synth.key: KEY_TEXT = $(DONT_USE)

@@ -232,3 +232,106 @@ proc trace_rtl_chain {chain domains} {
   unset_case_analysis [get_ports scan_en]
   return $order
 }
+
+# From clock tree synthesis on, every stage times SS for setup and FF for hold.
+# The macros have one view, which both corners read, derated by the SDC.
+proc read_corner_libraries {} {
+  global lib_dir macro_masters vt_tags
+  suppress_message STA 1212
+  define_corners ss ff
+  foreach corner {ss ff} {
+    set kit_corner [string toupper $corner]
+    foreach tag $vt_tags {
+      set vt [string map {L LVT R RVT SL SLVT} $tag]
+      foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib.gz
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    }
+    foreach name $macro_masters {
+      read_liberty -corner $corner $lib_dir/$name.lib
+    }
+  }
+}
+
+proc load_stage_corners {name} {
+  global build
+  log_step "reading $name.odb"
+  read_db $build/$name.odb
+  read_corner_libraries
+}
+
+# Clock wires: the tree is estimated and routed on M5 and above, with twice the
+# width and spacing, which the 350 ps insertion budget needs (see the timing chapter)
+set clock_layers M5-M7
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set hold_margin_ps 10
+
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# Read a mode's SDC after the tree: port budgets then count from the mean arrival
+proc read_mode_sdc {path} {
+  set ::clock_tree_built 1
+  read_sdc_strict $path
+  set_propagated_clock [all_clocks]
+}
+
+# The clock pins of every macro, as {instance pin} pairs
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The clock gate that drives a macro clock pin, which the SRAM wrappers put beside each macro
+proc macro_clock_gate {iterm} {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver getIoType] eq "OUTPUT" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate"
+}
+
+# Put a buffer of the given master between a net's driver and its loads, at a
+# location in um, and return it. The loads stay on the named net.
+proc buffer_net_driver {net_name master inst_name x y} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set source [odb::dbNet_create $block ${net_name}_source]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
+  if {$driver ne ""} {
+    $driver disconnect
+    $driver connect $source
+  } else {
+    # a port net: the port keeps its name and drives the buffer
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $source
+    }
+  }
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  foreach pin {VDD VSS} {
+    [$buffer findITerm $pin] connect [$block findNet $pin]
+  }
+  return $buffer
+}

@@ -1,11 +1,16 @@
 # USB endpoint engine sign-off
-include = "signoff/usb_ep_engine.limits.toml"
+include = ["signoff/usb_ep_engine.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 
+# The final database; an earlier stage's can stand in for the logic checks
+# (signoff run ... -D odb=build/flow/9_cts.odb --only crossings)
+[vars]
+odb = "build/final/usb_ep_engine.odb"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/final/usb_ep_engine.odb"
+odb = "$odb"
 gds = "build/final/usb_ep_engine.gds"
 
 [[mode]]
@@ -82,3 +87,12 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "rst_*"
 driver = "BUFx4_ASAP7_75t_R"
+
+# Chains 1 to 15 are stitched through the scan flops' SI pins after global
+# placement, and the RTL ties their outputs low, so the netlists are compared
+# with scan_en low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains 1 to 15 are stitched by the flow after global placement, and the RTL ties their outputs low"

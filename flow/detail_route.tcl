@@ -1,0 +1,14 @@
+# Detailed routing
+source [file dirname [info script]]/setup.tcl
+
+load_stage_corners 12_global_route
+if {![grt::have_routes]} {
+  error "12_global_route.odb holds no global routes"
+}
+
+log_step "detailed routing"
+detailed_route -output_drc $build/reports/13_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+save_stage 13_detail_route

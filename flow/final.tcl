@@ -1,0 +1,34 @@
+# Fill, final views and GDS
+source [file dirname [info script]]/setup.tcl
+
+load_stage_corners 13_detail_route
+set final [file normalize $build/../final]
+file mkdir $final
+
+# Fill the rows with filler cells only: decap cells placed after routing can
+# break spacing to the wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement
+
+write_db $final/usb_ep_engine.odb
+write_def $final/usb_ep_engine.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L} $final/usb_ep_engine.v
+log_step "wrote the final database, DEF and netlist"
+
+# Stream out: the kit's cells from its GDS, the macros as black boxes
+set lyt $final/klayout.lyt
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform/KLayout/asap7.lyt --output $lyt \
+  --lef-files $platform/lef/asap7_tech_1x_201209.lef \
+    {*}[lmap tag $vt_tags {string cat $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef}] \
+    {*}[lmap name $macro_masters {string cat $platform/lef/$name.lef}] \
+  --reference-dir $final >@ stdout 2>@ stderr
+# The fakeram and fakeregfile macros have no layout, so they stay empty cells
+set ::env(GDS_ALLOW_EMPTY) {fake.*}
+set gds_files [lmap tag $vt_tags {string cat $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds}]
+exec klayout -zz -rd design_name=usb_ep_engine -rd in_def=$final/usb_ep_engine.def \
+  -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$final/usb_ep_engine.gds \
+  -rd tech_file=$lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+log_step "wrote $final/usb_ep_engine.gds"

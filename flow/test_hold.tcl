@@ -1,0 +1,25 @@
+# Hold repair in a test mode
+source [file dirname [info script]]/setup.tcl
+
+set mode $::env(HOLD_MODE)
+set stages {shift {9_cts 10_shift_hold} capture {10_shift_hold 11_capture_hold}}
+lassign [dict get $stages $mode] from to
+load_stage_corners $from
+source $platform/setRC.tcl
+set_clock_wire_rc
+set_dont_use $dont_use_cells
+
+# Repair hold with the mode's own constraints. Shift hold sits on the chain
+# links, which the functional SDC does not time, and capture adds clk_scan on
+# the register port flops.
+read_mode_sdc $::env(SDC_[string toupper $mode])
+estimate_parasitics -placement
+log_step "repairing $mode hold at both corners"
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage $to
+source [file dirname [info script]]/report_stage.tcl
+report_stage $to
