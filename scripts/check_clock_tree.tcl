@@ -1,0 +1,244 @@
+# Clock insertion and skew check
+# Run in openroad with CLOCK_DB set, and SPEF for extracted parasitics.
+# INSERTION_LIMIT_PS and SKEW_LIMIT_PS may tighten the limits.
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+# targets of the specification
+set spec_insertion_ps 350.0
+set spec_skew_ps 80.0
+set measured_clocks {clk_core clk_link}
+set least_pins 100
+set listed_pins 5
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set clock_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$root/build/final/usb_ep_engine.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$root/build/layoutchecks"}]
+file mkdir $out_dir
+
+# Take a tighter limit from the environment, never a looser one
+proc limit {variable spec} {
+  if {![info exists ::env($variable)]} {
+    return $spec
+  }
+  set value $::env($variable)
+  if {![string is double -strict $value] || $value > $spec} {
+    puts "FAIL clock/limit $variable=$value is not a number at or below the specification's $spec ps"
+    exit 1
+  }
+  return $value
+}
+set insertion_limit [limit INSERTION_LIMIT_PS $spec_insertion_ps]
+set skew_limit [limit SKEW_LIMIT_PS $spec_skew_ps]
+
+foreach path [concat $clock_db $spef] {
+  if {![file exists $path]} {
+    puts "FAIL input $path is missing"
+    exit 1
+  }
+}
+
+# Read the design at SS in functional mode
+log_step "reading $clock_db"
+read_db $clock_db
+read_timing_libraries
+if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
+  puts "FAIL clock/units the time unit is [sta::unit_scale time] s, not 1 ps"
+  exit 1
+}
+set ::clock_tree_built 1
+read_sdc_strict $root/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Pick the parasitics: a given SPEF, else extraction of a routed design, else placement estimates
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$spef ne ""} {
+  log_step "reading $spef"
+  read_spef $spef
+  set parasitics "SPEF $spef"
+} elseif {$routed} {
+  log_step "extracting the routed design"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/extracted.spef
+  read_spef $out_dir/extracted.spef
+  set parasitics "extracted from the routing with rcx_patterns.rules"
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, clock nets on M5"
+}
+puts "parasitics: $parasitics"
+
+# Stop on a clock net that the SPEF left bare, because its wires would count as zero
+if {$spef ne "" || $routed} {
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set text [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    puts "FAIL clock/parasitics the annotation report has no count of unannotated drivers"
+    exit 1
+  }
+  set bare {}
+  foreach line [lrange [split [string trim $text] \n] 1 end] {
+    set name [string trim $line]
+    if {[string match "Found *" $name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "FAIL clock/parasitics unannotated driver $name is not in the design"
+      exit 1
+    }
+    if {[$pin is_top_level_port]} {
+      set net [[$block findBTerm $name] getNet]
+    } else {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1 && [llength [get_property $pin clocks]]} {
+      lappend bare [$net getName]
+    }
+  }
+  if {[llength $bare]} {
+    puts "FAIL clock/parasitics [llength $bare] clock nets have no parasitics: [lrange $bare 0 9]"
+    exit 1
+  }
+  puts "parasitics: $unannotated unannotated drivers, none on a clock net"
+}
+
+# Gather the sinks: register clock pins from the timer, macro clock pins by name
+# Clock gates are not registers, so the ICG CLK pins drop out here while the
+# registers behind each gate stay in.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isBlock]} {
+    lappend sinks $pin register
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getName] in {clk wclk rclk}} {
+      set pin [sta::find_pin [$inst getName]/[$mterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        puts "FAIL clock/macro_pins [$inst getName]/[$mterm getName] is not in the timing graph"
+        exit 1
+      }
+      lappend sinks $pin macro
+    }
+  }
+}
+
+# Take the late rise arrival of every sink from the timer
+# The figure is OpenSTA's own pin arrival (get_property arrival_max_rise), so
+# it holds the SDC's 5% late derate. Skew is taken among late arrivals alone,
+# unlike report_clock_latency, which sets the early minimum against the late
+# maximum and so adds the OCV spread that timing already derates for.
+log_step "timing the clock network at SS"
+set unclocked {}
+set mixed {}
+foreach clock $measured_clocks {
+  set arrivals($clock) {}
+}
+foreach {pin kind} $sinks {
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  set measured {}
+  foreach clock $clocks {
+    if {$clock in $measured_clocks} {
+      lappend measured $clock
+    }
+  }
+  if {![llength $clocks]} {
+    lappend unclocked [get_full_name $pin]
+  } elseif {[llength $clocks] > 1 && [llength $measured]} {
+    lappend mixed "[get_full_name $pin] ($clocks)"
+  } elseif {[llength $measured]} {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      lappend unclocked [get_full_name $pin]
+    } else {
+      lappend arrivals($measured) [list [get_full_name $pin] $arrival $kind]
+    }
+  }
+}
+
+set passed 0
+set failed 0
+proc result {ok name detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $name $detail"
+  } else {
+    incr failed
+    puts "FAIL $name $detail"
+  }
+  flush stdout
+}
+
+proc summary {entries} {
+  set values [lmap entry $entries {lindex $entry 1}]
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [format "min %.1f, mean %.1f, max %.1f ps" [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+result [expr {![llength $unclocked]}] clock/unclocked "[llength $unclocked] register or macro clock pins with no clock arrival [lrange $unclocked 0 9]"
+result [expr {![llength $mixed]}] clock/mixed "[llength $mixed] pins reached by two clocks [lrange $mixed 0 9]"
+
+# Judge each tree from its port
+foreach clock $measured_clocks {
+  set origin [get_property [sta::find_pin $clock] arrival_max_rise]
+  set falling [llength [all_registers -fall_clock $clock -edge_triggered]]
+  set entries [lsort -real -index 1 $arrivals($clock)]
+  set count [llength $entries]
+  set macros [llength [lsearch -all -index 2 $entries macro]]
+  puts "$clock: $count clock pins, [expr {$count - $macros}] registers and $macros macro pins, port arrival [format %.1f $origin] ps"
+  result [expr {$count >= $least_pins}] clock/$clock/pins "$count reached, at least $least_pins expected"
+  result [expr {$falling == 0}] clock/$clock/edges "$falling falling-edge registers, which this check does not measure"
+  if {$count == 0} continue
+
+  # Count each arrival from the port
+  set entries [lmap entry $entries {lreplace $entry 1 1 [expr {[lindex $entry 1] - $origin}]}]
+  set earliest [lindex $entries 0 1]
+  set latest [lindex $entries end 1]
+  puts "  all pins: [summary $entries]"
+  set macro_entries [lsearch -all -inline -index 2 $entries macro]
+  if {[llength $macro_entries]} {
+    puts "  macro pins: [summary $macro_entries]"
+  }
+  set occ_entries [lsearch -all -inline -glob -index 0 $entries u_occ_*]
+  if {[llength $occ_entries]} {
+    puts "  OCC's own registers: [summary $occ_entries]"
+  }
+  puts "  latest:"
+  foreach entry [lreverse [lrange $entries end-[expr {$listed_pins - 1}] end]] {
+    puts [format "    %7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  puts "  earliest:"
+  foreach entry [lrange $entries 0 [expr {$listed_pins - 1}]] {
+    puts [format "    %7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+
+  # Keep every arrival for a closer look
+  set file [open $out_dir/${clock}_arrivals.txt w]
+  foreach entry $entries {
+    puts $file [format "%.1f %s %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+  }
+  close $file
+
+  result [expr {$latest <= $insertion_limit}] clock/$clock/insertion [format "%.1f ps, limit %.1f ps" $latest $insertion_limit]
+  result [expr {$latest - $earliest <= $skew_limit}] clock/$clock/skew [format "%.1f ps, limit %.1f ps" [expr {$latest - $earliest}] $skew_limit]
+}
+
+puts "check_clock_tree: $clock_db, $parasitics, $passed passed, $failed failed"
+exit [expr {$failed ? 1 : 0}]
