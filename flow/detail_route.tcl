@@ -7,8 +7,8 @@ if {![grt::have_routes]} {
 }
 
 log_step "detailed routing"
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/13_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 save_stage 13_detail_route

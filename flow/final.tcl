@@ -6,19 +6,24 @@ set final [file normalize $build/../final]
 file mkdir $final
 
 # Fill the rows with filler cells only: decap cells placed after routing can
-# break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# break spacing to the wires. Each threshold flavour needs its own fillers.
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement
 
 write_db $final/usb_ep_engine.odb
 write_def $final/usb_ep_engine.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L} $final/usb_ep_engine.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $final/usb_ep_engine.v
 log_step "wrote the final database, DEF and netlist"
 
 # Stream out: the kit's cells from its GDS, the macros as black boxes
 set lyt $final/klayout.lyt
-exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+exec $python $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform/KLayout/asap7.lyt --output $lyt \
   --lef-files $platform/lef/asap7_tech_1x_201209.lef \
     {*}[lmap tag $vt_tags {string cat $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef}] \

@@ -7,18 +7,41 @@ set_clock_wire_rc
 set_dont_use $dont_use_cells
 read_mode_sdc $::env(SDC_FUNC)
 
-# Signals on M2 to M7 and clocks on M4 to M7, with M1 for pin access only. The
-# macro channels are the crowded places, so M2 and M3 keep more room for pins.
+# Signals on M2 to M7 and clocks on M4 to M7, with M1 for pin access only. M2
+# and M3 keep room for pin access. A trial at 0.20 above M3 left 29 gcells over
+# by one track, on M4 and M6 east of the ring controller, after five extra
+# iterations that took a minute each.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 
 log_step "global routing"
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/12_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-log_step "timing at global route"
+log_step "timing at global route, before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair with the routed wire lengths. The clock tree's branches differ by up
+# to 85 ps here, against 20 to 40 ps with placement estimates.
+global_route -start_incremental
+log_step "repairing setup and hold at global route"
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+write_db $build/12_global_route_repaired.odb
+
+# Route again from scratch: the incremental pass leaves the repair's new
+# buffers over capacity in a few gcells
+log_step "global routing after repair"
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/12_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
 save_stage 12_global_route
 source [file dirname [info script]]/report_stage.tcl
 report_stage 12_global_route

@@ -14,6 +14,16 @@ set_dont_use $dont_use_cells
 # the register port flops.
 read_mode_sdc $::env(SDC_[string toupper $mode])
 estimate_parasitics -placement
+
+# Buffer scan_en, which every mode holds by case analysis, so that repair
+# otherwise leaves its 12,700 loads on the port buffer
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  log_step "buffering scan_en"
+  repair_design
+  set_case_analysis 1 [get_ports scan_en]
+  estimate_parasitics -placement
+}
 log_step "repairing $mode hold at both corners"
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement

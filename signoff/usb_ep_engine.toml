@@ -1,5 +1,5 @@
 # USB endpoint engine sign-off
-include = ["signoff/usb_ep_engine.limits.toml", "signoff/crossings.toml"]
+include = ["signoff/usb_ep_engine.limits.toml", "signoff/crossings.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
