@@ -73,7 +73,9 @@ that the README names.
      - ``lnk_rx_ready``, low until link_rx and the RX FIFO handshake are out of
        reset, and also while the RX FIFO has fewer than eight free entries, so
        that no word taken at the port is lost.
-     - bench runs ``test=reset_core`` and ``test=reset_link``, passed
+     - bench runs ``test=reset_core`` and ``test=reset_link``, passed; the
+       RX FIFO part by the 60-PING phase of ``test=crc``, which failed until
+       ``lnk_rx_ready`` followed the free entries and passes since
    * - R9
      - Ready and valid flops with a synchronous reset completed a transfer on
        the first edge after reset asserted.
@@ -89,7 +91,11 @@ that the README names.
      - Trigger, synchronizer and pulse counter off the chains; the trigger is
        held clear while ``scan_en`` is 1; the OCC control registers form a
        chain of their own.
-     - OCC four-state simulation and scan shift simulation (open)
+     - OCC four-state simulation (``scripts/occ_sim/occ_sim.sh``, 384 runs
+       over both fast clocks, 16 clk_scan phases and a preloaded trigger,
+       passed) and scan shift simulation (``scripts/scan_shift/scan_shift.sh``,
+       all 16 chains at their described lengths on the netlists of run
+       cts-80k, passed)
    * - R11
      - Ungated macro clocks cost about 105 mW, which drops 4.8% at one source
        point a bump.

@@ -1118,7 +1118,8 @@ flop update is on the first pulse that its OCC passes after that (for
 clk_core, ``pk_in_tready`` rises on that pulse). ``scan_en`` 1 shifts the 16
 chains on clk_scan, and ``scan_en`` 0 lets each OCC pass its programmed one or
 two pulses of its fast clock. In functional operation ``scan_out`` carries no
-function, and the RTL drives it 0. The chains are listed in the scan chain
+function. The RTL drives it 0, but the netlist drives each bit from the last
+flop of its chain, so its value is not defined outside shift. The chains are listed in the scan chain
 description.
 
 Chain 0 holds only the OCC control registers, clocked by clk_scan, cleared

@@ -122,7 +122,9 @@ shows in the combinational lookups from cycle t+2 and in a requester's lookup
 register from cycle t+3. pk_ingress and pk_egress therefore take the pointer
 of a packet that they completed in the last three cycles from their own
 registers, and tx_engine treats a packet as in flight until its completion
-pulse has passed.
+pulse has passed. pk_ingress, rx_engine and tx_engine name the ring of their
+lookup one-hot from a flop of their own, because the select lines reach the
+fields of every ring and a decode inside ring_ctrl would lengthen the lookup.
 
 .. list-table::
    :header-rows: 1
@@ -130,26 +132,31 @@ pulse has passed.
    * - signal
      - direction
      - meaning
-   * - ``ing_ep[4:0]``
+   * - ``ing_ep[4:0]``, ``ing_select[15:0]``
      - in, from pk_ingress
-     - endpoint to look up, from a pk_ingress flop
+     - endpoint to look up, and its ring ``ing_ep[3:0]`` one-hot, both from
+       pk_ingress flops
    * - ``ing_wr_ptr[12:0]``, ``ing_free[12:0]``, ``ing_base[11:0]``,
        ``ing_size[12:0]``, ``ing_enable``, ``ing_maxp[10:0]``
      - out
-     - combinational lookup of ``ing_ep``: write pointer, free words, base,
-       size in words, enable and maximum packet size
+     - combinational lookup of ``ing_select``: write pointer, free words,
+       base, size in words, enable (with ``ing_ep[4]``) and maximum packet
+       size
    * - ``ing_commit``, ``ing_commit_ep[4:0]``, ``ing_commit_ptr[12:0]``
      - in, from pk_ingress
      - pulse: a packet is complete and its descriptor write is granted in
        this cycle. The write pointer moves to ``ing_commit_ptr`` and the
        packet count rises by one.
-   * - ``rxr_ep``, ``rxr_wr_ptr``, ``rxr_free``, ``rxr_base``, ``rxr_size``
+   * - ``rxr_select``, ``rxr_wr_ptr``, ``rxr_rel``, ``rxr_base``,
+       ``rxr_size``
      - lookup for rx_engine
-     - as for pk_ingress, for OUT rings
+     - as for pk_ingress, for OUT rings, with the release pointer in place of
+       the free words
    * - ``rx_commit``, ``rx_commit_ep``, ``rx_commit_ptr``
      - in, from rx_engine
-     - pulse: a good OUT packet and its descriptor write are granted
-   * - ``txr_ep``, ``txr_rd_ptr``, ``txr_base``, ``txr_size``
+     - pulse: a good OUT packet and its descriptor write are granted. The
+       packet's ring is the one that ``rxr_select`` names in that cycle.
+   * - ``txr_select``, ``txr_rd_ptr``, ``txr_base``, ``txr_size``
      - lookup for tx_engine
      - read pointer (the next packet's descriptor), base and size
    * - ``tx_pkt_done``, ``tx_pkt_ep``, ``tx_pkt_slot[4:0]``,
@@ -342,8 +349,11 @@ Transmit engine
    * - ``txf_wr``, ``txf_entry[34:0]``, ``txf_free[6:0]``, ``txf_flush``
      - link_tx
      - TX FIFO writes. ``txf_free`` is a lower bound on free entries.
-       While ``txf_flush`` is high tx_engine writes nothing, discards the rest
-       of its open packet, and resumes at the next packet start.
+       tx_engine registers ``txf_flush`` and acts on it one cycle late.
+       While the registered flush is high tx_engine writes nothing, discards
+       the rest of its open packet, and resumes at the next packet start. The
+       word that it writes in the first cycle of the flush is dropped by the
+       FIFO, which is being emptied.
    * - ``tx_rec_*``
      - retry_queue
      - sent-header records
@@ -393,7 +403,10 @@ Receive engine
      - OUT ring pointers
    * - ``rxb_*``
      - bank_array
-     - OUT ring writes
+     - OUT ring writes. The descriptor write is requested once the CRC-32
+       has matched and the payload is written, with ``rx_commit`` on its
+       grant. The packet's protocol state, answer and event follow in the
+       cycle after the grant.
    * - ``hreq_*``, ``ack_*``, ``tpq_*``
      - to sched, retry_queue, tx_engine
      - An interrupt IN ACK answered with NRDY is also passed to sched, with

@@ -72,11 +72,36 @@ module bank_array (
   assign rx_win = rx_hit & ~eg_hit & ~in_hit & ~tx_hit;
   assign ds_win = ds_hit & ~eg_hit & ~in_hit & ~tx_hit & ~rx_hit;
 
-  assign txb_gnt = |tx_win;
+  // Grant each requester from the higher requests on its own bank. A request names one bank,
+  // so four-bit compares give the same grants as the per-bank wins, without an OR over the
+  // sixteen banks that spans both rows.
+  logic in_meets_eg;
+  logic tx_meets_eg;
+  logic tx_meets_in;
+  logic rx_meets_eg;
+  logic rx_meets_in;
+  logic rx_meets_tx;
+  logic ds_meets_eg;
+  logic ds_meets_in;
+  logic ds_meets_tx;
+  logic ds_meets_rx;
+
+  assign in_meets_eg = egb_req && egb_addr[3:0] == inb_addr[3:0];
+  assign tx_meets_eg = egb_req && egb_addr[3:0] == txb_addr[3:0];
+  assign tx_meets_in = inb_req && inb_addr[3:0] == txb_addr[3:0];
+  assign rx_meets_eg = egb_req && egb_addr[3:0] == rxb_addr[3:0];
+  assign rx_meets_in = inb_req && inb_addr[3:0] == rxb_addr[3:0];
+  assign rx_meets_tx = txb_req && txb_addr[3:0] == rxb_addr[3:0];
+  assign ds_meets_eg = egb_req && egb_addr[3:0] == dsb_addr[3:0];
+  assign ds_meets_in = inb_req && inb_addr[3:0] == dsb_addr[3:0];
+  assign ds_meets_tx = txb_req && txb_addr[3:0] == dsb_addr[3:0];
+  assign ds_meets_rx = rxb_req && rxb_addr[3:0] == dsb_addr[3:0];
+
   assign egb_gnt = egb_req;
-  assign inb_gnt = |in_win;
-  assign rxb_gnt = |rx_win;
-  assign dsb_gnt = |ds_win;
+  assign inb_gnt = inb_req && !in_meets_eg;
+  assign txb_gnt = txb_req && !tx_meets_eg && !tx_meets_in;
+  assign rxb_gnt = rxb_req && !rx_meets_eg && !rx_meets_in && !rx_meets_tx;
+  assign dsb_gnt = dsb_req && !ds_meets_eg && !ds_meets_in && !ds_meets_tx && !ds_meets_rx;
 
   // read control, request to macro output
   logic       tx_valid1;
@@ -249,5 +274,16 @@ module bank_array (
 
   assign txb_rdata = ~tx_rdata_n_q;
   assign egb_rdata = ~eg_rdata_n_q;
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (egb_gnt == |eg_win);
+      assert (inb_gnt == |in_win);
+      assert (txb_gnt == |tx_win);
+      assert (rxb_gnt == |rx_win);
+      assert (dsb_gnt == |ds_win);
+    end
+  end
 
 endmodule

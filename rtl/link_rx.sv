@@ -38,12 +38,14 @@ module link_rx (
   logic                    write;
   logic [LINK_ENTRY_W-1:0] write_entry;
 
-  // Hold ready low until this side and the handshake are out of reset
+  // Hold ready low until this side and the handshake are out of reset, and
+  // while fewer than eight entries are free. The eight cover the words already
+  // on their way through ready_q and the port register.
   always_ff @(posedge clk_link) begin
     if (!rst_link_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= !link_flush;
+      ready_q <= !link_flush && free >= 7'd8;
     end
   end
 

@@ -420,10 +420,17 @@ module pk_egress (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pk_out_tlast <= 1'b0;
+    end else if (out_take) begin
+      pk_out_tlast <= skid_valid ? skid_last : head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (out_take) begin
       pk_out_tdata <= skid_valid ? skid_data : head_data;
       pk_out_tkeep <= out_keep;
-      pk_out_tlast <= skid_valid ? skid_last : head_last;
       pk_out_tdest <= skid_valid ? skid_dest : head_dest;
     end
     if (!skid_valid) begin

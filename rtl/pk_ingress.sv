@@ -11,6 +11,7 @@ module pk_ingress (
   input  logic [4:0]  pk_in_tdest,
 
   output logic [4:0]  ing_ep,
+  output logic [15:0] ing_select,
   input  logic [12:0] ing_wr_ptr,
   input  logic [12:0] ing_free,
   input  logic [11:0] ing_base,
@@ -218,6 +219,7 @@ module pk_ingress (
   // descriptor queue, entry 0 oldest, and the commit of the last cycle
   logic [DESCRIPTORS-1:0] queue_valid;
   logic [DESCRIPTORS-1:0] queue_hold;
+  logic                   queue_shift_q;
   descriptor_t            queue [DESCRIPTORS];
   logic        recent_valid;
   logic [4:0]  recent_ep;
@@ -379,7 +381,8 @@ module pk_ingress (
   assign stored = fits ? p_beat.bytes : left[3:0];
   assign write = !drop && stored != 4'd0;
   assign room_ok = first ? (write ? start_room2 : start_room1) : (!write || ctx_room != 13'd0);
-  assign queue_ok = (!(write || p_beat.last) || !writes_valid[1]) && (!p_beat.last || !queue_valid[DESCRIPTORS-1]);
+  assign queue_ok = (!(write || p_beat.last) || !writes_valid[1])
+                    && (!p_beat.last || !queue_valid[DESCRIPTORS-1] || queue_shift_q);
   assign p_advance = p_valid && (!first || lookup_match) && (drop || (room_ok && queue_ok));
   assign open_now = p_valid && first && lookup_match && !drop && start_room1 && !p_advance;
 
@@ -494,15 +497,20 @@ module pk_ingress (
   assign p_needs_lookup = p_valid && first && !p_advance && !open_now && (lookup_match || ing_ep != p_beat.dest);
 
   // once the lookup of a waiting first beat is on its way, move on to the beat behind it
+  // The ring is also held one-hot for ring_ctrl, decoded from each source ahead of the select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ing_ep <= '0;
+      ing_select <= 16'd1;
     end else if (p_needs_lookup) begin
       ing_ep <= p_beat.dest;
+      ing_select <= 16'd1 << p_beat.dest[3:0];
     end else if (room_short) begin
       ing_ep <= ctx_ep;
+      ing_select <= 16'd1 << ctx_ep[3:0];
     end else if (l_next_valid) begin
       ing_ep <= l_next.dest;
+      ing_select <= 16'd1 << l_next.dest[3:0];
     end
   end
 
@@ -607,17 +615,33 @@ module pk_ingress (
   logic [DESCRIPTORS-1:0] queue_hold_next;
   descriptor_t            queue_entry;
   descriptor_t            queue_next [DESCRIPTORS];
+  descriptor_t            request_entry;
+  logic [7:0]             request_row [2];
 
-  assign dsb_req = queue_valid[0] && !queue_hold[0];
-  assign dsb_addr = {queue[0].base + queue[0].offset[11:4], queue[0].offset[3:0]};
-  assign dsb_data = {52'd0, queue[0].truncated, queue[0].length};
+  // Shift a granted entry out in the cycle after its grant, and meanwhile request the entry
+  // behind it. The grant then drives only the commit, while the wide shift takes a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_shift_q <= 1'b0;
+    end else begin
+      queue_shift_q <= queue_pop;
+    end
+  end
+
+  // Add the rows of both candidates ahead of the select
+  assign request_row[0] = queue[0].base + queue[0].offset[11:4];
+  assign request_row[1] = queue[1].base + queue[1].offset[11:4];
+  assign request_entry = queue_shift_q ? queue[1] : queue[0];
+  assign dsb_req = queue_shift_q ? queue_valid[1] && !queue_hold[1] : queue_valid[0] && !queue_hold[0];
+  assign dsb_addr = {request_row[queue_shift_q], request_entry.offset[3:0]};
+  assign dsb_data = {52'd0, request_entry.truncated, request_entry.length};
   assign queue_pop = dsb_req && dsb_gnt;
   assign queue_push = p_advance && !drop && p_beat.last;
   assign queue_release = write_retire && writes[0].mark;
 
   assign ing_commit = queue_pop;
-  assign ing_commit_ep = queue[0].ep;
-  assign ing_commit_ptr = queue[0].end_ptr;
+  assign ing_commit_ep = request_entry.ep;
+  assign ing_commit_ptr = request_entry.end_ptr;
 
   assign queue_entry.ep = beat_ep;
   assign queue_entry.offset = descriptor_offset;
@@ -650,8 +674,8 @@ module pk_ingress (
       end
     end
 
-    // shift out the granted entry
-    if (queue_pop) begin
+    // shift out the entry granted in the last cycle
+    if (queue_shift_q) begin
       for (int index = 0; index < DESCRIPTORS - 1; index++) begin
         queue_valid_next[index] = queue_valid_next[index+1];
         queue_hold_next[index] = queue_hold_next[index+1];
@@ -700,9 +724,9 @@ module pk_ingress (
   end
 
   always_ff @(posedge clk) begin
-    recent_ep <= queue[0].ep;
-    recent_end <= queue[0].end_ptr;
-    recent_room <= queue[0].room;
+    recent_ep <= request_entry.ep;
+    recent_end <= request_entry.end_ptr;
+    recent_room <= request_entry.room;
     older_ep <= recent_ep;
     older_end <= recent_end;
     older_room <= recent_room;
@@ -730,7 +754,9 @@ module pk_ingress (
     if (rst_n) begin
       assert (!(fifo_push && fifo_count == 2'd2 && !fifo_pop));
       assert (!(write_push && writes_valid[1] && !write_retire));
-      assert (!(queue_push && queue_valid[DESCRIPTORS-1] && !queue_pop));
+      assert (!(queue_push && queue_valid[DESCRIPTORS-1] && !queue_shift_q));
+      assert (!(queue_shift_q && (!queue_valid[0] || queue_hold[0])));
+      assert (ing_select == 16'd1 << ing_ep[3:0]);
     end
   end
 

@@ -7,6 +7,7 @@ module ring_ctrl
 
   // pk_ingress
   input  logic [EP_W-1:0]        ing_ep,
+  input  logic [15:0]            ing_select,
   output logic [12:0]            ing_wr_ptr,
   output logic [12:0]            ing_free,
   output logic [11:0]            ing_base,
@@ -18,9 +19,9 @@ module ring_ctrl
   input  logic [12:0]            ing_commit_ptr,
 
   // rx_engine
-  input  logic [EP_W-1:0]        rxr_ep,
+  input  logic [15:0]            rxr_select,
   output logic [12:0]            rxr_wr_ptr,
-  output logic [12:0]            rxr_free,
+  output logic [12:0]            rxr_rel,
   output logic [11:0]            rxr_base,
   output logic [12:0]            rxr_size,
   input  logic                   rx_commit,
@@ -28,7 +29,7 @@ module ring_ctrl
   input  logic [12:0]            rx_commit_ptr,
 
   // tx_engine
-  input  logic [EP_W-1:0]        txr_ep,
+  input  logic [15:0]            txr_select,
   output logic [12:0]            txr_rd_ptr,
   output logic [11:0]            txr_base,
   output logic [12:0]            txr_size,
@@ -75,7 +76,8 @@ module ring_ctrl
 
   localparam int RINGS = 16;
 
-  // register the updates and decode their endpoints
+  // Register the updates and decode their endpoints. rx_engine commits the packet that it has
+  // looked up, so its commit takes the lookup's one-hot ring.
   logic [RINGS-1:0] ing_hit_q;
   logic [RINGS-1:0] rx_hit_q;
   logic [RINGS-1:0] tx_hit_q;
@@ -109,7 +111,7 @@ module ring_ctrl
     end else begin
       for (int i = 0; i < RINGS; i++) begin
         ing_hit_q[i]     <= ing_commit & ing_commit_ep[EP_DIR_BIT] & (ing_commit_ep[3:0] == i);
-        rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & (rx_commit_ep[3:0] == i);
+        rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & rxr_select[i];
         tx_hit_q[i]      <= tx_pkt_done & tx_pkt_ep[EP_DIR_BIT] & (tx_pkt_ep[3:0] == i);
         eg_hit_q[i]      <= eg_pkt_done & !eg_pkt_ep[EP_DIR_BIT] & (eg_pkt_ep[3:0] == i);
         release_hit_q[i] <= rq_release & rq_release_ep[EP_DIR_BIT] & (rq_release_ep[3:0] == i);
@@ -466,17 +468,12 @@ module ring_ctrl
   assign ep_interrupt = interrupt_q;
   assign ep_events    = events_q;
 
-  // decode the lookup endpoints: IN rings for pk_ingress and tx_engine, OUT rings for
-  // rx_engine and pk_egress
-  logic [RINGS-1:0] ing_select;
-  logic [RINGS-1:0] rxr_select;
-  logic [RINGS-1:0] txr_select;
+  // Lookups of IN rings serve pk_ingress and tx_engine, of OUT rings rx_engine and pk_egress.
+  // The first three name their ring one-hot from a flop, because their lookups already carry
+  // long wires both ways. The egress lookup has the time to decode its endpoint.
   logic [RINGS-1:0] egr_select;
 
   for (genvar r = 0; r < RINGS; r++) begin : g_select
-    assign ing_select[r] = ing_ep[3:0] == r;
-    assign rxr_select[r] = rxr_ep[3:0] == r;
-    assign txr_select[r] = txr_ep[3:0] == r;
     assign egr_select[r] = egr_ep[3:0] == r;
   end
 
@@ -499,7 +496,6 @@ module ring_ctrl
   logic [12:0]      ing_rel;
   logic [8:0]       ing_size_words;
   logic [7:0]       ing_base_row;
-  logic [12:0]      rxr_rel;
   logic [8:0]       rxr_size_words;
   logic [7:0]       rxr_base_row;
   logic [8:0]       txr_size_words;
@@ -545,12 +541,12 @@ module ring_ctrl
     ing_enable &= ing_ep[EP_DIR_BIT];
   end
 
-  // free words only for the ring looked up
+  // Give pk_ingress the free words of its ring. rx_engine gets the release pointer instead and
+  // works out its room after the lookup register.
   assign ing_free = free_words(ing_wr_ptr, ing_rel, ing_size_words);
   assign ing_base = {ing_base_row, 4'b0};
   assign ing_size = {ing_size_words, 4'b0};
 
-  assign rxr_free = free_words(rxr_wr_ptr, rxr_rel, rxr_size_words);
   assign rxr_base = {rxr_base_row, 4'b0};
   assign rxr_size = {rxr_size_words, 4'b0};
 
@@ -581,6 +577,13 @@ module ring_ctrl
   always_ff @(posedge clk) begin
     if (cfgr_load) begin
       ring_cfgr_data <= {3'b0, cfgr_rel, 3'b0, cfgr_wr};
+    end
+  end
+
+  // Invariants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rx_commit && rxr_select != 16'd1 << rx_commit_ep[3:0]));
     end
   end
 

@@ -20,9 +20,9 @@ module rx_engine (
   output logic         ctxst_done,
   output logic [31:0]  ctxst_rdata,
 
-  output logic [4:0]   rxr_ep,
+  output logic [15:0]  rxr_select,
   input  logic [12:0]  rxr_wr_ptr,
-  input  logic [12:0]  rxr_free,
+  input  logic [12:0]  rxr_rel,
   input  logic [11:0]  rxr_base,
   input  logic [12:0]  rxr_size,
 
@@ -111,6 +111,7 @@ module rx_engine (
   logic [4:0]  type_q;
   logic        address_ok_q;
   logic [31:0] dw1_q;
+  logic [15:0] ring_select_q;
   logic        eop3_q;
   logic        bad3_q;
   logic [15:0] header_crc_q;
@@ -140,13 +141,14 @@ module rx_engine (
   logic        context_events_q;
 
   logic [12:0] ring_ptr_q;
-  logic [12:0] ring_free_q;
+  logic [12:0] ring_rel_q;
   logic [7:0]  ring_base_row_q;
   logic [12:0] ring_size_q;
   logic [8:0]  ring_words_q;
   logic [8:0]  link_words_q;
   logic        ready_nonzero_q;
   logic        fits_q;
+  logic [13:0] remaining;
   logic [13:0] remaining_q;
   logic [12:0] sum_q;
   logic [13:0] sum_wrapped;
@@ -189,6 +191,9 @@ module rx_engine (
   logic [11:0] push_address;
   logic [63:0] push_data;
   logic        desc_req_q;
+  logic        desc_request;
+  logic        commit_ready_q;
+  logic        commit_granted_q;
 
   logic [1:0]  outcome_q;
   logic        answer_pending_q;
@@ -244,6 +249,7 @@ module rx_engine (
   logic        access_return_seek_q;
   logic        access_done_q;
   logic [31:0] access_rdata_q;
+  logic        access_enter;
 
   // Pop the RX FIFO only against a free input buffer entry
   assign rxf_rd = rxf_valid && !rxf_flush && input_count_q != 2'd2;
@@ -410,7 +416,7 @@ module rx_engine (
   // Outcome of a finished data packet
   assign close_outcome = state_q == RX_CHECK ? OUTCOME_CRC : outcome_q;
   assign close_answer = context_interrupt_q;
-  assign close_fire = (state_q == RX_CLOSE || state_q == RX_CHECK && !payload_crc_ok_q || state_q == RX_COMMIT && rxb_gnt)
+  assign close_fire = (state_q == RX_CLOSE || state_q == RX_CHECK && !payload_crc_ok_q || state_q == RX_COMMIT && commit_granted_q)
                       && (tpq_free || !close_answer);
 
   always_comb begin
@@ -451,6 +457,10 @@ module rx_engine (
   // Word consumption and next state
   assign open_packet = state_q == RX_SEEK || state_q == RX_HEADER || state_q == RX_DECIDE || state_q == RX_PAYLOAD
                        || state_q == RX_CRC || state_q == RX_DRAIN;
+
+  // Decode the step into RX_ACCESS from the state alone, which keeps the protocol state read off
+  // the next-state logic.
+  assign access_enter = access_pending_q && (state_q == RX_IDLE || (state_q == RX_SEEK && !rxf_flush));
 
   always_comb begin
     state_next = state_q;
@@ -584,7 +594,7 @@ module rx_engine (
       RX_COMMIT: begin
         if (close_fire) begin
           state_next = RX_IDLE;
-        end else if (rxb_gnt) begin
+        end else if (commit_granted_q) begin
           state_next = RX_CLOSE;
         end
       end
@@ -639,6 +649,7 @@ module rx_engine (
       type_q <= '0;
       address_ok_q <= 1'b0;
       dw1_q <= '0;
+      ring_select_q <= 16'd1;
       eop3_q <= 1'b0;
       bad3_q <= 1'b0;
       header_crc_q <= CRC16_SEED;
@@ -652,6 +663,7 @@ module rx_engine (
       header_index_q <= header_index_q + 2'd1;
       if (header_index_q == 2'd1) begin
         dw1_q <= head_word;
+        ring_select_q <= 16'd1 << head_word[11:8];
       end
       if (header_index_q == 2'd3) begin
         eop3_q <= head_eop;
@@ -702,7 +714,14 @@ module rx_engine (
   assign ctxs_rd_ep = context_ep_q;
 
   // Ring lookup and packet checks, settled two cycles after the second header word
-  assign rxr_ep = packet_ep;
+  // The ring goes to ring_ctrl one-hot, decoded as the second header word is taken.
+  assign rxr_select = ring_select_q;
+
+  // Work out the room after the packet from the registered pointers, in one sum. ring_ctrl
+  // returns the release pointer rather than the free words, which keeps the sum off the lookup.
+  // A ring never holds more than its size, so the free words never wrap.
+  assign remaining = {2'b0, ring_rel_q[11:0]} - {2'b0, ring_ptr_q[11:0]}
+                   + ((ring_ptr_q[12] == ring_rel_q[12]) ? {1'b0, ring_size_q} : 14'd0) - {5'd0, ring_words_q};
   assign sum_wrapped = {1'b0, sum_q} - {1'b0, ring_size_q};
   assign first_address = desc_address_q == {last_row_q, 4'hF} ? {ring_base_row_q, 4'h0} : desc_address_q + 12'd1;
 
@@ -710,7 +729,7 @@ module rx_engine (
     if (!rst_n) begin
       since_q <= '0;
       ring_ptr_q <= '0;
-      ring_free_q <= '0;
+      ring_rel_q <= '0;
       ring_base_row_q <= '0;
       ring_size_q <= '0;
       ring_words_q <= '0;
@@ -732,14 +751,14 @@ module rx_engine (
         since_q <= since_q + 3'd1;
       end
       ring_ptr_q <= rxr_wr_ptr;
-      ring_free_q <= rxr_free;
+      ring_rel_q <= rxr_rel;
       ring_base_row_q <= rxr_base[11:4];
       ring_size_q <= rxr_size;
       ring_words_q <= 9'd1 + {1'b0, dp_len[10:3]} + {8'd0, |dp_len[2:0]};
       link_words_q <= dp_len[10:2] + {8'd0, |dp_len[1:0]};
       ready_nonzero_q <= |ep_ready_pkts[5*packet_ep +: 5];
-      fits_q <= ring_free_q >= {4'd0, ring_words_q};
-      remaining_q <= {1'b0, ring_free_q} - {5'd0, ring_words_q};
+      fits_q <= !remaining[13];
+      remaining_q <= remaining;
       sum_q <= {1'b0, ring_ptr_q[11:0]} + {4'd0, ring_words_q};
       if (sum_wrapped[13]) begin
         next_ptr_q <= {ring_ptr_q[12], sum_q[11:0]};
@@ -780,7 +799,7 @@ module rx_engine (
       if (take_header && header_index_q == 2'd1 && type_dp) begin
         state_ren_q <= 1'b1;
         state_raddr_q <= {head_word[7], head_word[11:8]};
-      end else if (state_q != RX_ACCESS && state_next == RX_ACCESS) begin
+      end else if (access_enter) begin
         state_ren_q <= 1'b1;
         state_raddr_q <= access_ep_q;
       end
@@ -821,7 +840,7 @@ module rx_engine (
       end else if (state_q == RX_REPLY) begin
         access_pending_q <= 1'b0;
       end
-      if (state_q != RX_ACCESS && state_next == RX_ACCESS) begin
+      if (access_enter) begin
         access_return_seek_q <= state_q == RX_SEEK;
       end
       if (state_q == RX_REPLY) begin
@@ -904,21 +923,37 @@ module rx_engine (
     end
   end
 
+  // Request the descriptor write in the check cycle, and close on the registered grant in the
+  // next. A packet thus still spends three cycles beyond its words, and the grant drives only
+  // this request and the write queue. A flop marks the check cycle of a good packet, so that
+  // the request starts at flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_req_q <= 1'b0;
-    end else if (state_q == RX_CHECK && state_next == RX_COMMIT) begin
-      desc_req_q <= 1'b1;
-    end else if (rxb_gnt) begin
-      desc_req_q <= 1'b0;
+      commit_ready_q <= 1'b0;
+    end else begin
+      commit_ready_q <= state_next == RX_CHECK && (take_crc ? head_word == ~payload_crc_q : payload_crc_ok_q);
     end
   end
 
-  assign rxb_req = desc_req_q || write_count_q != 2'd0;
-  assign rxb_addr = desc_req_q ? desc_address_q : write_address_q[write_out_q];
-  assign rxb_data = desc_req_q ? {46'd0, dp_lpf, dp_seq, 1'b0, dp_len} : write_data_q[write_out_q];
+  assign desc_request = desc_req_q || (commit_ready_q && write_count_q == 2'd0);
 
-  assign rx_commit = desc_req_q && rxb_gnt;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_req_q <= 1'b0;
+      commit_granted_q <= 1'b0;
+    end else begin
+      desc_req_q <= desc_request && !rxb_gnt;
+      commit_granted_q <= desc_request && rxb_gnt;
+    end
+  end
+
+  // The payload writes and the descriptor request never meet, so the address is selected by the
+  // payload writes, which settle first, and the wide data by the descriptor request.
+  assign rxb_req = desc_req_q || commit_ready_q || write_count_q != 2'd0;
+  assign rxb_addr = write_count_q != 2'd0 ? write_address_q[write_out_q] : desc_address_q;
+  assign rxb_data = desc_request ? {46'd0, dp_lpf, dp_seq, 1'b0, dp_len} : write_data_q[write_out_q];
+
+  assign rx_commit = desc_request && rxb_gnt;
   assign rx_commit_ep = packet_ep;
   assign rx_commit_ptr = next_ptr_q;
 
@@ -1029,8 +1064,12 @@ module rx_engine (
       assert (!(decide_fire && since_q < 3'd2));
       assert (!(decide_fire && decide_tp && !tpq_free));
       assert (!(close_fire && close_answer && !tpq_free));
-      assert (!(desc_req_q && write_count_q != 2'd0));
+      assert (!(desc_request && write_count_q != 2'd0));
+      assert (!(commit_granted_q && state_q != RX_COMMIT));
+      assert (commit_ready_q == (state_q == RX_CHECK && payload_crc_ok_q));
       assert (!(consume && !head_valid));
+      assert (access_enter == (state_q != RX_ACCESS && state_next == RX_ACCESS));
+      assert (ring_select_q == 16'd1 << packet_ep[3:0]);
     end
   end
 

@@ -261,6 +261,7 @@ module sched
   logic [SLOTS-1:0]      serving_q;
   logic [SLOTS-1:0]      cfg_load;
   logic [SLOTS-1:0]      request_hit;
+  logic [SLOTS-1:0]      request_match;
   logic [SLOTS-1:0]      endpoint_match;
   logic [EP_W-1:0]       compare_ep;
   logic [SLOTS-1:0]      eligible_q;
@@ -281,7 +282,7 @@ module sched
       slot_ep[s]      = slot_cfg[s*SLOT_CFG_W + SLOT_EP_LSB +: EP_W];
       direction_in[s] = slot_ep[s][EP_DIR_BIT];
       cfg_load[s]     = cfg_apply && cfg_slot_q == s;
-      request_hit[s]  = serving_q[s] & direction_in[s] & endpoint_match[s];
+      request_hit[s]  = serving_q[s] & direction_in[s] & request_match[s];
     end
   end
 
@@ -302,6 +303,8 @@ module sched
       .ep_retry           (ep_retry),
       .event_apply        (phase_b),
       .request_apply      (request_apply),
+      .request_ep         (request_ep_q[2]),
+      .request_match_q    (request_match[n]),
       .compare_ep         (compare_ep),
       .endpoint_match     (endpoint_match[n]),
       .issue              (issue_slot[n]),
@@ -317,8 +320,7 @@ module sched
 
   // The lowest enabled slot that names an endpoint serves it. A configuration write can change
   // that only for the endpoints named before and after the write, so only those two are
-  // searched, in the cycle after the write. The slots compare the old endpoint in the
-  // comparator that otherwise serves host requests, which are applied in another cycle.
+  // searched, in the cycle after the write.
   logic            loaded_q;
   logic [EP_W-1:0] old_ep_q;
   logic [EP_W-1:0] old_ep;
@@ -393,7 +395,7 @@ module sched
     end
   end
 
-  assign compare_ep     = loaded_q ? old_ep_q : request_ep_q[2];
+  assign compare_ep     = old_ep_q;
   assign request_served = |request_hit;
 
   // report requests that no slot serves
@@ -592,16 +594,14 @@ module sched
 
   // A burst of the same endpoint that is applied in the same cycle moves the next sequence
   // number, so it is added to the looked-up distances.
-  logic              request_after_burst;
+  logic              request_after_burst_q;
   logic [SEQ_W-1:0]  request_burst;
   logic [SEQ_W-1:0]  in_flight;
   logic [SEQ_W-1:0]  window_span;
   logic              request_in_window;
   logic [NUMP_W-1:0] request_left;
 
-  assign request_after_burst = command_update_q & command_in_q & !command_kill_q
-                             & (command_ep_q == request_ep_q[2]);
-  assign request_burst       = request_after_burst ? command_count_q : 5'd0;
+  assign request_burst       = request_after_burst_q ? command_count_q : 5'd0;
   assign in_flight           = lookup_in_flight_q + request_burst;
   assign window_span         = lookup_span_q + request_burst;
   assign request_in_window   = lookup_offset_q <= window_span;
@@ -991,6 +991,12 @@ module sched
     end
   end
 
+  // A burst's limits in cycle 1 become its command at the end of that cycle, so the compare with
+  // the waiting request runs in cycle 1 and is registered for the apply in cycle 2.
+  always_ff @(posedge clk) begin
+    request_after_burst_q <= limits_valid_q & limits_in_q & !limits_kill_q & (limits_ep_q == request_ep_q[2]);
+  end
+
   // burst size: the smallest limit, comparisons in parallel
   logic [4:0] limit_burst;
   logic [4:0] limit_window;
@@ -1171,6 +1177,8 @@ module sched
       assert (!(egc_credit && eg_free_q && !issue_eg));
       assert (!(limits_valid_q && !zlp && count == 5'd0));
       assert (!(limits_valid_q && limits_in_q && count > limits_nump_q));
+      assert (!(request_apply && request_after_burst_q
+                != (command_update_q & command_in_q & !command_kill_q & (command_ep_q == request_ep_q[2]))));
     end
   end
 

@@ -24,6 +24,8 @@ module sched_slot
   // events and issue
   input  logic                     event_apply,
   input  logic                     request_apply,
+  input  logic [EP_W-1:0]          request_ep,
+  output logic                     request_match_q,
   input  logic [EP_W-1:0]          compare_ep,
   output logic                     endpoint_match,
   input  logic                     issue,
@@ -117,7 +119,13 @@ module sched_slot
 
   assign boundary = crossing_valid & (crossing_level >= exponent);
 
-  // endpoint of a host request, or the one a configuration write has left
+  // The waiting host request is compared a cycle ahead of its apply. Its endpoint and this
+  // slot's configuration hold still in that cycle, so the registered result is current.
+  always_ff @(posedge clk) begin
+    request_match_q <= endpoint == request_ep;
+  end
+
+  // endpoint that a configuration write has left
   assign endpoint_match = endpoint == compare_ep;
 
   // counters
@@ -150,7 +158,7 @@ module sched_slot
           bursts_left_q <= burst_reload_q;
           live_q        <= 1'b0;
         end
-        if (request_apply && serving && direction_in && endpoint_match) begin
+        if (request_apply && serving && direction_in && request_match_q) begin
           live_q <= 1'b1;
         end
       end
@@ -162,6 +170,7 @@ module sched_slot
     if (rst_n) begin
       assert (!(issue && !issue_retry && !has_bursts));
       assert (!(issue && apply_boundary));
+      assert (!(request_apply && request_match_q != (endpoint == request_ep)));
     end
   end
 

@@ -14,7 +14,7 @@ module tx_engine (
   input  logic         txc_zlp,
   output logic         txc_credit,
 
-  output logic [4:0]   txr_ep,
+  output logic [15:0]  txr_select,
   input  logic [12:0]  txr_rd_ptr,
   input  logic [11:0]  txr_base,
   input  logic [12:0]  txr_size,
@@ -104,6 +104,7 @@ module tx_engine (
   logic       exec_valid_q;
   logic [4:0] exec_slot_q;
   logic [4:0] exec_ep_q;
+  logic [15:0] exec_ring_q;
   logic [4:0] exec_left_q;
   logic [4:0] exec_seq_q;
   logic       exec_interrupt_q;
@@ -134,6 +135,7 @@ module tx_engine (
   logic        entry_write_q;
   logic        entry_read_q;
   logic [1:0]  entry_count_q;
+  logic [1:0]  entry_count_next;
   logic        entry_pop;
   logic [4:0]  push_ep;
   logic [4:0]  push_slot;
@@ -156,6 +158,7 @@ module tx_engine (
   logic        job_write_q;
   logic        job_read_q;
   logic [1:0]  job_count_q;
+  logic [1:0]  job_count_next;
   logic        job_pop;
   logic [11:0] push_job_address;
   logic [7:0]  push_job_words;
@@ -178,10 +181,10 @@ module tx_engine (
   logic [10:0] desc_len_q;
   logic [7:0]  ring_words_q;
   logic [8:0]  link_words_q;
-  logic        descriptor_request;
+  logic        descriptor_request_q;
+  logic        chain_issue_hold;
   logic        descriptor_grant;
   logic        same_ep_inflight;
-  logic        queues_have_room;
   logic [13:0] wrapped_sum;
   logic        wrapped;
   logic [11:0] straight_sum;
@@ -227,6 +230,9 @@ module tx_engine (
   logic        mark_set;
   logic        mark_clear;
   logic [4:0]  mark_ep;
+  logic        mark_set_q;
+  logic        mark_clear_q;
+  logic [4:0]  mark_ep_q;
 
   logic [1:0]  stream_state_q;
   logic [1:0]  header_index_q;
@@ -250,6 +256,7 @@ module tx_engine (
   logic [15:0] header_crc1_q;
   logic [15:0] header_crc2_q;
 
+  logic        flush_q;
   logic        select_tp;
   logic        select_erdy;
   logic        select_data;
@@ -259,6 +266,9 @@ module tx_engine (
   logic [4:0]  tp_seq;
   logic [4:0]  tp_nump;
   logic        tp_retry;
+  logic [3:0]  tp_head_subtype;
+  logic [4:0]  tp_head_ep;
+  logic [4:0]  tp_head_nump;
   logic        fifo_room;
   logic        packet_start;
   logic        emit_drop;
@@ -342,6 +352,7 @@ module tx_engine (
       exec_valid_q <= 1'b0;
       exec_slot_q <= '0;
       exec_ep_q <= '0;
+      exec_ring_q <= 16'd1;
       exec_left_q <= '0;
       exec_seq_q <= '0;
       exec_interrupt_q <= 1'b0;
@@ -352,6 +363,7 @@ module tx_engine (
       exec_valid_q <= 1'b1;
       exec_slot_q <= wait_slot_q;
       exec_ep_q <= wait_ep_q;
+      exec_ring_q <= 16'd1 << wait_ep_q[3:0];
       exec_left_q <= wait_count_q;
       exec_seq_q <= wait_seq_q;
       exec_interrupt_q <= wait_interrupt_q;
@@ -366,11 +378,12 @@ module tx_engine (
     end
   end
 
-  // Look up the ring of the executing command
-  assign txr_ep = exec_ep_q;
+  // Look up the ring of the executing command, one-hot
+  assign txr_select = exec_ring_q;
 
   // Packet queue between the descriptor chain and the streamer
   assign entry_push = packet_push || zlp_push;
+  assign entry_count_next = entry_count_q + {1'b0, entry_push} - {1'b0, entry_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -399,7 +412,7 @@ module tx_engine (
       if (entry_pop) begin
         entry_read_q <= !entry_read_q;
       end
-      entry_count_q <= entry_count_q + {1'b0, entry_push} - {1'b0, entry_pop};
+      entry_count_q <= entry_count_next;
       for (int index = 0; index < PACKET_DEPTH; index++) begin
         if (entry_push && entry_write_q == index[0]) begin
           entry_valid_q[index] <= 1'b1;
@@ -423,6 +436,8 @@ module tx_engine (
   end
 
   // Payload read jobs between the descriptor chain and the fetcher
+  assign job_count_next = job_count_q + {1'b0, packet_push} - {1'b0, job_pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_write_q <= 1'b0;
@@ -441,7 +456,7 @@ module tx_engine (
       if (job_pop) begin
         job_read_q <= !job_read_q;
       end
-      job_count_q <= job_count_q + {1'b0, packet_push} - {1'b0, job_pop};
+      job_count_q <= job_count_next;
       for (int index = 0; index < PACKET_DEPTH; index++) begin
         if (packet_push && job_write_q == index[0]) begin
           job_address_q[index] <= push_job_address;
@@ -469,9 +484,23 @@ module tx_engine (
   // Continue from the chain's own pointer while the ring pointer still lags behind
   assign chain_hit = chain_inflight_q && last_ep_q == exec_ep_q;
 
-  assign queues_have_room = entry_count_q != 2'd2 && job_count_q != 2'd2;
-  assign descriptor_request = chain_state_q == CHAIN_ISSUE && queues_have_room;
-  assign descriptor_grant = descriptor_request && txb_gnt;
+  // Register the descriptor request from the chain's next state and the queues' next counts,
+  // so that the shared read request starts at flops. A grant can only end the request, so it
+  // comes last.
+  assign chain_issue_hold = (chain_state_q == CHAIN_LOOKUP && chain_hit)
+                            || chain_state_q == CHAIN_ADDRESS
+                            || (chain_state_q == CHAIN_NEXT && exec_left_q != 5'd1)
+                            || chain_state_q == CHAIN_ISSUE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_request_q <= 1'b0;
+    end else begin
+      descriptor_request_q <= chain_issue_hold && entry_count_next != 2'd2 && job_count_next != 2'd2 && !descriptor_grant;
+    end
+  end
+
+  assign descriptor_grant = descriptor_request_q && txb_gnt;
 
   assign zlp_push = chain_state_q == CHAIN_IDLE && exec_valid_q && exec_zlp_q && entry_count_q != 2'd2;
   assign packet_push = chain_state_q == CHAIN_NEXT;
@@ -597,7 +626,7 @@ module tx_engine (
   end
 
   // Payload fetcher
-  assign fetch_request = fetch_state_q == FETCH_READ && buffer_room_q && !descriptor_request;
+  assign fetch_request = fetch_state_q == FETCH_READ && buffer_room_q && !descriptor_request_q;
   assign fetch_grant = fetch_request && txb_gnt;
   assign fetch_at_last = fetch_address_q == {fetch_last_q, 4'hF};
   assign fetch_advance = fetch_at_last ? {fetch_base_q, 4'h0} : fetch_address_q + 12'd1;
@@ -658,9 +687,9 @@ module tx_engine (
   end
 
   // Shared read port, descriptors first
-  assign txb_req = descriptor_request || fetch_request;
-  assign txb_addr = descriptor_request ? desc_address_q : fetch_address_q;
-  assign txb_tag = descriptor_request ? TAG_DESCRIPTOR : TAG_PAYLOAD;
+  assign txb_req = descriptor_request_q || fetch_request;
+  assign txb_addr = descriptor_request_q ? desc_address_q : fetch_address_q;
+  assign txb_tag = descriptor_request_q ? TAG_DESCRIPTOR : TAG_PAYLOAD;
 
   // Read returns
   assign buffer_push = txb_rvalid && txb_rtag == TAG_PAYLOAD;
@@ -761,34 +790,63 @@ module tx_engine (
     end
   end
 
+  // Apply a mark a cycle after its packet is selected. The next packet is selected no earlier than
+  // four cycles later, so ERDY still sees every mark that an earlier packet set or cleared.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_set_q <= 1'b0;
+      mark_clear_q <= 1'b0;
+      mark_ep_q <= '0;
+    end else begin
+      mark_set_q <= mark_set;
+      mark_clear_q <= mark_clear;
+      mark_ep_q <= mark_ep;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_q <= '0;
-    end else if (mark_set) begin
-      mark_q[mark_ep] <= 1'b1;
-    end else if (mark_clear) begin
-      mark_q[mark_ep] <= 1'b0;
+    end else if (mark_set_q) begin
+      mark_q[mark_ep_q] <= 1'b1;
+    end else if (mark_clear_q) begin
+      mark_q[mark_ep_q] <= 1'b0;
     end
   end
 
   assign ep_mark = mark_q;
+
+  // Register the TX FIFO flush
+  // The FIFO discards writes from the cycle that the flush rises, so the one word that the engine
+  // still writes before it sees the flush is lost with the words already in the FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_q <= 1'b1;
+    end else begin
+      flush_q <= txf_flush;
+    end
+  end
 
   // Streamer
   // Choose the next packet: transaction packets, then ERDY, then data
   // Transaction packets wait out a flush, so that an answer or an ERDY is never lost.
   // A data packet starts once its first payload word is buffered, so that the link never waits inside its header.
   assign payload_ready = entry_words_q[entry_read_q] == 9'd0 || buffer_count_q != 3'd0;
-  assign select_tp = stream_state_q == STREAM_IDLE && tp_count_q != 3'd0 && !txf_flush;
-  assign select_erdy = stream_state_q == STREAM_IDLE && !select_tp && erdy_valid_q && !txf_flush;
+  assign select_tp = stream_state_q == STREAM_IDLE && tp_count_q != 3'd0 && !flush_q;
+  assign select_erdy = stream_state_q == STREAM_IDLE && !select_tp && erdy_valid_q && !flush_q;
   assign select_data = stream_state_q == STREAM_IDLE && !select_tp && !select_erdy && entry_count_q != 2'd0 && payload_ready;
   assign tp_pop = select_tp;
   assign entry_pop = select_data;
 
+  assign tp_head_subtype = tp_subtype_q[tp_read_q];
+  assign tp_head_ep = tp_ep_q[tp_read_q];
+  assign tp_head_nump = tp_nump_q[tp_read_q];
+
   always_comb begin
-    tp_subtype = tp_subtype_q[tp_read_q];
-    tp_ep = tp_ep_q[tp_read_q];
+    tp_subtype = tp_head_subtype;
+    tp_ep = tp_head_ep;
     tp_seq = tp_seq_q[tp_read_q];
-    tp_nump = tp_nump_q[tp_read_q];
+    tp_nump = tp_head_nump;
     tp_retry = tp_retry_q[tp_read_q];
     if (!select_tp) begin
       tp_subtype = TP_ERDY;
@@ -801,15 +859,16 @@ module tx_engine (
 
   // Set the mark on NRDY or on ACK with NumP 0 to an interrupt OUT endpoint, and clear it on ERDY
   assign mark_ep = tp_ep;
-  assign mark_set = select_tp && (tp_subtype == TP_NRDY
-                                  || (tp_subtype == TP_ACK && tp_nump == 5'd0 && !tp_ep[EP_DIR_BIT] && ep_interrupt[tp_ep]));
+  assign mark_set = select_tp && (tp_head_subtype == TP_NRDY
+                                  || (tp_head_subtype == TP_ACK && tp_head_nump == 5'd0 && !tp_head_ep[EP_DIR_BIT]
+                                      && ep_interrupt[tp_head_ep]));
   assign mark_clear = select_erdy;
 
   // Allow words into the output pipeline only against free FIFO entries
   // A packet open when the flush rises, or started while it is high, is dropped to its end, so its words need no entry.
   assign fifo_room = txf_free > {5'd0, {1'b0, fifo_wr_q} + {1'b0, s_valid_q}};
   assign packet_start = stream_state_q == STREAM_HEADER && header_index_q == 2'd0;
-  assign emit_drop = txf_flush || (drop_q && !packet_start);
+  assign emit_drop = flush_q || (drop_q && !packet_start);
   assign emit_ok = fifo_room || emit_drop;
   assign payload_last = stream_left_q == 9'd1;
   assign buffer_head = buffer_q[buffer_read_q];
@@ -996,8 +1055,8 @@ module tx_engine (
     if (!rst_n) begin
       drop_q <= 1'b0;
     end else if (emit && packet_start) begin
-      drop_q <= txf_flush;
-    end else if (txf_flush) begin
+      drop_q <= flush_q;
+    end else if (flush_q) begin
       drop_q <= 1'b1;
     end
   end
@@ -1007,7 +1066,7 @@ module tx_engine (
       fifo_wr_q <= 1'b0;
       fifo_entry_q <= '0;
     end else begin
-      fifo_wr_q <= s_valid_q && !s_drop_q && !txf_flush;
+      fifo_wr_q <= s_valid_q && !s_drop_q && !flush_q;
       if (s_valid_q) begin
         fifo_entry_q <= {1'b0, s_eop_q, s_sop_q, s_crc_q ? ~payload_crc_q : s_data_q};
       end
@@ -1111,6 +1170,8 @@ module tx_engine (
       assert (!(buffer_push && buffer_count_q == 3'(BUFFER_DEPTH)));
       assert (!(desc_ready_q && desc_len_q > 11'(MAX_PACKET_BYTES)));
       assert (!(select_erdy && !mark_q[erdy_ep_q]));
+      assert (descriptor_request_q == (chain_state_q == CHAIN_ISSUE && entry_count_q != 2'd2 && job_count_q != 2'd2));
+      assert (exec_ring_q == 16'd1 << exec_ep_q[3:0]);
       assert (!(fifo_wr_q && !txf_flush && txf_free == 7'd0));
     end
   end

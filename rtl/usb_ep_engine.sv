@@ -148,6 +148,7 @@ module usb_ep_engine
 
   // ingress ring lookups
   logic [4:0]  ing_ep;
+  logic [15:0] ing_select;
   logic [12:0] ing_wr_ptr;
   logic [12:0] ing_free;
   logic [11:0] ing_base;
@@ -159,9 +160,9 @@ module usb_ep_engine
   logic [12:0] ing_commit_ptr;
 
   // receive ring lookups
-  logic [4:0]  rxr_ep;
+  logic [15:0] rxr_select;
   logic [12:0] rxr_wr_ptr;
-  logic [12:0] rxr_free;
+  logic [12:0] rxr_rel;
   logic [11:0] rxr_base;
   logic [12:0] rxr_size;
   logic        rx_commit;
@@ -169,7 +170,7 @@ module usb_ep_engine
   logic [12:0] rx_commit_ptr;
 
   // transmit ring lookups
-  logic [4:0]  txr_ep;
+  logic [15:0] txr_select;
   logic [12:0] txr_rd_ptr;
   logic [11:0] txr_base;
   logic [12:0] txr_size;
@@ -448,6 +449,7 @@ module usb_ep_engine
     .cfgr_addr,
     .ring_cfgr_data,
     .ing_ep,
+    .ing_select,
     .ing_wr_ptr,
     .ing_free,
     .ing_base,
@@ -457,15 +459,15 @@ module usb_ep_engine
     .ing_commit,
     .ing_commit_ep,
     .ing_commit_ptr,
-    .rxr_ep,
+    .rxr_select,
     .rxr_wr_ptr,
-    .rxr_free,
+    .rxr_rel,
     .rxr_base,
     .rxr_size,
     .rx_commit,
     .rx_commit_ep,
     .rx_commit_ptr,
-    .txr_ep,
+    .txr_select,
     .txr_rd_ptr,
     .txr_base,
     .txr_size,
@@ -551,7 +553,7 @@ module usb_ep_engine
     .txc_last,
     .txc_zlp,
     .txc_credit,
-    .txr_ep,
+    .txr_select,
     .txr_rd_ptr,
     .txr_base,
     .txr_size,
@@ -613,9 +615,9 @@ module usb_ep_engine
     .ctxst_wdata,
     .ctxst_done,
     .ctxst_rdata,
-    .rxr_ep,
+    .rxr_select,
     .rxr_wr_ptr,
-    .rxr_free,
+    .rxr_rel,
     .rxr_base,
     .rxr_size,
     .rx_commit,
@@ -694,6 +696,7 @@ module usb_ep_engine
     .pk_in_tlast,
     .pk_in_tdest,
     .ing_ep,
+    .ing_select,
     .ing_wr_ptr,
     .ing_free,
     .ing_base,

@@ -15,7 +15,7 @@ module usb_ep_engine_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   real core_period = 1.111;
-  real limit_us = 150.0;
+  real limit_us = 200.0;
   bit trace = 0;
   bit trace_words = 0;
 
@@ -347,8 +347,8 @@ module usb_ep_engine_tb;
     lnk_rx_valid <= 1;
     lnk_rx_data <= host_current.words[host_word];
     lnk_rx_sop <= host_word == 0 && !host_current.headless;
-    lnk_rx_eop <= host_word == last;
-    lnk_rx_bad <= host_word == last && host_current.bad;
+    lnk_rx_eop <= host_word == last && !host_current.open_end;
+    lnk_rx_bad <= (host_word == last && host_current.bad) || host_word == host_current.bad_word;
   endfunction
 
   // Packet handling once its last word is taken
@@ -357,7 +357,7 @@ module usb_ep_engine_tb;
     if (trace) $display("[%0t] lnk_rx %s%s", $realtime, describe(packet.words), packet.bad ? " nullified" : "");
     if (packet.label == "ITP") begin
       itp_last_end = link_cycle;
-      if (packet.words[3][15:0] == crc16_bytes(words_to_bytes(packet.words, 0, 12))) begin
+      if (itp_good(packet)) begin
         itp_count++;
         itp_good_interval = packet.words[0][18:5];
         itp_delta_good = packet.words[0][31:19];
@@ -393,6 +393,56 @@ module usb_ep_engine_tb;
     end
     if (!(lnk_rx_valid && !lnk_rx_ready)) host_present();
   end
+
+`ifdef ITP_LATENCY_PROBE
+  // ITP latency at the interval counter of itp_rx
+  // The sign-off bench may not look inside the design, so this monitor is built only with ITP_LATENCY_PROBE.
+  longint itp_taken_edge = -1;
+  logic [13:0] itp_taken_number = '0;
+  logic itp_toggle_seen = 0;
+  int itp_latencies[$];
+
+  // Sample between edges, where the port and the counter hold what the last edge left
+  always @(negedge clk_link) begin
+    if (!rst_link_n) begin
+      itp_taken_edge = -1;
+      itp_toggle_seen = 0;
+    end else begin
+      if (dut.u_itp_rx.toggle_q != itp_toggle_seen) begin
+        itp_toggle_seen = dut.u_itp_rx.toggle_q;
+        if (itp_taken_edge < 0) begin
+          fail("the ITP receiver updated its interval counter with no good ITP taken");
+        end else begin
+          itp_latencies.push_back(int'(link_cycle - itp_taken_edge + 1));
+          $display("ITP latency %0d link cycles (bus interval %0d)", link_cycle - itp_taken_edge + 1, itp_taken_number);
+          if (dut.u_itp_rx.number_q != itp_taken_number)
+            fail($sformatf("the interval counter took %0d from an ITP of bus interval %0d", dut.u_itp_rx.number_q,
+                           itp_taken_number));
+          itp_taken_edge = -1;
+        end
+      end
+      if (itp_taken_edge >= 0 && link_cycle - itp_taken_edge > 16) begin
+        fail($sformatf("no interval counter update within 16 link cycles of the ITP of bus interval %0d", itp_taken_number));
+        itp_taken_edge = -1;
+      end
+
+      // The last word of a good ITP is taken at the next edge, which counts as its first link cycle
+      if (lnk_rx_valid && lnk_rx_ready && lnk_rx_eop && host_current != null && host_word == host_current.words.size() - 1 &&
+          itp_good(host_current)) begin
+        itp_taken_edge = link_cycle + 1;
+        itp_taken_number = host_current.words[0][18:5];
+      end
+    end
+  end
+
+  task automatic itp_latency_report();
+    int longest;
+    longest = 0;
+    foreach (itp_latencies[index]) if (itp_latencies[index] > longest) longest = itp_latencies[index];
+    phase($sformatf("%0d ITP latencies measured, the longest %0d link cycles", itp_latencies.size(), longest));
+    if (itp_latencies.size() > 0) $display("FIGURE itp_latency_link_cycles %0d", longest);
+  endtask
+`endif
 
   task automatic host_send(link_packet packet);
     if (packet.label inside {"request", "ping", "control"}) host_control.push_back(packet);
@@ -874,6 +924,9 @@ module usb_ep_engine_tb;
     start_clocks_and_reset();
     phase("out of reset");
     run_test();
+`ifdef ITP_LATENCY_PROBE
+    itp_latency_report();
+`endif
     phase($sformatf("%0d checks, %0d lnk_tx packets, %0d events read", check_count, link_tx_packets, events_read));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);

@@ -527,6 +527,225 @@
                      model.zero_length_answers[17] - answers));
     wait_drained(4000, "zero-length answer on endpoint 17");
     check_events_done();
+    receive_framing();
+    unserved_requests();
+    answer_backpressure();
+    ring_end_descriptor();
+    context_races();
+  endtask
+
+  function automatic link_packet raw_packet(word_queue_t words);
+    link_packet packet;
+    packet = new("control");
+    packet.words = words;
+    return packet;
+  endfunction
+
+  // Receive checks 1 to 3, 8, 11, 14 and 18 to 21, and ITPs that the ITP receiver must not take
+  task automatic receive_framing();
+    word_queue_t words;
+    link_packet packet;
+    logic [31:0] interval;
+    int expected;
+
+    phase("receive checks: words outside a packet are dropped up to the next sop, once, while EP_STAT is read");
+    model.post_event(EV_DROPPED, 0, 16'(DROP_FRAMING), 16'h000F);
+    packet = raw_packet(make_dp(DEVICE, 1'b0, 4'd1, 5'd9, 1'b0, random_bytes(600)));
+    packet.headless = 1;
+    host_gap_percent = 60;
+    host_send(packet);
+    host_ping(17);
+    while (!(host_current != null && host_current.headless && host_word > 4)) @(posedge clk_link);
+    repeat (3) expect_ep_stat(3, ep_stat_counts(3), 32'hFFFF_FF00);
+    wait_host_idle();
+    host_gap_percent = 0;
+    wait_handshakes();
+
+    phase("receive checks: a single-word packet, ITPs cut short, ended bad or unended, a TP of five words, a DPH alone");
+    reg_read(REG_INTERVAL, interval);
+    words = make_tp(DEVICE, TP_PING, 1'b1, 4'd1, 5'd0, 5'd0, 1'b0);
+    send_raw('{words[0]});
+    words = make_itp(bus_interval + 14'd3, 13'd5);
+    send_raw(words[0:2]);
+    packet = new("ITP");
+    packet.words = make_itp(bus_interval + 14'd5, 13'd6);
+    packet.bad_word = 1;
+    host_send(packet);
+    packet = new("ITP");
+    packet.words = make_itp(bus_interval + 14'd7, 13'd7);
+    packet.open_end = 1;
+    host_send(packet);
+    host_ping(2);
+    wait_host_idle();
+    wait_handshakes();
+    reg_expect(REG_INTERVAL, interval, 32'h0000_3FFF);
+    words = make_tp(DEVICE, TP_PING, 1'b1, 4'd1, 5'd0, 5'd0, 1'b0);
+    words.push_back(32'h0);
+    send_raw(words);
+    words = make_dp(DEVICE, 1'b0, 4'd1, 5'd10, 1'b0, random_bytes(16));
+    send_raw(words[0:3]);
+    packet = raw_packet(words[0:1]);
+    packet.open_end = 1;
+    host_send(packet);
+    host_ping(17);
+    wait_host_idle();
+    wait_handshakes();
+
+    phase("receive checks: ACK and PING to disabled endpoints");
+    send_raw(make_tp(DEVICE, TP_ACK, 1'b1, 4'd4, 5'd0, 5'd2, 1'b0));
+    send_raw(make_tp(DEVICE, TP_PING, 1'b0, 4'd4, 5'd0, 5'd0, 1'b0));
+    send_raw(make_tp(DEVICE, TP_PING, 1'b1, 4'd5, 5'd0, 5'd0, 1'b0));
+
+    // Each open packet ends where the next one starts
+    phase("receive checks: a sop in the payload, a sop in place of the CRC-32 word, a CRC-32 word without eop");
+    words = make_dp(DEVICE, 1'b0, 4'd1, 5'd11, 1'b0, random_bytes(40));
+    packet = raw_packet(words[0:7]);
+    packet.open_end = 1;
+    host_send(packet);
+    words = make_dp(DEVICE, 1'b0, 4'd1, 5'd12, 1'b0, random_bytes(40));
+    packet = raw_packet(words[0:13]);
+    packet.open_end = 1;
+    host_send(packet);
+    words = make_dp(DEVICE, 1'b0, 4'd1, 5'd13, 1'b0, random_bytes(40));
+    words.push_back(32'h0);
+    words.push_back(32'h0);
+    host_send(raw_packet(words));
+    packet = raw_packet(make_dp(DEVICE, 1'b0, 4'd1, 5'd14, 1'b0, random_bytes(48)));
+    packet.bad_word = 6;
+    host_send(packet);
+    host_ping(17);
+    wait_host_idle();
+    wait_handshakes();
+
+    phase("receive checks: refused interrupt OUT packets cut by a sop, ended bad, and ended late");
+    expected = model.expected_out_sequence[2];
+    words = make_dp(DEVICE, 1'b0, 4'd2, 5'(expected + 3), 1'b0, random_bytes(20));
+    packet = raw_packet(words);
+    packet.open_end = 1;
+    host_send(packet);
+    packet = raw_packet(make_dp(DEVICE, 1'b0, 4'd2, 5'(expected + 3), 1'b0, random_bytes(20)));
+    packet.bad = 1;
+    host_send(packet);
+    words = make_dp(DEVICE, 1'b0, 4'd2, 5'(expected + 3), 1'b0, random_bytes(20));
+    words.push_back(32'h0);
+    host_send(raw_packet(words));
+    host_ping(2);
+    wait_host_idle();
+    wait_drained(4000, "receive checks");
+    expect_ep_stat(1, ep_stat_counts(1), 32'hFFFF_FF00);
+    expect_ep_stat(2, ep_stat_counts(2) | 32'(model.expected_out_sequence[2]), 32'hFFFF_FF3F);
+    check_events_done();
+  endtask
+
+  // Requests of IN endpoints that no enabled slot serves
+  task automatic unserved_requests();
+    phase("requests that no slot serves: isochronous, interrupt with NumP 0, with NRDY and with a packet");
+    configure_endpoint(22, 0, 256, 3328, 128, 0);
+    configure_endpoint(23, 1, 64, 3456, 128, 1);
+    host_ack(22, 0, 2);
+    host_ack(23, 0, 0);
+    wait_host_idle();
+    host_ack(23, 0, 2);
+    wait_host_idle();
+    wait_handshakes();
+    expect_ep_stat(23, 32'h20, 32'h20);
+    send_packer(23, random_bytes(8));
+    wait_packer_idle();
+    wait_handshakes();
+    expect_ep_stat(23, 32'h0, 32'h20);
+    host_ack(23, 0, 1);
+    wait_host_idle();
+    wait_link(200);
+    check_count++;
+    if (data_packets_seen[23] != 0) fail("endpoint 23, which no slot serves, sent a data packet");
+    disable_endpoint(22);
+    disable_endpoint(23);
+    check_events_done();
+  endtask
+
+  // Answers that lnk_tx cannot send hold the receive side, which waits without losing a word
+  // About 24 answers fit in the TX FIFO and the queues, so the packet that waits is a PING in the first round
+  // and one of the interrupt OUT packets behind 20 PINGs in the others.
+  task automatic answer_backpressure();
+    longint sent;
+    int expected;
+    string what;
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) what = "26 PINGs";
+      else if (round == 1) what = "20 PINGs and 8 interrupt OUT packets";
+      else what = "20 PINGs and 8 interrupt OUT packets with a bad CRC-32";
+      phase($sformatf("lnk_tx held: %s wait for room to answer", what));
+      link_hold = 1;
+      wait_link(4);
+      sent = link_tx_packets;
+      for (int index = 0; index < (round == 0 ? 26 : 20); index++) host_ping(index % 2 == 0 ? 17 : 3);
+      expected = model.expected_out_sequence[2];
+      if (round > 0)
+        for (int index = 0; index < 8; index++) host_out(2, round == 1 ? expected + index : expected, random_bytes(0), round == 2);
+      wait_host_idle();
+      wait_link(200);
+      check_count++;
+      if (link_tx_packets != sent) fail("lnk_tx completed a packet while lnk_tx_ready was held low");
+      link_hold = 0;
+      wait_handshakes();
+    end
+    wait_drained(4000, "answers held back");
+    expect_ep_stat(2, ep_stat_counts(2) | 32'(model.expected_out_sequence[2]), 32'hFFFF_FF3F);
+    check_events_done();
+  endtask
+
+  // The descriptor of an OUT packet in the last word of its ring, with the payload from the ring's base
+  task automatic ring_end_descriptor();
+    int size;
+    int need;
+    int sequence_number;
+    phase("isochronous OUT packet whose descriptor is the ring's last word");
+    size = model.ep_ring_words(3);
+    need = (size - 1 - model.ring_total_words[3] % size + size) % size;
+    sequence_number = 0;
+    while (need > 33) begin
+      host_out(3, sequence_number, random_bytes(256));
+      sequence_number++;
+      need -= 33;
+    end
+    if (need > 0) host_out(3, sequence_number, random_bytes(8 * (need - 1)));
+    wait_host_idle();
+    wait_drained(8000, "ring filler");
+    check_count++;
+    if (model.ring_total_words[3] % size != size - 1)
+      fail($sformatf("the ring of endpoint 3 is at offset %0d, not at its last word", model.ring_total_words[3] % size));
+    host_out(3, 20, random_bytes(100));
+    wait_host_idle();
+    wait_drained(4000, "wrapped packet");
+    reg_expect(REG_RING_PTR + 12'd12, ring_pointer(model.ring_total_words[3], size), 32'h1FFF_1FFF);
+    check_events_done();
+  endtask
+
+  // Register accesses to the context macro in the cycles where the receive side reads it
+  task automatic context_races();
+    logic [31:0] setting;
+    phase("EP_CFG reads and rewrites with enable 1 while zero-length packets stream to endpoint 3");
+    reg_write(REG_SLOT_CFG + 12'd20, slot_word(1, 3, 0, 15, 2));
+    setting = context_word(1, 0, 256, 2816, 512, 0);
+    reg_write(REG_EP_CFG + 12'd24, setting);
+    for (int index = 0; index < 500; index++) host_out(3, index % 32, random_bytes(index % 5 == 0 ? 4 : 0));
+    itp_spacing = 300;
+    itp_due = link_cycle + 150;
+    // Rewrite at random phases of the packet stream, so that some writes meet a commit or a delivery
+    while (host_busy()) begin
+      repeat (3) begin
+        wait_link($urandom_range(9));
+        reg_write(REG_EP_CFG + 12'd24, setting);
+      end
+      reg_expect(REG_EP_CFG + 12'd24, setting);
+      reg_expect(REG_EP_CFG + 12'd136, model.context_low[17]);
+    end
+    itp_spacing = 0;
+    wait_drained(8000, "setting races");
+    reg_expect(REG_RING_PTR + 12'd12, ring_pointer(model.ring_total_words[3], 512), 32'h1FFF_1FFF);
+    reg_write(REG_EP_CFG + 12'd24, context_word(1, 0, 256, 2816, 512, 1));
+    reg_write(REG_SLOT_CFG + 12'd20, slot_word(1, 3, 0, 3, 0));
+    check_events_done();
   endtask
 
   // Interrupt IN retry and sequence numbers past 31
@@ -1290,7 +1509,110 @@
     reg_expect(REG_INTERVAL, 32'h0, 32'h0000_3FFF);
     check_events_done();
     deadline_order();
+    exponent_sweep();
   endtask
+
+  // Send a good ITP of a given bus interval number
+  task automatic send_itp_number(logic [13:0] number);
+    link_packet packet;
+    bus_interval = number;
+    packet = new("ITP");
+    packet.words = make_itp(number, 13'($urandom));
+    host_control.push_front(packet);
+    wait_host_idle();
+  endtask
+
+  function automatic bit out_counts_as(int expected[16], int base[16]);
+    for (int endpoint = 1; endpoint < 16; endpoint++)
+      if (packer_out_packets[endpoint] != base[endpoint] + expected[endpoint]) return 0;
+    return 1;
+  endfunction
+
+  // Wait for the expected pk_out packets of endpoints 1 to 15, then check that no more came
+  task automatic expect_out_counts(string what, int expected[16], int base[16]);
+    int waited;
+    waited = 0;
+    while (!out_counts_as(expected, base) && waited < 600) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    wait_link(100);
+    check_count++;
+    for (int endpoint = 1; endpoint < 16; endpoint++)
+      if (packer_out_packets[endpoint] != base[endpoint] + expected[endpoint])
+        fail($sformatf("%s: endpoint %0d delivered %0d packets, expected %0d", what, endpoint,
+                       packer_out_packets[endpoint] - base[endpoint], expected[endpoint]));
+  endtask
+
+  // One slot for each exponent 0 to 14 on isochronous OUT endpoints 1 to 15, each spending its one burst
+  task automatic exponent_sweep();
+    int base[16];
+    int expected[16];
+    logic [13:0] number;
+    phase("slots with exponents 0 to 14 on OUT endpoints 1 to 15: bursts left after a SLOT_CFG write for Mult 0 to 3");
+    for (int slot = 0; slot < 16; slot++) reg_write(REG_SLOT_CFG + 12'(4 * slot), 32'h0);
+    foreach (standard_endpoints[index]) disable_endpoint(standard_endpoints[index]);
+    for (int endpoint = 1; endpoint < 16; endpoint++) configure_endpoint(endpoint, 0, 64, 64 * (endpoint - 1), 64, 0);
+    for (int slot = 0; slot < 15; slot++) begin
+      reg_write(REG_SLOT_CFG + 12'(4 * slot), slot_word(1, slot + 1, slot, 0, slot % 4));
+      reg_expect(REG_SLOT_STAT + 12'(4 * slot), {20'h0, 2'(slot % 4 == 3 ? 3 : slot % 4 + 1), 10'h0}, 32'h0000_0C00);
+    end
+
+    // Spend the one burst of each slot
+    for (int slot = 0; slot < 15; slot++) reg_write(REG_SLOT_CFG + 12'(4 * slot), slot_word(1, slot + 1, slot, 0, 0));
+    for (int endpoint = 1; endpoint < 16; endpoint++) begin
+      base[endpoint] = packer_out_packets[endpoint];
+      expected[endpoint] = 1;
+      host_out(endpoint, 0, random_bytes(8));
+    end
+    wait_host_idle();
+    expect_out_counts("one burst after the slot write", expected, base);
+
+    // Each new number changes bit level as its highest bit, so slots of exponent level and below see a boundary
+    number = bus_interval;
+    for (int level = 0; level < 14; level++) begin
+      for (int endpoint = 1; endpoint < 16; endpoint++) begin
+        base[endpoint] = packer_out_packets[endpoint];
+        expected[endpoint] = 0;
+        host_out(endpoint, 0, random_bytes(8));
+      end
+      wait_host_idle();
+      expect_out_counts($sformatf("bursts spent before the ITP of level %0d", level), expected, base);
+      number = number ^ (14'd1 << level) ^ 14'($urandom_range((1 << level) - 1));
+      phase($sformatf("bus interval %0d, highest changed bit %0d", number, level));
+      send_itp_number(number);
+      for (int endpoint = 1; endpoint < 16; endpoint++) expected[endpoint] = endpoint - 1 <= level ? 1 : 0;
+      expect_out_counts($sformatf("boundary of level %0d", level), expected, base);
+    end
+
+    phase("exponent 15: the slot write gives one burst, and no boundary follows");
+    for (int endpoint = 1; endpoint < 16; endpoint++) begin
+      base[endpoint] = packer_out_packets[endpoint];
+      expected[endpoint] = endpoint == 15 ? 1 : 0;
+    end
+    reg_write(REG_SLOT_CFG + 12'd56, slot_word(1, 15, 15, 0, 0));
+    expect_out_counts("slot write of exponent 15", expected, base);
+    reg_expect(REG_SLOT_STAT + 12'd56, 32'h0, 32'h0000_0C00);
+    for (int endpoint = 1; endpoint < 16; endpoint++) host_out(endpoint, 0, random_bytes(8));
+    wait_host_idle();
+    wait_link(100);
+    number = number ^ 14'h2000;
+    send_itp_number(number);
+    for (int endpoint = 1; endpoint < 16; endpoint++) begin
+      base[endpoint] = packer_out_packets[endpoint];
+      expected[endpoint] = endpoint == 15 ? 0 : 1;
+    end
+    expect_out_counts("boundary of level 13 with exponent 15", expected, base);
+
+    // Deliver the rest with large bursts, then free the endpoints
+    for (int slot = 0; slot < 15; slot++) reg_write(REG_SLOT_CFG + 12'(4 * slot), slot_word(1, slot + 1, 0, 15, 2));
+    wait_drained(4000, "exponent sweep");
+    for (int slot = 0; slot < 15; slot++) reg_write(REG_SLOT_CFG + 12'(4 * slot), 32'h0);
+    for (int endpoint = 1; endpoint < 16; endpoint++) disable_endpoint(endpoint);
+    check_events_done();
+  endtask
+
+  int standard_endpoints[6] = '{1, 2, 3, 17, 18, 19};
 
   // Count the pk_out packets of two OUT endpoints until each has reached its target
   task automatic wait_out_packets(int first_target, int second_target, int limit = 3000);
@@ -1375,6 +1697,77 @@
     if (cfg_irq !== level) fail($sformatf("cfg_irq is %b, expected %b", cfg_irq, level));
   endtask
 
+  longint first_itp_end = 0;
+
+  task automatic reset_values_everywhere();
+    phase("reset values of every context, protocol state, ring pointer and slot register, slots 16 to 31 included");
+    for (int index = 0; index < 32; index++) begin
+      reg_expect(REG_EP_CFG + 12'(8 * index), 32'h0);
+      reg_expect(REG_EP_CFG + 12'(8 * index + 4), 32'h0);
+      reg_expect(REG_EP_STAT + 12'(4 * index), 32'h0);
+      reg_expect(REG_RING_PTR + 12'(4 * index), 32'h0);
+      reg_expect(REG_SLOT_CFG + 12'(4 * index), 32'h0);
+      reg_expect(REG_SLOT_STAT + 12'(4 * index), 32'h0);
+    end
+  endtask
+
+  // Addresses with bits [1:0] set, and slots beyond SLOTS, read 0 and ignore writes
+  task automatic unaligned_accesses();
+    logic [11:0] bases[$];
+    logic [31:0] unused;
+    phase("addresses with bits [1:0] set read 0 and ignore writes");
+    configure_endpoint(1, 0, 1024, 0, 1024, 1);
+    reg_write(REG_SLOT_CFG + 12'd4, slot_word(0, 1, 3, 7, 1));
+    bases = '{REG_ID, REG_CTRL, REG_IRQ_ENABLE, REG_IRQ_STATUS, REG_EVENT_LO, REG_EP_CFG + 12'd8, REG_EP_CFG + 12'd12,
+              REG_EP_STAT + 12'd4, REG_RING_PTR + 12'd4, REG_SLOT_CFG + 12'd4, REG_SLOT_STAT + 12'd4};
+    foreach (bases[index]) begin
+      cfg_access(1, bases[index] + 12'(1 + index % 3), 32'hFFFF_FFFF, unused);
+      reg_expect(bases[index] + 12'(1 + (index + 1) % 3), 32'h0);
+    end
+    reg_expect(REG_CTRL, 32'(DEVICE));
+    reg_expect(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_STATUS, 32'h0);
+    reg_expect(REG_EP_CFG + 12'd8, model.context_low[1]);
+    reg_expect(REG_EP_CFG + 12'd12, 32'h0);
+    reg_expect(REG_EP_STAT + 12'd4, 32'h0);
+    reg_expect(REG_SLOT_CFG + 12'd4, slot_word(0, 1, 3, 7, 1));
+
+    phase("SLOT_CFG and SLOT_STAT of slots 16 to 31 read 0 and ignore writes");
+    for (int slot = 17; slot < 32; slot += 3) begin
+      reg_write(REG_SLOT_CFG + 12'(4 * slot), slot_word(1, 1, 0, 15, 2));
+      reg_expect(REG_SLOT_CFG + 12'(4 * slot), 32'h0);
+      reg_expect(REG_SLOT_STAT + 12'(4 * slot), 32'h0);
+      reg_expect(REG_SLOT_CFG + 12'(4 * (slot - 16)), 32'(model.slot_config[slot - 16]));
+    end
+    reg_write(REG_SLOT_CFG + 12'd4, 32'h0);
+    disable_endpoint(1);
+  endtask
+
+  // Interleave ingress drops (two in consecutive cycles, then a gap) with one-word packets on lnk_rx
+  task automatic events_from_two_sources();
+    link_packet packet;
+    phase("events of the packer ingress and the receive checks stored in the same cycles");
+    for (int index = 0; index < 6; index++) begin
+      send_packer(22, random_bytes(1 + index % 8));
+      send_packer(22, random_bytes(index % 2 == 0 ? 0 : 8));
+      send_packer(22, random_bytes(25 + index));
+    end
+    for (int index = 0; index < 18; index++) begin
+      packet = new("control");
+      packet.words = '{{7'(DEVICE), 20'h0, TYPE_TP}};
+      packet.idle_before = 1;
+      host_send(packet);
+    end
+    wait_packer_idle();
+    wait_host_idle();
+    wait_core(100);
+    reg_expect(REG_STATUS, 32'd36, 32'h1FF);
+    drain_events();
+    model.report_pending_events();
+    reg_expect(REG_EVENT_HI, 32'h0);
+    reg_expect(REG_STATUS, 32'h0);
+  endtask
+
   task automatic test_regs();
     logic [11:0] unlisted[$];
     logic [31:0] value;
@@ -1385,6 +1778,11 @@
     byte_queue_t data;
 
     phase("reset values, read-only and unlisted addresses");
+    reg_expect(REG_INTERVAL, 32'h0);
+    reg_expect(REG_ITP_DELTA, 32'h0);
+    reg_expect(REG_EVENT_HI, 32'h0);
+    send_itp();
+    first_itp_end = itp_last_end;
     reg_expect(REG_ID, ENGINE_ID);
     reg_expect(REG_CTRL, 32'h0);
     reg_expect(REG_STATUS, 32'h0);
@@ -1404,7 +1802,9 @@
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_expect(REG_IRQ_ENABLE, 32'h3);
     reg_write(REG_IRQ_ENABLE, 32'h0);
+    reset_values_everywhere();
     setup_device();
+    unaligned_accesses();
 
     phase("contexts and slots read back");
     foreach (unlisted[index]) begin
@@ -1458,6 +1858,14 @@
     wait_core(100);
     drain_events(-1);
     model.report_pending_events();
+
+    events_from_two_sources();
+
+    // The first good ITP of the run was sent at its start
+    phase("interval length saturates at 65,535 link cycles");
+    while (link_cycle - first_itp_end < 65600) wait_link(100);
+    send_itp();
+    reg_expect(REG_INTERVAL, {16'hFFFF, 2'b00, bus_interval});
 
     phase("EP_STAT write clears the counters");
     standard_setup();
@@ -1783,7 +2191,12 @@
       itp_spacing = 1000;
       itp_due = link_cycle + 100;
       isochronous_host_on = 1;
-      wait_link(1500);
+
+      // The first good ITP after the reset sets the number with interval length 0
+      while (itp_count == itp_count_at_link_reset) @(posedge clk_link);
+      wait_link(20);
+      reg_expect(REG_INTERVAL, {16'd0, 2'b00, itp_good_interval});
+      wait_link(1300);
       settle_after_reset("link reset");
       itp_spacing = 0;
 
@@ -1890,6 +2303,7 @@
     reg_expect(REG_SLOT_CFG + 12'd8, 32'h0);
     drain_events();
     model.report_pending_events();
+    register_access_across_core_reset();
 
     phase("traffic after the core reset");
     packer_stall_percent = 0;
@@ -1913,6 +2327,87 @@
     itp_spacing = 0;
     wait_link(200);
     check_events_done();
+  endtask
+
+  // Pulse rst_core_n for 40 core cycles, asserted and released between edges
+  task automatic core_reset_pulse();
+    @(posedge clk_core);
+    #(core_period * 0.25);
+    rst_core_n = 0;
+    wait_core(40);
+    @(posedge clk_core);
+    #(core_period * 0.5);
+    rst_core_n = 1;
+  endtask
+
+  // Register requests that meet a reset of clk_core before, while and after clk_core takes them
+  task automatic register_access_across_core_reset();
+    logic [31:0] value;
+    int answered_zero;
+    int answered_id;
+
+    phase("a CTRL write raised just before rst_core_n waits for the reset and is then performed");
+    while (cfg_busy) @(posedge clk_cfg);
+    cfg_busy = 1;
+    @(posedge clk_cfg);
+    cfg_raise(1, REG_CTRL, 32'h33);
+    @(posedge clk_core);
+    #(core_period * 0.25);
+    rst_core_n = 0;
+    wait_core(40);
+    check_count++;
+    if (cfg_ack) fail("a CTRL write raised just before rst_core_n was acknowledged during the reset");
+    @(posedge clk_core);
+    #(core_period * 0.5);
+    rst_core_n = 1;
+    cfg_finish("CTRL write across a core reset", value);
+    cfg_busy = 0;
+    model.reset_core();
+    model.register_write(REG_CTRL, 32'h33);
+    reg_expect(REG_CTRL, 32'h33);
+
+    // Sweep the reset from before clk_core takes the read to after it answers
+    phase("an ID read across rst_core_n asserted 5 to 80 ns after cfg_req rises: ID, or 0 once clk_core took it");
+    answered_zero = 0;
+    answered_id = 0;
+    for (int step = 1; step <= 16; step++) begin
+      while (cfg_busy) @(posedge clk_cfg);
+      cfg_busy = 1;
+      @(posedge clk_cfg);
+      cfg_raise(0, REG_ID, 32'h0);
+      #(5.0 * step);
+      core_reset_pulse();
+      cfg_finish("ID read across a core reset", value);
+      cfg_busy = 0;
+      check_count++;
+      if (value == ENGINE_ID) answered_id++;
+      else if (value == 32'h0) answered_zero++;
+      else fail($sformatf("an ID read across a core reset %0d ns after the request returned %08h", 5 * step, value));
+    end
+    model.reset_core();
+    phase($sformatf("%0d reads answered with ID, %0d with 0", answered_id, answered_zero));
+    check_count++;
+    if (answered_zero == 0 || answered_id == 0)
+      fail("the sweep did not show both a read performed and a read taken by clk_core before the reset");
+
+    phase("an EP_CFG read raised during rst_core_n waits for the contexts to be cleared");
+    reg_write(REG_EP_CFG + 12'd136, context_word(1, 0, 1024, 1152, 1024, 0));
+    while (cfg_busy) @(posedge clk_cfg);
+    cfg_busy = 1;
+    @(posedge clk_core);
+    #(core_period * 0.25);
+    rst_core_n = 0;
+    @(posedge clk_cfg);
+    cfg_raise(0, REG_EP_CFG + 12'd136, 32'h0);
+    wait_core(40);
+    @(posedge clk_core);
+    #(core_period * 0.5);
+    rst_core_n = 1;
+    cfg_finish("EP_CFG read across a core reset", value);
+    cfg_busy = 0;
+    model.reset_core();
+    check_count++;
+    if (value != 32'h0) fail($sformatf("EP_CFG_LO of endpoint 17 reads %08h after a core reset", value));
   endtask
 
   // Read INTERVAL and compare it with the good ITPs that the host had sent around the read
@@ -1949,6 +2444,36 @@
     #(CFG_DRIVE_DELAY);
     cfg_req = 0;
     while (cfg_ack) @(posedge clk_cfg);
+  endtask
+
+  // An EP_STAT write waits in clk_core for the end of the packet on lnk_rx, so the reset meets it at every stage
+  task automatic cfg_reset_sweep();
+    realtime offsets[8] = '{10.0, 25.0, 40.0, 55.0, 80.0, 120.0, 200.0, 320.0};
+    logic [31:0] previous;
+    logic [31:0] value;
+    foreach (offsets[step]) begin
+      reg_read(REG_EP_STAT + 12'd12, previous);
+      while (cfg_busy) @(posedge clk_cfg);
+      cfg_busy = 1;
+      @(posedge clk_cfg);
+      cfg_raise(1, REG_EP_STAT + 12'd12, 32'(step + 8));
+      #(offsets[step]);
+      phase($sformatf("rst_cfg_n asserted %0.0f ns into an EP_STAT write, while 1,024-byte packets arrive", offsets[step]));
+      rst_cfg_n = 0;
+      repeat (3) @(posedge clk_cfg);
+      #(CFG_DRIVE_DELAY);
+      cfg_req = 0;
+      repeat (3) @(posedge clk_cfg);
+      #(CFG_PERIOD * 0.5);
+      rst_cfg_n = 1;
+      cfg_busy = 0;
+      reg_read(REG_EP_STAT + 12'd12, value);
+      check_count++;
+      if (value[4:0] != previous[4:0] && value[4:0] != 5'(step + 8))
+        fail($sformatf("EP_STAT of endpoint 3 reads %08h after a write of %0d cut by rst_cfg_n", value, step + 8));
+      if (value[4:0] == 5'(step + 8)) model.register_write(REG_EP_STAT + 12'd12, 32'(step + 8));
+      expect_irq(1);
+    end
   endtask
 
   task automatic test_reset_cfg();
@@ -2042,6 +2567,8 @@
     check_count++;
     if (value != ENGINE_ID) fail($sformatf("a read of ID raised during rst_cfg_n returned %08h", value));
     expect_irq(1);
+
+    cfg_reset_sweep();
     watch_cfg_reset = 0;
 
     // The core side kept its state and traffic
@@ -2057,8 +2584,33 @@
     check_events_done();
   endtask
 
+  // lnk_rx_ready must fall before the RX FIFO runs out of room, so that no word taken is lost
+  task automatic test_rx_fifo_full();
+    int waited;
+    bit ready_fell;
+    standard_setup();
+    send_itp();
+    phase("lnk_tx held while 60 PINGs arrive: the receive side stops at the sixth answer it cannot place");
+    link_hold = 1;
+    wait_link(4);
+    for (int index = 0; index < 60; index++) host_ping(index % 2 == 0 ? 17 : 3);
+    ready_fell = 0;
+    waited = 0;
+    while (host_busy() && waited < 3000) begin
+      @(posedge clk_link);
+      waited++;
+      if (!lnk_rx_ready) ready_fell = 1;
+    end
+    check_count++;
+    if (!ready_fell) fail("lnk_rx_ready stayed high while the receive side could not go on, so the RX FIFO overflowed");
+    link_hold = 0;
+    wait_host_idle();
+    wait_handshakes();
+    check_events_done();
+  endtask
+
   // Each test runs in its own process, which keeps the compiled processes small
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random"};
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full"};
   bit test_go = 0;
   bit test_done = 0;
 
@@ -2098,6 +2650,7 @@
     wait (test_go);
     if (test_name == "crc") begin
       test_crc();
+      test_rx_fifo_full();
       test_done = 1;
     end
   end
@@ -2154,6 +2707,14 @@
     wait (test_go);
     if (test_name == "random") begin
       test_random();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_go);
+    if (test_name == "rx_fifo_full") begin
+      test_rx_fifo_full();
       test_done = 1;
     end
   end

@@ -132,14 +132,25 @@ package usb_ep_ref;
     bit headless;
     string label;
     int idle_before;
+    int bad_word;
+    bit open_end;
 
     function new(string packet_label = "");
       bad = 0;
       headless = 0;
       label = packet_label;
       idle_before = 0;
+      bad_word = -1;
+      open_end = 0;
     endfunction
   endclass
+
+  // A good ITP as the ITP receiver takes it
+  function automatic bit itp_good(link_packet packet);
+    if (packet.label != "ITP" || packet.headless || packet.open_end || packet.bad || packet.bad_word >= 0) return 0;
+    if (packet.words.size() != 4 || packet.words[0][4:0] != TYPE_ITP) return 0;
+    return packet.words[3][15:0] == crc16_bytes(words_to_bytes(packet.words, 0, 12));
+  endfunction
 
   class in_packet;
     byte unsigned data[$];
@@ -835,6 +846,12 @@ package usb_ep_ref;
       end
     endfunction
 
+    // Sequence and space checks, which come before the payload's framing
+    function bit out_refused(int endpoint, int sequence_number, int length);
+      if (ring_words_used[endpoint] + packet_ring_words(length) > ep_ring_words(endpoint)) return 1;
+      return ep_interrupt(endpoint) && sequence_number != expected_out_sequence[endpoint];
+    endfunction
+
     function bit out_room(int endpoint, int extra_words);
       return ring_words_used[endpoint] + packet_ring_words(ep_max_packet(endpoint)) + extra_words <= ep_ring_words(endpoint);
     endfunction
@@ -877,7 +894,7 @@ package usb_ep_ref;
         return;
       end
       if (words[0][4:0] == TYPE_ITP) begin
-        if (packet.bad || words.size() != 4) return;
+        if (packet.bad || packet.open_end || packet.bad_word >= 0 || words.size() != 4) return;
         previous = interval_number;
         interval_number = int'(words[0][18:5]);
         interval_known = 1;
@@ -893,7 +910,7 @@ package usb_ep_ref;
         return;
       end
       if (words[0][4:0] == TYPE_TP) begin
-        if (words.size() != 4) begin
+        if (words.size() != 4 || packet.open_end) begin
           post_event(EV_DROPPED, ANY_ENDPOINT, 16'(DROP_FRAMING), 16'h000F);
           return;
         end
@@ -920,7 +937,7 @@ package usb_ep_ref;
 
       // Data packets
       length = int'(words[1][31:16]);
-      if (words.size() == 4) begin
+      if (words.size() == 4 && !packet.open_end) begin
         post_event(EV_DROPPED, ANY_ENDPOINT, 16'(DROP_FRAMING), 16'h000F);
         return;
       end
@@ -936,7 +953,16 @@ package usb_ep_ref;
         post_event(EV_DROPPED, endpoint, 16'(DROP_OVERSIZE), 16'h000F);
         return;
       end
-      if (words.size() != 5 + (length + 3) / 4 || packet.bad) begin
+
+      // A refused packet is answered at its last word, unless that word is bad or a new packet starts first
+      if (out_refused(endpoint, int'(words[1][4:0]), length)) begin
+        payload.delete();
+        repeat (length) payload.push_back(8'h00);
+        if (packet.open_end || packet.bad) post_event(EV_DROPPED, ANY_ENDPOINT, 16'(DROP_FRAMING), 16'h000F);
+        else out_data(endpoint, int'(words[1][4:0]), payload, 1'b1);
+        return;
+      end
+      if (packet.open_end || words.size() != 5 + (length + 3) / 4 || packet.bad) begin
         post_event(EV_DROPPED, ANY_ENDPOINT, 16'(DROP_FRAMING), 16'h000F);
         return;
       end
