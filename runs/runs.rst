@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow. WNS, TNS and hold are placed timing at SS
-with ideal clocks, scan flops, clock gates, 5% OCV and the setup and hold
-uncertainty, from ``build/flow/reports/placed_timing.txt``. Overflow is the
-global placer's final overflow. No run has been routed yet, so there is no
-routing overflow or DRC count. Area is the design area with the 22 macros
-(12,470 um2), and cells are the placed instances with taps, without macros.
+Each row is one run of the flow. Up to place-80k, WNS, TNS and hold are
+placed timing at SS with ideal clocks, scan flops, clock gates, 5% OCV and the
+setup and hold uncertainty, from ``build/flow/reports/placed_timing.txt``, and
+overflow is the global placer's final overflow. From cts-80k on, clocks are
+propagated, hold is the worse of SS and FF, and overflow is the global
+router's, from the stage's own report in ``build/flow/reports``. Area is the
+design area with the 22 macros (12,470 um2), and cells are the placed
+instances with taps, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +158,43 @@ routing overflow or DRC count. Area is the design area with the 22 macros
      - 87,518
      - place_80k.rst, repeated from an empty build folder on the frozen RTL
        with the same figures
+   * - cts-80k
+     - 80,774
+     - clock trees, setup and hold repair
+     - +5.2
+     - +475
+     - 0
+     - +2.5 (FF)
+     -
+     - not routed
+     - 24,802
+     - 92,285
+     - cts_80k.rst
+   * - route-80k
+     - 80,774
+     - global routing; detailed routing running (55,509 violations after
+       its first pass)
+     - -30.1
+     - +335
+     - -637
+     - +1.9 (FF)
+     - 0
+     - not finished
+     - 25,193
+     - 95,573
+     - route_80k.rst
+   * - freeze-bench
+     - 
+     - bench, coverage and mutants on the frozen RTL (commit 44b5c7d)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_freeze.rst
    * - ci-4129792
      - 80,774
      - chain stitching and early sign-off

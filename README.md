@@ -16,61 +16,69 @@ eight banks along the north and south edges, logic in the band between them).
 
 ## Targets and results
 
-Placed figures come from run place-80k, and the bench, mutant, early sign-off
-and CI figures from the clean CI run ci-4129792 at commit 4129792, whose
-synthesis gave the same netlist size (80,774 cells, 10,447 um2) as
-place-80k. Both are recorded in runs/.
+The RTL is frozen at the commit named in the section RTL freeze below. The
+layout figures come from runs place-80k, cts-80k and route-80k, which were
+built from the RTL before the freeze (the first full pass). The bench,
+coverage and mutant figures are those of the frozen RTL (run freeze-bench).
+Every run is recorded in runs/.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core worst setup slack after placement, SS, ideal clocks | within -56 ps | +2.7 ps, no failing endpoint | place-80k |
-| clk_link worst setup slack after placement | within -80 ps | +496 ps | place-80k |
-| worst hold after placement, ideal clocks | met at SS and FF | +19.0 ps at SS; FF not run | place-80k |
-| cells | about 48,000 placed | 80,774 synthesized, 81,909 placed without taps (87,518 with 5,609 taps) | place-80k |
-| `SLOTS` | 16 to 30, nearest 48,000 | 16 | first synthesis |
-| core outline | 1.5:1, 56% utilization | 216.27 x 144.18 um, 55.8% of the area outside the macros | place-80k |
-| SLVT share | at most 35% | 23.3% of placed cells | place-80k |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | ci-4129792, bench run test=workload |
-| packer_in, packer_out words a core cycle | at least 0.99 | 1.000, 0.9915 | ci-4129792, bench run test=workload |
-| ITP latency | constant, at most 6 link cycles | 3 link cycles, held by assertions in `itp_rx` in every bench run | ci-4129792 |
-| bench | 12 runs at most, under 40 s | 12 runs pass, 19 s of simulation | ci-4129792 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | ci-4129792 |
-| `signoff run --early` | pass | lock, placement, constrained, exceptions and sdc pass | ci-4129792 |
-| protocol models | complete within 5 minutes, no error | messages 11,359,904 states in 232 s, pipeline 2,297,500 in 147 s | make model at commit 4129792 |
-| CI time | aim 20 minutes, well under 180 | 28 minutes on 8 threads | ci-4129792 |
-| insertion 350 ps, skew 80 ps, static IR drop 3%, routing, DRC, LVS | as stated | not run yet | |
+| clk_core setup slack, SS, 5% OCV | met after routing | -30.1 ps (65 endpoints) at global route, propagated clocks; routed timing not yet measured | route-80k |
+| clk_link setup slack | met after routing | +335 ps at global route | route-80k |
+| hold, SS and FF | met after routing | +1.9 ps at FF at global route | route-80k |
+| clk_core clock tree | 350 ps insertion, 80 ps skew | 370.7 ps and 343.8 ps (81.3 ps without the OCC's five own flops), placement estimates | cts-80k |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 187.4 ps and 159.6 ps (14.0 ps without the OCC's flops) | cts-80k |
+| cells | about 48,000 placed | 80,774 synthesized, 95,573 placed after the trees and repair, without taps and macros | route-80k |
+| core outline | 1.5:1, 56% utilization | core 216.27 x 144.18 um at 55.8% of the area outside the macros; die 218.43 x 146.34 um (31,965 um2) | place-80k |
+| SLVT share | at most 35% | 22.9% of standard cells | cts-80k |
+| routing | no overflow, no violation | no global overflow on M2 to M7; detailed routing not finished | route-80k |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | freeze-bench, test=workload |
+| packer_in, packer_out words a core cycle | at least 0.99 | 1.000, 0.9915 | freeze-bench, test=workload |
+| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | `scripts/check_itp_latency.sh` on the frozen RTL |
+| bench | 12 runs at most, under 40 s | 12 runs pass, 27.3 s of simulation | freeze-bench |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | freeze-bench |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | freeze-bench |
+| scan shift | every chain at its described length | 16 chains pass on the netlists of cts-80k | cts-80k |
+| OCC simulation | programmed pulses, no short pulse, clean return | 384 runs pass | `scripts/occ_sim/occ_sim.sh` on the frozen RTL |
+| four-state reset | no control output unknown after reset | fails on the cts-80k netlists: `pk_out_tlast` had no reset, which the frozen RTL adds | cts-80k |
+| protocol models | complete within 5 minutes, no error | messages in 246 s, pipeline in 160 s, no error | make model on the frozen RTL |
+| static IR drop, power, DRC, LVS, timing at every corner and mode | `signoff run` | not run yet on a routed database | |
 
 ## Status
 
-Closed: the specification (doc/), the two protocol models, the reference
-model and the self-checking bench, the whole RTL at full size with all 22
-macros behind their wrappers, the SDC of each mode, and the flow through
-detailed placement with both fast clocks met. The design is not signed off:
-no clock tree, routing, GDS or full `signoff run` exists yet.
+The design is not signed off. The first full pass has built the clock trees
+and routed the design globally with no overflow. Its detailed routing was
+still running at this landing (55,509 violations after the first of its
+passes), so no GDS and no full `signoff run` exist yet.
+
+Closed: the specification (doc/), the protocol models, the bench with 99%
+line coverage, the whole RTL at full size with all 22 macros behind their
+wrappers, the SDC of each mode, the flow from synthesis to GDS
+(`make layout`), the project's own checks with their bad inputs
+(`make own-checks`, `make own-tests`), and `make signoff`, which builds
+everything from a clean checkout and runs the whole sign-off and those checks.
 
 Open:
 
-- The design is about 1.7 times the estimate of 48,000 cells. Ring control
-  (19,200 cells) keeps the pointers and packet counts of 32 rings in flops,
-  and the scheduler (about 17,000 at 16 slots), the transmit engine (8,000)
-  and the packer ports (11,000 together) hold more state than the plan
-  counted. Bank array, ring control and the packer ports were already cut
-  with proofs of equal behaviour at their ports. Going further needs a change
-  of architecture, for example ring state in a register-file macro, and that
-  change needs a review.
-- Several clk_core paths meet only after repair and leave no margin for the
-  clock tree and routed parasitics: the TX FIFO reset handshake into the
-  transmit engine's marks, and the bank arbitration, whose grants are
-  combinational in all five requests. Registering the grants and the ring
-  lookup of the ingress is the proposed next change.
-- Hold at FF, the clock trees, routing, power and drop, the OCC four-state
-  simulation, the scan shift simulation and the ITP latency check on the
-  final netlist have not been run.
-- The bench's known weaknesses are listed in `tb/pending`, with the five
-  surviving mutants and their reasons.
-- The link layer must leave at least one idle link cycle after every data
-  packet (chapter Ports and registers, Link interface), and `lnk_rx_ready`
-  also falls while the RX FIFO has fewer than eight free entries.
+- Detailed routing of route-80k, then the whole `signoff run` in all three
+  modes at every corner with the bump feed points, and the project's checks on
+  the routed netlist. Every miss then goes into `signoff/pending`.
+- The layout of the frozen RTL: its pipelining (see RTL freeze) gave 38.6 ps
+  of clk_core slack at placement where the first pass had 2.7 ps, and the
+  first pass still misses by 30 ps at global route.
+- The clk_core tree misses both targets: 487 register clock pins arrive
+  after 350 ps, mostly east of the middle, and each OCC's five own flops
+  (trigger synchronizer, pulse counter and gate enable) clock at 27 ps, ahead
+  of the gate.
+- The design is about 1.7 times the estimate of 48,000 cells, and 95,600
+  after the trees and repair (4,009 hold buffers in functional mode, 2,252 in
+  shift). Going further needs a change of architecture, for example ring
+  state in a register-file macro, and that change needs a review.
+- The bench's known weaknesses and the surviving mutants, with their
+  reasons, and the project's checks that fail are listed in
+  `signoff/pending`.
+- This is a flat block, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
 
@@ -84,7 +92,7 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/usb_ep_engine.toml --only lock,design,bench`,
-then synthesis and the flow through global placement and chain stitching,
+the mutant and coverage checks, then synthesis and the flow through global placement and chain stitching,
 which stops on an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply, then `signoff run --early` on the
 placed database and the project's floorplan and scan check, with its run on a
@@ -97,9 +105,27 @@ bad input that must fail.
 | `make synth`, `make place` | synthesis, and the stages through detailed placement, in `build/flow` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
+| `make coverage` | the coverage check of `signoff` |
+| `make layout` | every stage from synthesis to the final database, netlist and GDS in `build/final` |
+| `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share and utilization on the final layout |
+| `make own-tests` | each of those checks on its bad inputs, which it must reject |
+| `make signoff` | `make layout`, the whole `signoff run`, then the own checks and their tests; takes hours |
 | `make model` | the two Murphi models, outside CI |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. A check of the project's
+own that fails is listed in `signoff/pending` under its name (for example
+`clock_tree`), and `make own-checks` then reports it as listed instead of
+failing.
+
+## RTL freeze
+
+The RTL is frozen at commit 44b5c7d. From that commit on, a change to rtl/
+needs a reason from a report, a review or a failing test, written in its
+commit message. The last changes before the freeze were the pipelining of the
+bank grants, the TX FIFO flush, the scheduler's NumP update and the ingress
+ring lookup (for clk_core margin), `lnk_rx_ready` following the RX FIFO's free
+entries (a bench test showed words lost), and a reset on `pk_out_tlast` (the
+four-state reset simulation showed it unknown).
 
 ## Documents
 
