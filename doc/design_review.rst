@@ -107,8 +107,9 @@ that the README names.
      - Three comparison levels a cycle take about 1,085 ps against 1,077 ps.
      - medium
      - At most two comparator delays a cycle in the three-cycle pick loop.
-     - placed timing of the scheduler in the run record of the trial netlist
-       (open)
+     - placed timing of the scheduler: +6.8 ps at worst in place-80k, and
+       +384 ps at a trial placement of the frozen RTL (record of the RTL
+       freeze); routed timing open
    * - R13
      - A two-entry egress skid buffer cannot hold the reads in flight when the
        packer drops ``pk_out_tready``.

@@ -20,7 +20,14 @@ set supply_layers {M8 M9}
 set scan_chains 16
 set clock_ports {clk_core clk_link clk_cfg clk_scan}
 set functional_clocks {clk_core clk_link clk_cfg}
-set off_chain_patterns {u_occ_*}
+set off_chain_patterns {
+  u_occ_* "OCC control register, shifted on chain 0 by the RTL"
+  u_occ_*/scan_select_q* "OCC clock mux select, on the falling edge of clk_scan"
+  u_occ_*/trigger_q* "OCC trigger"
+  u_occ_*/u_trigger_sync/* "OCC trigger synchronizer"
+  u_occ_*/trigger_seen_q* "OCC pulse counter"
+  u_occ_*/pulse_* "OCC pulse counter"
+}
 set sync_first_stage_pattern {*stage1*}
 
 # placement
@@ -139,9 +146,9 @@ proc scan_candidates {domains} {
     if {[[$inst getMaster] isBlock]} continue
     set master [[$inst getMaster] getName]
     set reason ""
-    foreach pattern $off_chain_patterns {
+    foreach {pattern text} $off_chain_patterns {
       if {[string match $pattern $name]} {
-        set reason "OCC trigger, synchronizer or pulse counter"
+        set reason $text
       }
     }
     if {$reason eq "" && ![string match {DFFHQN*} $master] && ![string match {SDFH*} $master]} {
