@@ -85,6 +85,7 @@ own-tests:
 	scripts/check_itp_latency_test.sh || failed="$$failed itp_latency"; \
 	scripts/check_layout_scripts_test.sh $(FINAL_DB) || failed="$$failed clock_tree,slvt"; \
 	scripts/check_floorplan_test.sh $(FINAL_DB) || failed="$$failed utilization"; \
+	scripts/chain_ends_test.sh || failed="$$failed chain_ends"; \
 	if [ -n "$$failed" ]; then echo "== own tests failed:$$failed"; exit 1; fi; \
 	echo "== own tests passed"
 
@@ -92,6 +93,7 @@ own-tests:
 # project's own checks. A miss listed in signoff/pending leaves the run OPEN.
 signoff:
 	$(MAKE) layout
+	scripts/chain_ends.py build/flow/scan_chains.txt signoff/crossings.toml
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \

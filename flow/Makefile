@@ -6,6 +6,9 @@ BUILD ?= $(ROOT)/build/flow
 FINAL ?= $(ROOT)/build/final
 NUM_CORES ?= 8
 export NUM_CORES
+# Detailed routing runs alone at the end of the flow, so it takes more threads;
+# the count is pinned so that a run repeats exactly.
+ROUTE_CORES ?= 12
 
 RTL_FILES ?= $(ROOT)/rtl/usb_ep_pkg.sv $(filter-out %/usb_ep_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 SDC_FUNC ?= $(ROOT)/constraints/func.sdc
@@ -85,6 +88,7 @@ $(BUILD)/11_capture_hold.odb: $(BUILD)/keys/capture_hold.key
 	$(call stage,test_hold,HOLD_MODE=capture)
 $(BUILD)/12_global_route.odb: $(BUILD)/keys/global_route.key
 	$(call stage,global_route)
+$(BUILD)/13_detail_route.odb: NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/13_detail_route.odb: $(BUILD)/keys/detail_route.key
 	$(call stage,detail_route)
 $(FINAL)/usb_ep_engine.gds: $(BUILD)/keys/final.key
