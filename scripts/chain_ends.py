@@ -4,7 +4,8 @@
 The crossing entry for scan_out names the last flop of chains 1 to 15, which
 change whenever the chains are stitched again. This script reads the chain
 description that the scan stitch stage writes (build/flow/scan_chains.txt) and
-rewrites the 'from' list of that entry, between the two marker comments.
+rewrites the 'from' list of that entry, between the two marker comments, with
+each flop under its register name (hierarchy by dots, no cell suffix).
 
 usage: chain_ends.py SCAN_CHAINS CROSSINGS_TOML [--check]
 
@@ -64,7 +65,8 @@ def main():
     for chain in range(FIRST_CHAIN, LAST_CHAIN + 1):
         if not chains.get(chain):
             sys.exit(f"chain_ends: chain {chain} missing or empty in {chains_path}")
-        end = chains[chain][-1].replace("\\", "")
+        # instance name to register name: u_a/u_b/q_reg[3]$_DFF_P_ -> u_a.u_b.q_reg[3]
+        end = re.sub(r"\$_\w+$", "", chains[chain][-1].replace("\\", "")).replace("/", ".")
         if re.search(r"sync|stage1_q", end):
             sys.exit(f"chain_ends: chain {chain} ends on {end}, a synchronizer stage")
         ends.append(end)

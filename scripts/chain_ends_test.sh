@@ -11,7 +11,7 @@ failed=0
   echo "# usb_ep_engine scan chains"
   printf '%-6s %-9s %7s\n' chain domain length
   for n in $(seq 0 15); do printf '%-6d %-9s %7d\n' "$n" clk_core 2; done
-  for n in $(seq 0 15); do printf '\nchain %d (clk_core)\n  u_a.first_q\\[%d\\]\n  u_a.last_q\\[%d\\]\n' "$n" "$n" "$n"; done
+  for n in $(seq 0 15); do printf '\nchain %d (clk_core)\n  u_a.first_q\\[%d\\]\n  u_a/last_q\\[%d\\]$_DFF_P_\n' "$n" "$n" "$n"; done
   printf '\nleft off the chains\n  u_occ.trigger_q    clk_scan  trigger flop\n'
 } > "$work/good.txt"
 cat > "$work/cross.toml" <<'TOML'
@@ -25,7 +25,7 @@ TOML
 expect() { # expect pass|fail description command...
   local want=$1 what=$2; shift 2
   if "$@" > "$work/out" 2>&1; then got=pass; else got=fail; fi
-  if [ "$got" = "$want" ]; then echo "PASS chain_ends $what ($got as expected)"; else
+  if [ "$got" = "$want" ]; then echo "PASS chain_ends $what ($got as expected: $(tail -1 "$work/out"))"; else
     echo "FAIL chain_ends $what: $got, expected $want"; cat "$work/out"; failed=1; fi
 }
 
@@ -33,11 +33,11 @@ cp "$work/cross.toml" "$work/stale.toml"
 expect fail "stale list under --check" python3 "$here/chain_ends.py" "$work/good.txt" "$work/stale.toml" --check
 expect pass "renewal of a stale list" python3 "$here/chain_ends.py" "$work/good.txt" "$work/stale.toml"
 expect pass "renewed list under --check" python3 "$here/chain_ends.py" "$work/good.txt" "$work/stale.toml" --check
-grep -q '"u_a.last_q\[15\]",' "$work/stale.toml" || { echo "FAIL chain_ends: renewed list lacks chain 15's end"; failed=1; }
+grep -q '"u_a.last_q\[15\]",' "$work/stale.toml" || { echo "FAIL chain_ends: renewed list lacks chain 15's end as a register name"; failed=1; }
 
-grep -v 'chain 7 (' "$work/good.txt" | sed '/u_a.first_q\\\[7\\\]/d; /u_a.last_q\\\[7\\\]/d' > "$work/missing.txt"
+grep -v 'chain 7 (' "$work/good.txt" | sed '/u_a.first_q\\\[7\\\]/d; /u_a\/last_q\\\[7\\\]/d' > "$work/missing.txt"
 expect fail "missing chain 7" python3 "$here/chain_ends.py" "$work/missing.txt" "$work/cross.toml"
-sed 's/u_a.last_q\\\[3\\\]/u_cfg.u_sync.stage1_q/' "$work/good.txt" > "$work/sync.txt"
+sed 's/u_a\/last_q\\\[3\\\]\$_DFF_P_/u_cfg\/u_sync\/stage1_q$_DFF_P_/' "$work/good.txt" > "$work/sync.txt"
 expect fail "chain ending on a synchronizer stage" python3 "$here/chain_ends.py" "$work/sync.txt" "$work/cross.toml"
 sed 's/^chain 5 (clk_core)$/chain five/' "$work/good.txt" > "$work/garbled.txt"
 expect fail "unparsed line" python3 "$here/chain_ends.py" "$work/garbled.txt" "$work/cross.toml"
