@@ -423,7 +423,9 @@ module pk_egress (
     if (!rst_n) begin
       pk_out_tlast <= 1'b0;
     end else if (out_take) begin
-      pk_out_tlast <= skid_valid ? skid_last : head_last;
+      // Load the flag only with a word, so that it is never taken from an
+      // empty FIFO entry, whose flag no reset clears.
+      pk_out_tlast <= (skid_valid && skid_last) || (fifo_pop && head_last);
     end
   end
 
