@@ -31,7 +31,11 @@ log_step "repairing setup and hold at global route"
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
+# As in test-mode hold: a wider window only where the default one fails
+if {[catch {detailed_placement} message]} {
+  log_step "legalization failed in the default window ($message); again with +/- 2000 sites and 400 rows"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 global_route -end_incremental -allow_congestion
 write_db $build/12_global_route_repaired.odb

@@ -26,7 +26,14 @@ if {$mode eq "shift"} {
 }
 log_step "repairing $mode hold at both corners"
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
+# The legalizer's default window is +/- 500 sites and 100 rows. Hold buffers on
+# the register port's paths pile up in the dense south-west corner beside the
+# banks, where 18 of them found no site in that window in a capture run, so a
+# failed pass is retried with a wider window.
+if {[catch {detailed_placement} message]} {
+  log_step "legalization failed in the default window ($message); again with +/- 2000 sites and 400 rows"
+  detailed_placement -max_displacement {2000 400}
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -71,3 +71,23 @@ clk_core with 38.6 ps after repair, against 2.7 ps in place-80k, with 81,508
 synthesized cells (80,774 before). Its worst paths are now the receive
 engine's own state machine, the register port reads, and the core reset
 net, which repair buffers as a chain of ten BUFx16f.
+
+Changes after the freeze
+------------------------
+
+Each change after commit 44b5c7d names its reason in its commit message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 7a9115b
+     - ``pk_out_tlast`` loaded only with a word (skid register or FIFO pop),
+       so it is 0 between packets
+     - the four-state reset simulation failed on the global-route netlist of
+       44b5c7d: the reset flop was reloaded every cycle, while the output
+       register was empty, from an unwritten FIFO entry's flag, so the
+       output was unknown 3 ns after the resets' release. The bench passed
+       on the change (18 of 18 items, 71 s).

@@ -127,6 +127,11 @@ ring lookup (for clk_core margin), `lnk_rx_ready` following the RX FIFO's free
 entries (a bench test showed words lost), and a reset on `pk_out_tlast` (the
 four-state reset simulation showed it unknown).
 
+Changes after the freeze, each with its reason, are listed in
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst): so far one, commit 7a9115b, which
+loads `pk_out_tlast` only with a word because the four-state reset
+simulation still found it unknown on the frozen RTL's netlist.
+
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification of structure, floorplan and clocking, with the main sizes and margins
