@@ -3,6 +3,8 @@
 SIGNOFF_CONFIG := signoff/usb_ep_engine.toml
 NUM_CORES ?= 8
 export NUM_CORES
+# extra arguments of the whole sign-off run in make signoff, such as --record
+SIGNOFF_ARGS ?=
 
 .PHONY: ci bench mutants coverage synth place early check-floorplan model signoff layout own-checks own-tests clean
 
@@ -95,7 +97,7 @@ signoff:
 	$(MAKE) layout
 	scripts/chain_ends.py build/flow/scan_chains.txt signoff/crossings.toml
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory own-tests || failed="$$failed own-tests"; \
 	if [ -n "$$failed" ]; then echo "== make signoff failed:$$failed"; exit 1; fi; \

@@ -33,8 +33,8 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 # As in test-mode hold: a wider window only where the default one fails
 if {[catch {detailed_placement} message]} {
-  log_step "legalization failed in the default window ($message); again with +/- 2000 sites and 400 rows"
-  detailed_placement -max_displacement {2000 400}
+  log_step "legalization failed in the default window ($message); again within 100 um across and 50 um up or down"
+  detailed_placement -max_displacement {100 50}
 }
 check_placement -verbose
 global_route -end_incremental -allow_congestion

@@ -29,10 +29,11 @@ repair_timing -hold -hold_margin $hold_margin_ps
 # The legalizer's default window is +/- 500 sites and 100 rows. Hold buffers on
 # the register port's paths pile up in the dense south-west corner beside the
 # banks, where 18 of them found no site in that window in a capture run, so a
-# failed pass is retried with a wider window.
+# failed pass is retried with a window of 100 um by 50 um (the option is in
+# microns), which placed them all, 35 um from where repair put them at most.
 if {[catch {detailed_placement} message]} {
-  log_step "legalization failed in the default window ($message); again with +/- 2000 sites and 400 rows"
-  detailed_placement -max_displacement {2000 400}
+  log_step "legalization failed in the default window ($message); again within 100 um across and 50 um up or down"
+  detailed_placement -max_displacement {100 50}
 }
 check_placement -verbose
 estimate_parasitics -placement
