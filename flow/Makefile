@@ -32,7 +32,7 @@ place: $(BUILD)/8_detail_place.odb
 	  grep -E '^(PASS|FAIL|check_floorplan:)'; grep -q '^check_floorplan: .* 0 failed' $(BUILD)/logs/check_floorplan_placed.log
 
 cts: $(BUILD)/11_capture_hold.odb
-route: $(BUILD)/13_detail_route.odb
+route: $(BUILD)/17_eco_route.odb
 final: $(FINAL)/usb_ep_engine.gds
 
 # CI: the stages through chain stitching, then every check even after one fails
@@ -91,6 +91,15 @@ $(BUILD)/12_global_route.odb: $(BUILD)/keys/global_route.key
 $(BUILD)/13_detail_route.odb: NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/13_detail_route.odb: $(BUILD)/keys/detail_route.key
 	$(call stage,detail_route)
+$(BUILD)/14_eco_func.odb: $(BUILD)/keys/eco_func.key
+	$(call stage,eco_hold,HOLD_MODE=func)
+$(BUILD)/15_eco_shift.odb: $(BUILD)/keys/eco_shift.key
+	$(call stage,eco_hold,HOLD_MODE=shift)
+$(BUILD)/16_eco_capture.odb: $(BUILD)/keys/eco_capture.key
+	$(call stage,eco_hold,HOLD_MODE=capture)
+$(BUILD)/17_eco_route.odb: NUM_CORES = $(ROUTE_CORES)
+$(BUILD)/17_eco_route.odb: $(BUILD)/keys/eco_route.key
+	$(call stage,eco_route)
 $(FINAL)/usb_ep_engine.gds: $(BUILD)/keys/final.key
 	$(call stage,final)
 
@@ -124,7 +133,11 @@ $(BUILD)/keys/capture_hold.key: $(BUILD)/10_shift_hold.odb $(FLOW)/test_hold.tcl
 $(BUILD)/keys/global_route.key: $(BUILD)/11_capture_hold.odb $(FLOW)/global_route.tcl $(FLOW)/report_stage.tcl \
 	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/detail_route.key: $(BUILD)/12_global_route.odb $(FLOW)/detail_route.tcl $(COMMON)
-$(BUILD)/keys/final.key: $(BUILD)/13_detail_route.odb $(FLOW)/final.tcl $(COMMON)
+$(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(COMMON)
 
 # The synthesis key also holds the cells that synthesis may not use
 $(BUILD)/keys/synth.key: KEY_TEXT = $(DONT_USE)
