@@ -15,6 +15,24 @@ filler_placement $fillers
 global_connect
 check_placement
 
+# The clock trees' port buffers (buffer_net_driver in setup.tcl) moved each
+# clock port onto a new net, <port>_source, and left the port's name on the
+# buffer's output net. The Verilog netlist names a port and its net alike, so
+# there the port would drive the tree and the buffer's input would float. Give
+# such a port's net the port's name, and the buffer's output <port>_buffered.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set old_name [$net getName]
+  set other [$block findNet $name]
+  if {$other eq "NULL"} continue
+  $other rename ${name}_buffered
+  $net rename $name
+  log_step "port $name: its net renamed from $old_name to $name"
+}
+
 write_db $final/usb_ep_engine.odb
 write_def $final/usb_ep_engine.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $final/usb_ep_engine.v
