@@ -183,6 +183,19 @@ instances with taps, without macros.
      - 25,193
      - 95,573
      - route_80k.rst
+   * - route-82k
+     - 81,722
+     - global routing; detailed routing running (441 violations after its
+       twelfth pass)
+     - -0.7
+     - +367
+     - -1.2
+     - -19.6 (FF)
+     - 0
+     - not finished
+     - 25,322
+     - 96,935
+     - route_82k.rst
    * - freeze-bench
      - 
      - bench, coverage and mutants on the frozen RTL (commit 44b5c7d)
@@ -195,6 +208,19 @@ instances with taps, without macros.
      -
      -
      - rtl_freeze.rst
+   * - ci-ee4a522
+     - 81,508
+     - CI (.ci/run) on a clean clone with an empty HOME: bench, mutants,
+       coverage, chain stitching and early sign-off, passed in 15 min 46 s
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - none
    * - ci-4129792
      - 80,774
      - chain stitching and early sign-off

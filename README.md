@@ -17,62 +17,73 @@ eight banks along the north and south edges, logic in the band between them).
 ## Targets and results
 
 The RTL is frozen at the commit named in the section RTL freeze below. The
-layout figures come from runs place-80k, cts-80k and route-80k, which were
-built from the RTL before the freeze (the first full pass). The bench,
-coverage and mutant figures are those of the frozen RTL (run freeze-bench).
-Every run is recorded in runs/.
+layout figures come from run route-82k, `make layout` on the RTL of commit
+7a9115b (the frozen RTL and one change after the freeze), unless a row names
+another run. Its detailed routing had not finished when these figures were
+taken, so timing is at global routing with estimated parasitics, and the
+project's layout checks ran on the global-route database and its netlist. The
+bench, coverage and mutant figures are those of run freeze-bench, repeated on
+7a9115b with the same results. Every run is recorded in runs/.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup slack, SS, 5% OCV | met after routing | -30.1 ps (65 endpoints) at global route, propagated clocks; routed timing not yet measured | route-80k |
-| clk_link setup slack | met after routing | +335 ps at global route | route-80k |
-| hold, SS and FF | met after routing | +1.9 ps at FF at global route | route-80k |
-| clk_core clock tree | 350 ps insertion, 80 ps skew | 370.7 ps and 343.8 ps (81.3 ps without the OCC's five own flops), placement estimates | cts-80k |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 187.4 ps and 159.6 ps (14.0 ps without the OCC's flops) | cts-80k |
-| cells | about 48,000 placed | 80,774 synthesized, 95,573 placed after the trees and repair, without taps and macros | route-80k |
-| core outline | 1.5:1, 56% utilization | core 216.27 x 144.18 um at 55.8% of the area outside the macros; die 218.43 x 146.34 um (31,965 um2) | place-80k |
-| SLVT share | at most 35% | 22.9% of standard cells | cts-80k |
-| routing | no overflow, no violation | no global overflow on M2 to M7; detailed routing not finished | route-80k |
+| clk_core setup slack, SS, 5% OCV | met after routing | -0.7 ps (3 endpoints, TNS -1.2 ps) at global route | route-82k |
+| clk_link setup slack | met after routing | +366.6 ps at global route | route-82k |
+| hold, SS and FF | met after routing | -19.6 ps at FF at global route, on scan links; the ECO stages after detailed routing repair it | route-82k |
+| clk_core clock tree | 350 ps insertion, 80 ps skew | 357.0 ps and 330.0 ps, placement estimates; the OCC's five own flops clock at 27 ps, all other pins from 288.6 ps (macros) | route-82k |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 181.9 ps and 153.9 ps, the OCC's five flops at 28 ps | route-82k |
+| cells | about 48,000 placed | 81,722 synthesized, 91,322 placed after the trees and repair, without taps and macros | route-82k |
+| core outline | 1.5:1, 56% utilization | core 216.70 x 144.45 um at 56.0% of the area outside the macros; die 218.86 x 146.61 um (32,087 um2) | route-82k |
+| SLVT share | at most 35% | 22.7% of standard cells | route-82k |
+| routing | no overflow, no violation | no global overflow on M2 to M7; detailed routing at 441 violations after 12 passes, still running at this landing | route-82k |
 | link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | freeze-bench, test=workload |
 | packer_in, packer_out words a core cycle | at least 0.99 | 1.000, 0.9915 | freeze-bench, test=workload |
-| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | `scripts/check_itp_latency.sh` on the frozen RTL |
+| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | `scripts/check_itp_latency.sh` on 7a9115b |
 | bench | 12 runs at most, under 40 s | 12 runs pass, 27.3 s of simulation | freeze-bench |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | freeze-bench |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | freeze-bench |
-| scan shift | every chain at its described length | 16 chains pass on the netlists of cts-80k | cts-80k |
-| OCC simulation | programmed pulses, no short pulse, clean return | 384 runs pass | `scripts/occ_sim/occ_sim.sh` on the frozen RTL |
-| four-state reset | no control output unknown after reset | fails on the cts-80k netlists: `pk_out_tlast` had no reset, which the frozen RTL adds | cts-80k |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | freeze-bench, and `make coverage` on 7a9115b |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | freeze-bench, and `make mutants` on 7a9115b |
+| scan shift | every chain at its described length | 16 chains pass on the global-route netlist | route-82k |
+| OCC simulation | programmed pulses, no short pulse, clean return | 384 runs pass | `scripts/occ_sim/occ_sim.sh` on 7a9115b |
+| four-state reset | no control output unknown after reset | passes on the global-route netlist (all ten control outputs known) | route-82k |
+| gate-level bench | every run on both netlists, from random and all-ones starts | 24 of 24 items pass on the synthesized and the global-route netlist (`signoff run --only gatesim`) | route-82k |
+| logic checks | size, structure, crossings, equiv, rtl | size and equiv pass on the global-route database; structure and crossings pass after the fixes of commit 76fccf5; rtl fails (listed in `signoff/pending`) | route-82k |
 | protocol models | complete within 5 minutes, no error | messages in 246 s, pipeline in 160 s, no error | make model on the frozen RTL |
-| static IR drop, power, DRC, LVS, timing at every corner and mode | `signoff run` | not run yet on a routed database | |
+| static IR drop, power, DRC, LVS, timing at every corner and mode | `signoff run` | not run: they need the routed database | |
 
 ## Status
 
-The design is not signed off. The first full pass has built the clock trees
-and routed the design globally with no overflow. Its detailed routing was
-still running at this landing (55,509 violations after the first of its
-passes), so no GDS and no full `signoff run` exist yet.
+The design is not signed off. Run route-82k has built the frozen RTL to
+global routing with no overflow and clk_core within 1 ps, and its detailed
+routing was still converging at this landing (441 violations after 12
+passes, most of them in ring control's cells west of the middle of the band).
+No GDS and no full `signoff run` exist yet.
 
 Closed: the specification (doc/), the protocol models, the bench with 99%
 line coverage, the whole RTL at full size with all 22 macros behind their
 wrappers, the SDC of each mode, the flow from synthesis to GDS
-(`make layout`), the project's own checks with their bad inputs
-(`make own-checks`, `make own-tests`), and `make signoff`, which builds
-everything from a clean checkout and runs the whole sign-off and those checks.
+(`make layout`) with ECO stages for hold after detailed routing, the
+project's own checks with their bad inputs (`make own-checks`,
+`make own-tests`), and `make signoff`, which builds everything from a clean
+checkout and runs the whole sign-off and those checks.
 
 Open:
 
-- Detailed routing of route-80k, then the whole `signoff run` in all three
-  modes at every corner with the bump feed points, and the project's checks on
-  the routed netlist. Every miss then goes into `signoff/pending`.
-- The layout of the frozen RTL: its pipelining (see RTL freeze) gave 38.6 ps
-  of clk_core slack at placement where the first pass had 2.7 ps, and the
-  first pass still misses by 30 ps at global route.
-- The clk_core tree misses both targets: 487 register clock pins arrive
-  after 350 ps, mostly east of the middle, and each OCC's five own flops
-  (trigger synchronizer, pulse counter and gate enable) clock at 27 ps, ahead
-  of the gate.
-- The design is about 1.7 times the estimate of 48,000 cells, and 95,600
-  after the trees and repair (4,009 hold buffers in functional mode, 2,252 in
+- Detailed routing of route-82k, the ECO stages and the final stage, then
+  the whole `signoff run` in all three modes at every corner with the bump
+  feed points, and the project's checks on the final netlist. Every miss then
+  goes into `signoff/pending`.
+- Detailed routing converges slowly in one region: ring control's cells at x
+  20 to 60 um, y 60 to 100 um held 1,600 of the 1,852 violations after the
+  fifth pass, and the later passes there ran on one thread, 9 to 14 minutes
+  each. Pin density there is like the rest of the band (about 2,000 to 2,400
+  pins per 100 um2), so wiring demand is the likely cause; not yet traced.
+- The signoff rtl check pairs registers by name, and synthesis names the bits
+  of unpacked arrays of vectors in the other order (see `signoff/pending`).
+- The clk_core tree misses both targets: the latest pins arrive at 357 ps,
+  and each OCC's five own flops (trigger synchronizer, pulse counter and gate
+  enable) clock at 27 ps, ahead of the gate.
+- The design is about 1.7 times the estimate of 48,000 cells, and 91,300
+  after the trees and repair (4,451 hold buffers in functional mode, 2,091 in
   shift). Going further needs a change of architecture, for example ring
   state in a register-file macro, and that change needs a review.
 - The bench's known weaknesses and the surviving mutants, with their
@@ -131,6 +142,11 @@ Changes after the freeze, each with its reason, are listed in
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst): so far one, commit 7a9115b, which
 loads `pk_out_tlast` only with a word because the four-state reset
 simulation still found it unknown on the frozen RTL's netlist.
+
+The die outline that the 56% starting utilization gives for this RTL is
+218.86 x 146.61 um, 32,087 um2, with the core at 216.70 x 144.45 um (run
+route-82k, read from its global-route database). The sign-off figure
+die_area_um2 comes with the first full `signoff run`, which has not run yet.
 
 ## Documents
 
