@@ -57,6 +57,11 @@ found no site within the legalizer's default window. The stages now retry in
 a window of 100 by 50 um, which placed them 35.3 um from where repair had put
 them at most. Global routing needed the same retry.
 
+``route_82k_placed.png`` shows its detailed placement. Below the northern
+row, three register files reach into the band: the context and receive-state
+files at x 63 to 75 um, y 86.6 to 103.4 um, and the retry records at x 151.9
+to 160.2 um, y 69.8 to 103.4 um, so the band is narrower there.
+
 Global routing converged with no overflow; usage M2 55.1%, M3 53.7%, M4
 46.6%, M5 26.3%, M6 38.2%, M7 7.1%.
 
@@ -78,9 +83,10 @@ ring control's cells at x 20 to 60 um, y 60 to 100 um (end-of-line keep-out
 882, shorts 465, end-of-line spacing 201, metal spacing 168, cut spacing 114;
 M2 781, M3 515, M4 341). The later passes there used about one thread: their
 CPU time equals their elapsed time. Pins per 100 um2 in that region (2,000 to
-2,460) are like the rest of the band, so wiring demand is the likely cause;
-the congestion there was not yet traced. The routing was still running at
-this record.
+2,460) are like the rest of the band. The region lies just west of the
+context and receive-state files, where the band narrows, so wiring demand
+around them is the likely cause; the congestion there was not yet traced.
+The routing was still running at this record.
 
 Checks on the global-route database
 -----------------------------------

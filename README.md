@@ -9,10 +9,12 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Placed layout](runs/placed.png)
+![Placed layout](runs/route_82k_placed.png)
 
-The picture is the placed database of run place-80k (macros in two rows of
-eight banks along the north and south edges, logic in the band between them).
+The picture is the detailed placement of run route-82k (macros in two rows of
+eight banks along the north and south edges, logic in the band between them;
+green LVT, blue RVT and orange SLVT cells, grey macros, hatched boxes the soft
+blockages over the channels).
 
 ## Targets and results
 
@@ -76,7 +78,9 @@ Open:
   20 to 60 um, y 60 to 100 um held 1,600 of the 1,852 violations after the
   fifth pass, and the later passes there ran on one thread, 9 to 14 minutes
   each. Pin density there is like the rest of the band (about 2,000 to 2,400
-  pins per 100 um2), so wiring demand is the likely cause; not yet traced.
+  pins per 100 um2); it lies just west of the two register files that reach
+  down into the band at x 63 to 75 um, so wiring demand around them is the
+  likely cause; not yet traced.
 - The signoff rtl check pairs registers by name, and synthesis names the bits
   of unpacked arrays of vectors in the other order (see `signoff/pending`).
 - The clk_core tree misses both targets: the latest pins arrive at 357 ps,
