@@ -77,8 +77,11 @@ Detailed routing
 
 Iterations at 12 threads, violations after each: 53,947 (25 minutes),
 18,684, 17,297 (16 minutes), 4,420 (12 minutes), 2,500, 1,852, 1,519, 1,242,
-980 (5 to 6 minutes each), 869, 630 (9 minutes), 441 (14 minutes). Peak
-memory 30.7 GB. After the fifth pass 1,600 of the 1,852 violations lay in
+980 (5 to 6 minutes each), 869, 630 (9 minutes), 441 (14 minutes), 333
+(17 minutes), 318 (18 minutes). Peak memory 30.7 GB. The run was stopped
+during its fourteenth pass, 2 hours 52 minutes in: its last pass removed 15
+violations in 18 minutes, and its memory was needed for the trial below.
+After the fifth pass 1,600 of the 1,852 violations lay in
 ring control's cells at x 20 to 60 um, y 60 to 100 um (end-of-line keep-out
 882, shorts 465, end-of-line spacing 201, metal spacing 168, cut spacing 114;
 M2 781, M3 515, M4 341). The later passes there used about one thread: their
@@ -86,7 +89,6 @@ CPU time equals their elapsed time. Pins per 100 um2 in that region (2,000 to
 2,460) are like the rest of the band. The region lies just west of the
 context and receive-state files, where the band narrows, so wiring demand
 around them is the likely cause; the congestion there was not yet traced.
-The routing was still running at this record.
 
 Checks on the global-route database
 -----------------------------------

@@ -21,8 +21,8 @@ blockages over the channels).
 The RTL is frozen at the commit named in the section RTL freeze below. The
 layout figures come from run route-82k, `make layout` on the RTL of commit
 7a9115b (the frozen RTL and one change after the freeze), unless a row names
-another run. Its detailed routing had not finished when these figures were
-taken, so timing is at global routing with estimated parasitics, and the
+another run. Its detailed routing did not finish (it was stopped at 318
+violations after 13 passes), so timing is at global routing with estimated parasitics, and the
 project's layout checks ran on the global-route database and its netlist. The
 bench, coverage and mutant figures are those of run freeze-bench, repeated on
 7a9115b with the same results. Every run is recorded in runs/.
@@ -37,7 +37,7 @@ bench, coverage and mutant figures are those of run freeze-bench, repeated on
 | cells | about 48,000 placed | 81,722 synthesized, 91,322 placed after the trees and repair, without taps and macros | route-82k |
 | core outline | 1.5:1, 56% utilization | core 216.70 x 144.45 um at 56.0% of the area outside the macros; die 218.86 x 146.61 um (32,087 um2) | route-82k |
 | SLVT share | at most 35% | 22.7% of standard cells | route-82k |
-| routing | no overflow, no violation | no global overflow on M2 to M7; detailed routing at 441 violations after 12 passes, still running at this landing | route-82k |
+| routing | no overflow, no violation | no global overflow on M2 to M7; detailed routing stopped at 318 violations after 13 passes (2 h 52 min) | route-82k |
 | link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | freeze-bench, test=workload |
 | packer_in, packer_out words a core cycle | at least 0.99 | 1.000, 0.9915 | freeze-bench, test=workload |
 | ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | `scripts/check_itp_latency.sh` on 7a9115b |
@@ -55,9 +55,10 @@ bench, coverage and mutant figures are those of run freeze-bench, repeated on
 ## Status
 
 The design is not signed off. Run route-82k has built the frozen RTL to
-global routing with no overflow and clk_core within 1 ps, and its detailed
-routing was still converging at this landing (441 violations after 12
-passes, most of them in ring control's cells west of the middle of the band).
+global routing with no overflow and clk_core within 1 ps. Its detailed
+routing converged too slowly to finish and was stopped at 318
+violations after 13 passes, most of them in ring control's cells in the west
+of the band.
 No GDS and no full `signoff run` exist yet.
 
 Closed: the specification (doc/), the protocol models, the bench with 99%
@@ -76,8 +77,8 @@ Open:
   goes into `signoff/pending`.
 - Detailed routing converges slowly in one region: ring control's cells at x
   20 to 60 um, y 60 to 100 um held 1,600 of the 1,852 violations after the
-  fifth pass, and the later passes there ran on one thread, 9 to 14 minutes
-  each. Pin density there is like the rest of the band (about 2,000 to 2,400
+  fifth pass, and the later passes there ran on about one thread, 9 to 18
+  minutes each. Pin density there is like the rest of the band (about 2,000 to 2,400
   pins per 100 um2); it lies just west of the two register files that reach
   down into the band at x 63 to 75 um, so wiring demand around them is the
   likely cause; not yet traced.
