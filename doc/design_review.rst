@@ -109,7 +109,9 @@ that the README names.
      - At most two comparator delays a cycle in the three-cycle pick loop.
      - placed timing of the scheduler: +6.8 ps at worst in place-80k, and
        +384 ps at a trial placement of the frozen RTL (record of the RTL
-       freeze); routed timing open
+       freeze); at global routing in route-82k the 20 worst clk_core paths
+       end in ring control and the receive engine, and the only scheduler
+       endpoint among them has +46.8 ps; timing after detailed routing open
    * - R13
      - A two-entry egress skid buffer cannot hold the reads in flight when the
        packer drops ``pk_out_tready``.
