@@ -185,19 +185,32 @@ instances with taps, without macros.
      - route_80k.rst
    * - route-82k
      - 81,722
-     - global routing; detailed routing running (441 violations after its
-       twelfth pass)
+     - global routing; detailed routing stopped at 318 violations after its
+       thirteenth pass
      - -0.7
      - +367
      - -1.2
      - -19.6 (FF)
      - 0
-     - not finished
+     - 318 after 13 passes
      - 25,322
      - 96,935
      - route_82k.rst
+   * - trial-routability
+     - 81,722
+     - detailed routing, first pass; routability-driven global placement,
+       not adopted
+     - +6.8
+     - +390
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 54,481 after the first pass
+     -
+     -
+     - trial_routability.rst
    * - freeze-bench
-     - 
+     -
      - bench, coverage and mutants on the frozen RTL (commit 44b5c7d)
      -
      -

@@ -81,7 +81,10 @@ Open:
   minutes each. Pin density there is like the rest of the band (about 2,000 to 2,400
   pins per 100 um2); it lies just west of the two register files that reach
   down into the band at x 63 to 75 um, so wiring demand around them is the
-  likely cause; not yet traced.
+  likely cause; not yet traced. Routability-driven global placement did not
+  help: its estimate does not single out the region, it inflated 0.02% of
+  the cell area, and the first routing pass had as many violations (run
+  trial-routability).
 - The signoff rtl check pairs registers by name, and synthesis names the bits
   of unpacked arrays of vectors in the other order (see `signoff/pending`).
 - The clk_core tree misses both targets: the latest pins arrive at 357 ps,
