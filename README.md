@@ -22,16 +22,18 @@ The RTL is frozen at the commit named in the section RTL freeze below. The
 layout figures come from run route-82k, `make layout` on the RTL of commit
 7a9115b (the frozen RTL and one change after the freeze), unless a row names
 another run. Its detailed routing did not finish (it was stopped at 318
-violations after 13 passes), so timing is at global routing with estimated parasitics, and the
-project's layout checks ran on the global-route database and its netlist. The
-bench, coverage and mutant figures are those of run freeze-bench, repeated on
-7a9115b with the same results. Every run is recorded in runs/.
+violations after 13 passes), so timing is at global routing with estimated
+parasitics, and the project's layout checks ran on the global-route database
+and its netlist. The bench, coverage and mutant figures are those of run
+freeze-bench; on 7a9115b the bench passed again with the same throughput
+figures, and coverage and mutants gave the same percentages. Every run is
+recorded in runs/.
 
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core setup slack, SS, 5% OCV | met after routing | -0.7 ps (3 endpoints, TNS -1.2 ps) at global route | route-82k |
 | clk_link setup slack | met after routing | +366.6 ps at global route | route-82k |
-| hold, SS and FF | met after routing | -19.6 ps at FF at global route, on scan links; the ECO stages after detailed routing repair it | route-82k |
+| hold, SS and FF | met after routing | -19.6 ps at FF at global route, on scan links; the ECO stages after detailed routing are to repair it, and have not yet run on a routed database | route-82k |
 | clk_core clock tree | 350 ps insertion, 80 ps skew | 357.0 ps and 330.0 ps, placement estimates; the OCC's five own flops clock at 27 ps, all other pins from 288.6 ps (macros) | route-82k |
 | clk_link clock tree | 350 ps insertion, 80 ps skew | 181.9 ps and 153.9 ps, the OCC's five flops at 28 ps | route-82k |
 | cells | about 48,000 placed | 81,722 synthesized, 91,322 placed after the trees and repair, without taps and macros | route-82k |
@@ -56,10 +58,9 @@ bench, coverage and mutant figures are those of run freeze-bench, repeated on
 
 The design is not signed off. Run route-82k has built the frozen RTL to
 global routing with no overflow and clk_core within 1 ps. Its detailed
-routing converged too slowly to finish and was stopped at 318
-violations after 13 passes, most of them in ring control's cells in the west
-of the band.
-No GDS and no full `signoff run` exist yet.
+routing converged too slowly to finish and was stopped at 318 violations
+after 13 passes, most of them in ring control's cells in the west of the
+band. No GDS and no full `signoff run` exist yet.
 
 Closed: the specification (doc/), the protocol models, the bench with 99%
 line coverage, the whole RTL at full size with all 22 macros behind their
@@ -78,8 +79,8 @@ Open:
 - Detailed routing converges slowly in one region: ring control's cells at x
   20 to 60 um, y 60 to 100 um held 1,600 of the 1,852 violations after the
   fifth pass, and the later passes there ran on about one thread, 9 to 18
-  minutes each. Pin density there is like the rest of the band (about 2,000 to 2,400
-  pins per 100 um2); it lies just west of the two register files that reach
+  minutes each. Pin density there is like the rest of the band (about 2,000
+  to 2,400 pins per 100 um2); it lies just west of the two register files that reach
   down into the band at x 63 to 75 um, so wiring demand around them is the
   likely cause; not yet traced. Routability-driven global placement did not
   help: its estimate does not single out the region, it inflated 0.02% of
@@ -125,10 +126,10 @@ bad input that must fail.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
 | `make coverage` | the coverage check of `signoff` |
-| `make layout` | every stage from synthesis to the final database, netlist and GDS in `build/final` |
+| `make layout` | every stage from synthesis through detailed routing and the ECO stages for hold to the final database, netlist and GDS in `build/final` |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share and utilization on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject |
-| `make signoff` | `make layout`, the whole `signoff run`, then the own checks and their tests; takes hours |
+| `make signoff` | `make layout`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; takes hours. `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models, outside CI |
 
 `build/` holds every result and is not committed. A check of the project's
