@@ -123,19 +123,19 @@ $(BUILD)/keys/pdn.key: $(BUILD)/3_macro_place.odb $(FLOW)/pdn.tcl $(COMMON)
 $(BUILD)/keys/scan_swap.key: $(BUILD)/4_pdn.odb $(FLOW)/scan_swap.tcl $(COMMON)
 $(BUILD)/keys/global_place.key: $(BUILD)/5_scan_swap.odb $(FLOW)/global_place.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/scan_stitch.key: $(BUILD)/6_global_place.odb $(FLOW)/scan_stitch.tcl $(COMMON)
-$(BUILD)/keys/detail_place.key: $(BUILD)/7_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/report_placed.tcl \
+$(BUILD)/keys/detail_place.key: $(BUILD)/7_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/padding.tcl $(FLOW)/report_placed.tcl \
 	$(FLOW)/layout_image.py $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 
-$(BUILD)/keys/cts.key: $(BUILD)/8_detail_place.odb $(FLOW)/cts.tcl $(FLOW)/report_stage.tcl $(FLOW)/layout_image.py \
+$(BUILD)/keys/cts.key: $(BUILD)/8_detail_place.odb $(FLOW)/cts.tcl $(FLOW)/padding.tcl $(FLOW)/report_stage.tcl $(FLOW)/layout_image.py \
 	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/shift_hold.key: $(BUILD)/9_cts.odb $(FLOW)/test_hold.tcl $(FLOW)/report_stage.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/capture_hold.key: $(BUILD)/10_shift_hold.odb $(FLOW)/test_hold.tcl $(FLOW)/report_stage.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/global_route.key: $(BUILD)/11_capture_hold.odb $(FLOW)/global_route.tcl $(FLOW)/report_stage.tcl \
+$(BUILD)/keys/shift_hold.key: $(BUILD)/9_cts.odb $(FLOW)/test_hold.tcl $(FLOW)/padding.tcl $(FLOW)/report_stage.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/capture_hold.key: $(BUILD)/10_shift_hold.odb $(FLOW)/test_hold.tcl $(FLOW)/padding.tcl $(FLOW)/report_stage.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/global_route.key: $(BUILD)/11_capture_hold.odb $(FLOW)/global_route.tcl $(FLOW)/padding.tcl $(FLOW)/report_stage.tcl \
 	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/detail_route.key: $(BUILD)/12_global_route.odb $(FLOW)/detail_route.tcl $(COMMON)
-$(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(COMMON)
 

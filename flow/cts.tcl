@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 load_stage_corners 8_detail_place
+source [file dirname [info script]]/padding.tcl
 read_sdc_strict $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_clock_wire_rc

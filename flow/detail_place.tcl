@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 load_stage 7_scan_stitch
+source [file dirname [info script]]/padding.tcl
 read_sdc_strict $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

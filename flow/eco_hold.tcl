@@ -12,6 +12,7 @@ set mode $::env(HOLD_MODE)
 set stages {func {13_detail_route 14_eco_func} shift {14_eco_func 15_eco_shift} capture {15_eco_shift 16_eco_capture}}
 lassign [dict get $stages $mode] from to
 load_stage_corners $from
+source [file dirname [info script]]/padding.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 read_mode_sdc $::env(SDC_[string toupper $mode])

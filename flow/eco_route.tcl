@@ -3,9 +3,10 @@ source [file dirname [info script]]/setup.tcl
 
 load_stage_corners 16_eco_capture
 log_step "detailed routing of the changed nets"
+# Bounded at eight passes, for the reason given in the detailed routing stage
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/17_eco_route_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter 8 -drc_report_iter_step 5 -verbose 1
 
 save_stage 17_eco_route
 

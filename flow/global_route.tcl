@@ -2,6 +2,7 @@
 source [file dirname [info script]]/setup.tcl
 
 load_stage_corners 11_capture_hold
+source [file dirname [info script]]/padding.tcl
 source $platform/setRC.tcl
 set_clock_wire_rc
 set_dont_use $dont_use_cells

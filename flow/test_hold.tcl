@@ -5,6 +5,7 @@ set mode $::env(HOLD_MODE)
 set stages {shift {9_cts 10_shift_hold} capture {10_shift_hold 11_capture_hold}}
 lassign [dict get $stages $mode] from to
 load_stage_corners $from
+source [file dirname [info script]]/padding.tcl
 source $platform/setRC.tcl
 set_clock_wire_rc
 set_dont_use $dont_use_cells
