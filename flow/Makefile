@@ -7,7 +7,9 @@ FINAL ?= $(ROOT)/build/final
 NUM_CORES ?= 8
 export NUM_CORES
 # Detailed routing runs alone at the end of the flow, so it takes more threads;
-# the count is pinned so that a run repeats exactly.
+# the count is pinned so that a run repeats exactly. The routing targets set it
+# as private, since a target's variable otherwise passes to every stage that it
+# depends on.
 ROUTE_CORES ?= 12
 
 RTL_FILES ?= $(ROOT)/rtl/usb_ep_pkg.sv $(filter-out %/usb_ep_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
@@ -88,7 +90,7 @@ $(BUILD)/11_capture_hold.odb: $(BUILD)/keys/capture_hold.key
 	$(call stage,test_hold,HOLD_MODE=capture)
 $(BUILD)/12_global_route.odb: $(BUILD)/keys/global_route.key
 	$(call stage,global_route)
-$(BUILD)/13_detail_route.odb: NUM_CORES = $(ROUTE_CORES)
+$(BUILD)/13_detail_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/13_detail_route.odb: $(BUILD)/keys/detail_route.key
 	$(call stage,detail_route)
 $(BUILD)/14_eco_func.odb: $(BUILD)/keys/eco_func.key
@@ -97,7 +99,7 @@ $(BUILD)/15_eco_shift.odb: $(BUILD)/keys/eco_shift.key
 	$(call stage,eco_hold,HOLD_MODE=shift)
 $(BUILD)/16_eco_capture.odb: $(BUILD)/keys/eco_capture.key
 	$(call stage,eco_hold,HOLD_MODE=capture)
-$(BUILD)/17_eco_route.odb: NUM_CORES = $(ROUTE_CORES)
+$(BUILD)/17_eco_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/17_eco_route.odb: $(BUILD)/keys/eco_route.key
 	$(call stage,eco_route)
 $(FINAL)/usb_ep_engine.gds: $(BUILD)/keys/final.key
