@@ -3,7 +3,11 @@ Layout of the frozen RTL: run route-82k
 
 Run ``route-82k`` is ``make layout`` from an empty build folder on the RTL of
 commit 7a9115b (the frozen RTL with ``pk_out_tlast`` loaded only with a
-word), with the flow's stages at 8 threads and detailed routing at 12. Its
+word). Detailed routing ran at 12 threads, and so did shift hold, capture
+hold and global routing, restarted after the legalization retry: make passed
+the routing targets' thread count to the stages that they depend on (private
+since commit 81d0323). The log of the earlier stages was not kept, so their
+thread count is not known. Its
 stages after detailed routing changed within the run: the legalization retry
 (commits 21e59fd, 0a7ec8b), the ECO stages (4c3f0b3) and the clock port
 renaming of the final stage (76fccf5) were added while it ran, each before
@@ -15,7 +19,7 @@ Placement to global routing
 
 81,722 synthesized cells (80,774 in place-80k); 82,923 placed standard cells
 without taps after detailed placement, 91,322 after the trees, the three
-hold repairs and the repair at global routing. Stage times at 8 threads:
+hold repairs and the repair at global routing. Stage times:
 synthesis 203 s, placement stages 5 minutes, clock trees 5 minutes, shift hold
 3 minutes, capture hold 2 minutes, global routing with repair 9 minutes.
 
