@@ -139,7 +139,7 @@ $(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(
 $(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(COMMON)
+$(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
 
 # The synthesis key also holds the cells that synthesis may not use
 $(BUILD)/keys/synth.key: KEY_TEXT = $(DONT_USE)

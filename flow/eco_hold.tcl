@@ -1,4 +1,4 @@
-# ECO after detailed routing: hold repair in one mode, on extracted parasitics
+# ECO after detailed routing: setup in func, and hold in one mode, on extracted parasitics
 #
 # Global routing repairs hold in func only, and its final reroute moves the
 # clock wires, so the routed block can miss hold at FF, mostly on the scan
@@ -31,7 +31,7 @@ log_step "timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# What each net connects, and where, before the repair
+# What each net connects, through which cells, and where, before the repair
 proc net_signatures {} {
   set signatures [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -39,7 +39,7 @@ proc net_signatures {} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+      lappend terms "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
     }
     dict set signatures [$net getName] [lsort $terms]
   }
@@ -48,6 +48,12 @@ proc net_signatures {} {
 set before [net_signatures]
 
 global_route -start_incremental
+
+# Repair setup in func first, as hold buffers then see the final gates
+if {$mode eq "func"} {
+  log_step "repairing setup"
+  repair_timing -setup -repair_tns 100
+}
 log_step "repairing $mode hold at both corners"
 repair_timing -hold -hold_margin $hold_margin_ps
 if {[catch {detailed_placement} message]} {
@@ -56,7 +62,7 @@ if {[catch {detailed_placement} message]} {
 }
 check_placement -verbose
 
-# Take the wires off every net whose pins changed or moved
+# Take the wires off every net whose pins changed, moved or were resized
 set after [net_signatures]
 set changed 0
 dict for {name terms} $after {

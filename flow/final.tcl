@@ -38,6 +38,11 @@ write_def $final/usb_ep_engine.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $final/usb_ep_engine.v
 log_step "wrote the final database, DEF and netlist"
 
+# Draw the routed layout
+set ::env(IMAGE_DEF) $final/usb_ep_engine.def
+set ::env(IMAGE_PNG) $final/usb_ep_engine.png
+exec klayout -zz -r [file dirname [info script]]/routed_image.py >@ stdout 2>@ stderr
+
 # Stream out: the kit's cells from its GDS, the macros as black boxes
 set lyt $final/klayout.lyt
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
