@@ -49,10 +49,13 @@ set before [net_signatures]
 
 global_route -start_incremental
 
-# Repair setup in func first, as hold buffers then see the final gates
+# Repair setup in func first, as hold buffers then see the final gates. Buffer
+# removal is left out: its estimate rebuilds a net's tree from the global
+# routes, which failed on the routed database (RSZ-0074, and a crash in
+# getPinGridPositions without the incremental router).
 if {$mode eq "func"} {
   log_step "repairing setup"
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
 }
 log_step "repairing $mode hold at both corners"
 repair_timing -hold -hold_margin $hold_margin_ps
