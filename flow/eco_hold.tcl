@@ -49,13 +49,14 @@ set before [net_signatures]
 
 global_route -start_incremental
 
-# Repair setup in func first, as hold buffers then see the final gates. Buffer
-# removal is left out: its estimate rebuilds a net's tree from the global
-# routes, which failed on the routed database (RSZ-0074, and a crash in
-# getPinGridPositions without the incremental router).
+# Repair setup in func first, as hold buffers then see the final gates. The
+# 20 ps margin covers the changed nets, whose parasitics are estimated until
+# they are routed. Buffer removal is left out: its estimate rebuilds a net's
+# tree from the global routes, which failed on the routed database (RSZ-0074,
+# and a crash in getPinGridPositions without the incremental router).
 if {$mode eq "func"} {
   log_step "repairing setup"
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 }
 log_step "repairing $mode hold at both corners"
 repair_timing -hold -hold_margin $hold_margin_ps
