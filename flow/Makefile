@@ -24,7 +24,7 @@ TIME = /usr/bin/time -f '%e s, peak %M kB'
 SIGNOFF_CONFIG ?= $(ROOT)/signoff/usb_ep_engine.toml
 SHELL = /bin/bash
 
-.PHONY: all synth floorplan place cts route final ci checks early check-floorplan-test times clean FORCE
+.PHONY: all synth floorplan place cts route eco final ci checks early check-floorplan-test times clean FORCE
 all: place
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/4_pdn.odb
@@ -34,7 +34,11 @@ place: $(BUILD)/8_detail_place.odb
 	  grep -E '^(PASS|FAIL|check_floorplan:)'; grep -q '^check_floorplan: .* 0 failed' $(BUILD)/logs/check_floorplan_placed.log
 
 cts: $(BUILD)/11_capture_hold.odb
-route: $(BUILD)/17_eco_route.odb
+route: $(BUILD)/13_detail_route.odb
+# The ECO stages after detailed routing, outside the path to the final stage:
+# on route-screen's routed database the ECO route's first pass reported 1.5
+# million violations at 30%, so the final stage takes the detailed route.
+eco: $(BUILD)/17_eco_route.odb
 final: $(FINAL)/usb_ep_engine.gds
 
 # CI: the stages through chain stitching, then every check even after one fails
@@ -139,7 +143,7 @@ $(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(
 $(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
+$(BUILD)/keys/final.key: $(BUILD)/13_detail_route.odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
 
 # The synthesis key also holds the cells that synthesis may not use
 $(BUILD)/keys/synth.key: KEY_TEXT = $(DONT_USE)

@@ -209,6 +209,20 @@ instances with taps, without macros.
      -
      -
      - trial_routability.rst
+   * - ci-be72b29
+     - 81,722
+     - CI (.ci/run) on a clean clone with an empty HOME, with the density
+       screen in global placement: passed in 17 min 36 s, beside detailed
+       routing
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - none
    * - freeze-bench
      -
      - bench, coverage and mutants on the frozen RTL (commit 44b5c7d)
