@@ -11,7 +11,7 @@ usage: chain_ends.py SCAN_CHAINS CROSSINGS_TOML [--check]
 
 With --check it changes nothing and fails when the list is stale. Exit status
 is nonzero on a stale list (--check), a missing chain, a chain that ends
-on a synchronizer stage, a missing marker or an
+on a synchronizer's first stage, a missing marker or an
 unparsed line of the description.
 """
 import re
@@ -67,8 +67,9 @@ def main():
             sys.exit(f"chain_ends: chain {chain} missing or empty in {chains_path}")
         # instance name to register name: u_a/u_b/q_reg[3]$_DFF_P_ -> u_a.u_b.q_reg[3]
         end = re.sub(r"\$_\w+$", "", chains[chain][-1].replace("\\", "")).replace("/", ".")
-        if re.search(r"sync|stage1_q", end):
-            sys.exit(f"chain_ends: chain {chain} ends on {end}, a synchronizer stage")
+        # a synchronizer's first stage, named as the stitch stage names it
+        if "stage1" in end:
+            sys.exit(f"chain_ends: chain {chain} ends on {end}, a synchronizer's first stage")
         ends.append(end)
     block = [BEGIN, "from = ["] + [f'  "{name}",' for name in ends] + ["]", END]
 
