@@ -60,7 +60,7 @@ check-clock_tree:
 check-slvt:
 	LAYOUT_DB=$(FINAL_DB) openroad -no_init -exit scripts/check_slvt.tcl
 check-utilization:
-	PLACED_DB=$(FINAL_DB) openroad -no_init -exit scripts/check_floorplan.tcl
+	PLACED_DB=$(FINAL_DB) START_DB=build/flow/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 own-checks:
 	@mkdir -p build/own
@@ -68,9 +68,9 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory check-$$check > build/own/$$check.log 2>&1; then \
-	    grep -E '^(PASS|FAIL)' build/own/$$check.log | tail -20; \
+	    grep -E '^(PASS|FAIL)|: (PASS|FAIL)' build/own/$$check.log | tail -20; \
 	  else \
-	    grep -E '^(PASS|FAIL)' build/own/$$check.log | tail -20; \
+	    grep -E '^(PASS|FAIL)|: (PASS|FAIL)' build/own/$$check.log | tail -20; \
 	    if grep -q "^$$check " signoff/pending 2>/dev/null; then listed="$$listed $$check"; else failed="$$failed $$check"; fi; \
 	  fi; \
 	done; \
@@ -86,7 +86,7 @@ own-tests:
 	scripts/occ_sim/occ_sim_test.sh || failed="$$failed occ_sim"; \
 	scripts/check_itp_latency_test.sh || failed="$$failed itp_latency"; \
 	scripts/check_layout_scripts_test.sh $(FINAL_DB) || failed="$$failed clock_tree,slvt"; \
-	scripts/check_floorplan_test.sh $(FINAL_DB) || failed="$$failed utilization"; \
+	START_DB=build/flow/2_floorplan.odb scripts/check_floorplan_test.sh $(FINAL_DB) || failed="$$failed utilization"; \
 	scripts/chain_ends_test.sh || failed="$$failed chain_ends"; \
 	if [ -n "$$failed" ]; then echo "== own tests failed:$$failed"; exit 1; fi; \
 	echo "== own tests passed"

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Floorplan check on the placed design and on a broken copy of it
+# START_DB names the floorplan database when it is not beside the placed one.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 placed=${1:?placed database}
+start=${START_DB:-$(dirname "$placed")/2_floorplan.odb}
 work=$(dirname "$placed")/check_floorplan_test
 mkdir -p "$work"
 passed=0
@@ -11,7 +13,7 @@ failed=0
 
 # Start the check on the placed design, which must pass
 echo "== check_floorplan on $placed"
-PLACED_DB=$placed openroad -no_init -exit "$root/scripts/check_floorplan.tcl" > "$work/good.log" 2>&1 &
+PLACED_DB=$placed START_DB=$start openroad -no_init -exit "$root/scripts/check_floorplan.tcl" > "$work/good.log" 2>&1 &
 good=$!
 
 # Build the flipped-bank case and check it meanwhile, which must fail on the bank rows
@@ -19,7 +21,7 @@ echo "== check_floorplan on a copy with one bank flipped"
 if ! PLACED_DB=$placed BAD_DB=$work/flipped_bank.odb openroad -no_init -exit "$root/tests/cases/floorplan_flipped_bank.tcl" > "$work/flip.log" 2>&1; then
   bad_result="flipped bank: could not build the case (log in $work/flip.log)"
   failed=$((failed + 1))
-elif PLACED_DB=$work/flipped_bank.odb START_DB=$(dirname "$placed")/2_floorplan.odb \
+elif PLACED_DB=$work/flipped_bank.odb START_DB=$start \
      openroad -no_init -exit "$root/scripts/check_floorplan.tcl" > "$work/bad.log" 2>&1; then
   bad_result="flipped bank: check passed, but must fail"
   failed=$((failed + 1))
