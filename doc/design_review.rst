@@ -102,7 +102,10 @@ that the README names.
      - high
      - A clock gate in every macro wrapper; the power plan totals the power
        first; several source points a bump.
-     - sign-off power and drop on the routed design (open)
+     - sign-off power and drop on run route-screen: 76.5 mW (46.8 mW in the
+       macros), and a drop of 14.2% on VDD and 7.7% on VSS with the bump
+       points as sources, because the grid has no VDD via stack from M5 to M8
+       north of the band (open, see the plan's power section)
    * - R12
      - Three comparison levels a cycle take about 1,085 ps against 1,077 ps.
      - medium
@@ -111,7 +114,10 @@ that the README names.
        +384 ps at a trial placement of the frozen RTL (record of the RTL
        freeze); at global routing in route-82k the 20 worst clk_core paths
        end in ring control and the receive engine, and the only scheduler
-       endpoint among them has +46.8 ps; timing after detailed routing open
+       endpoint among them has +46.8 ps; on the routed design of
+       route-screen no failing setup path starts in the scheduler (its 298
+       failing endpoints are reached from the core reset, the register file
+       address and the receive engine)
    * - R13
      - A two-entry egress skid buffer cannot hold the reads in flight when the
        packer drops ``pk_out_tready``.

@@ -387,6 +387,42 @@ only. The drop limit is 3% of the supply on each rail. The requirements' stated
 macro figures are added by sign-off to the Liberty power, so the plan counts
 both.
 
+The first routed layout (run route-screen) gives the plan's result beside
+sign-off's figures. Sign-off's power comes from the workload run on the
+final netlist with extracted parasitics, and its drop from a static analysis
+at that power with each rail fed at its bump points. Both rest on the
+macros' stated power and typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - route-screen
+   * - macros
+     - 45.1 mW (stated power and clock edges)
+     - 46.8 mW
+   * - clock tree
+     - within 10 to 15 mW for flops, tree and logic
+     - 12.5 mW
+   * - flops and logic
+     - within 10 to 15 mW for flops, tree and logic
+     - 17.2 mW (flops 14.3 mW, logic 2.9 mW)
+   * - total
+     - about 60 mW
+     - 76.5 mW, with 3.2 mW of leakage in all
+   * - static drop, VDD
+     - under 3%
+     - 14.2%
+   * - static drop, VSS
+     - under 3%
+     - 7.7%
+
+The drop misses the plan because the grid as built has no via stack from
+the M5 straps to the M8 mesh for VDD north of the band, so the northern bank
+row and its strips are fed through the rails from the band (11 to 14%, the
+rest 2 to 4%). The macro grid's straps must be joined to the M8 mesh.
+
 Test
 ----
 

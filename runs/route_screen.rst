@@ -117,3 +117,63 @@ buffer's net) and, without the incremental router, crashed in
 left out. With a 20 ps margin the repair resized 118 cells and added three
 buffers and one clone (+20.2 ps estimated). Hold buffers: 298 in func, 264 in
 shift (-34.0 ps before) and 178 in capture (-16.1 ps before).
+
+The ECO route (``eco_route.tcl``) then routed the 4,051, 4,652 and 3,242 nets
+whose wires the three ECO stages had removed. Its first pass reported
+1,550,795 violations at 30% and 2,505,643 at 60%, against 57,126 after the
+first pass of the full detailed route, and was stopped 18 minutes in. The
+final stage now takes the detailed route, and the ECO stages stay as
+``make -C flow eco``. Why the router reports so many violations on a
+routed database is not yet traced.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` built the final stage from the
+detailed route and ran the whole ``signoff run`` (32 minutes at -j 8) and the
+project's checks. The verdict was SIGNOFF FAIL, since the misses were not yet
+listed; with them in ``signoff/pending`` a second ``signoff run`` of the same
+database gives the verdict below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - func setup -99.7 ps at SS (583 endpoints), capture setup -44.2 ps
+       (43); hold -30.9 ps (shift, SS, at ``scan_in[10]``), -20.8 ps at FF
+       in func and capture (37)
+   * - electrical
+     - 1,644 pins over 320 ps of slew at SS (worst 1.74 ns); four chain
+       inputs without a port buffer
+   * - clocks
+     - 62.5 ps of clock slew at TT against 60 ps, on four flops of the link
+       OCC
+   * - ir
+     - 14.2% on VDD, 7.7% on VSS
+   * - drc
+     - 54 markers of M6.W.2 on 66 of the 330 windows
+   * - lvs, routing
+     - 3 shorts; 25 rule violations and 4 shorts, all at the 26 that
+       detailed routing left
+   * - rtl
+     - open: 3,348 of 12,343 registers differ, by the naming of widened
+       memories
+   * - power
+     - 76.5 mW at the workload
+   * - the other 20 checks
+     - pass, among them gatesim (24 of 24), equiv, crossings (28), bench,
+       coverage (99.2%, 98.7%) and mutants (93.3%, 95%)
+
+The project's own checks on the final netlist and database pass but the
+clock tree check: scan shift through all 16 chains, the four-state reset,
+the OCC simulation (384 runs), ITP latency (3 link cycles), SLVT share
+(22.6%) and utilization (19 of 19). The clock tree check gives clk_core
+382.5 ps of insertion and 356.4 ps of skew, and clk_link 202.0 ps and
+174.2 ps. The chain end check (``scripts/chain_ends.py``) first stopped
+``make signoff``, as chain 14 ended on a synchronizer's last stage and the
+script rejected every name with ``sync`` in it; it now bars only first
+stages, as the stitch stage does.
+
+``route_screen_routed.png`` is the routed layout.

@@ -209,6 +209,19 @@ instances with taps, without macros.
      -
      -
      - trial_routability.rst
+   * - route-screen
+     - 81,722
+     - sign-off of the routed GDS (the detailed route; the ECO route did
+       not work), all three modes at SS, TT and FF
+     - -99.7
+     - +411
+     - -13,480
+     - -30.9 (shift, SS)
+     - 0
+     - 26 after 12 passes; 54 DRC markers
+     - 25,324
+     - 97,067
+     - route_screen.rst
    * - ci-be72b29
      - 81,722
      - CI (.ci/run) on a clean clone with an empty HOME, with the density

@@ -9,95 +9,98 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Placed layout](runs/route_82k_placed.png)
+![Routed layout](runs/route_screen_routed.png)
 
-The picture is the detailed placement of run route-82k (macros in two rows of
+The picture is the routed layout of run route-screen (macros in two rows of
 eight banks along the north and south edges, logic in the band between them;
-green LVT, blue RVT and orange SLVT cells, grey macros, hatched boxes the soft
-blockages over the channels).
+M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
+`flow/routed_image.py` in the final stage.
 
 ## Targets and results
 
 The RTL is frozen at the commit named in the section RTL freeze below. The
-layout figures come from run route-82k, `make layout` on the RTL of commit
-7a9115b (the frozen RTL and one change after the freeze), unless a row names
-another run. Its detailed routing did not finish (it was stopped at 318
-violations after 13 passes), so timing is at global routing with estimated
-parasitics, and the project's layout checks ran on the global-route database
-and its netlist. The bench, coverage and mutant figures are those of run
-freeze-bench; on 7a9115b the bench passed again with the same throughput
-figures, and coverage and mutants gave the same percentages. Every run is
-recorded in runs/.
+figures come from run route-screen: `make -C flow route` and then
+`make signoff SIGNOFF_ARGS=--record` in the checkout at commit 8e2b305, on the
+RTL of commit 7a9115b, with the stages keyed by content (runs/route_screen.rst).
+Its final database is the detailed route, as the ECO route after it did not
+work (see Status). The sign-off figures are those of `signoff run` in that
+`make signoff` (verdict SIGNOFF FAIL, as its misses were not yet listed), and
+runs/signoff.csv holds its main figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup slack, SS, 5% OCV | met after routing | -0.7 ps (3 endpoints, TNS -1.2 ps) at global route | route-82k |
-| clk_link setup slack | met after routing | +366.6 ps at global route | route-82k |
-| hold, SS and FF | met after routing | -19.6 ps at FF at global route, on scan links; the ECO stages after detailed routing are to repair it, and have not yet run on a routed database | route-82k |
-| clk_core clock tree | 350 ps insertion, 80 ps skew | 357.0 ps and 330.0 ps, placement estimates; the OCC's five own flops clock at 27 ps, all other pins from 288.6 ps (macros) | route-82k |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 181.9 ps and 153.9 ps, the OCC's five flops at 28 ps | route-82k |
-| cells | about 48,000 placed | 81,722 synthesized, 91,322 placed after the trees and repair, without taps and macros | route-82k |
-| core outline | 1.5:1, 56% utilization | core 216.70 x 144.45 um at 56.0% of the area outside the macros; die 218.86 x 146.61 um (32,087 um2) | route-82k |
-| SLVT share | at most 35% | 22.7% of standard cells | route-82k |
-| routing | no overflow, no violation | no global overflow on M2 to M7; detailed routing stopped at 318 violations after 13 passes (2 h 52 min) | route-82k |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | freeze-bench, test=workload |
-| packer_in, packer_out words a core cycle | at least 0.99 | 1.000, 0.9915 | freeze-bench, test=workload |
-| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | `scripts/check_itp_latency.sh` on 7a9115b |
-| bench | 12 runs at most, under 40 s | 12 runs pass, 27.3 s of simulation | freeze-bench |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | freeze-bench, and `make coverage` on 7a9115b |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | freeze-bench, and `make mutants` on 7a9115b |
-| scan shift | every chain at its described length | 16 chains pass on the global-route netlist | route-82k |
-| OCC simulation | programmed pulses, no short pulse, clean return | 384 runs pass | `scripts/occ_sim/occ_sim.sh` on 7a9115b |
-| four-state reset | no control output unknown after reset | passes on the global-route netlist (all ten control outputs known) | route-82k |
-| gate-level bench | every run on both netlists, from random and all-ones starts | 24 of 24 items pass on the synthesized and the global-route netlist (`signoff run --only gatesim`) | route-82k |
-| logic checks | size, structure, crossings, equiv, rtl | size and equiv pass on the global-route database; structure and crossings pass after the fixes of commit 76fccf5; rtl fails (listed in `signoff/pending`) | route-82k |
+| clk_core setup slack, SS, 5% OCV | met in every mode | func -99.7 ps (583 endpoints, 542 of them the core reset's fanout), capture -44.2 ps (43), shift +916.7 ps | route-screen, signoff |
+| clk_link setup slack | met | +410.7 ps in func at SS, from the flow's own extraction of the same database, which gives the signoff figure for clk_core | route-screen |
+| hold, SS, TT and FF | met in every mode | worst -30.9 ps (shift, SS, at `scan_in[10]`); func and capture -20.8 ps at FF (37 endpoints) | route-screen, signoff |
+| clk_core clock tree | 350 ps insertion, 80 ps skew | 382.5 ps and 356.4 ps; the OCC's five own flops clock ahead of its gate | route-screen, `make own-checks` |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 202.0 ps and 174.2 ps | route-screen, `make own-checks` |
+| clock slew | 60 ps | 62.5 ps at TT on four flops of the link OCC | route-screen, signoff |
+| signal slew | 320 ps | 1,644 pins over at SS (worst 1.74 ns, the bank write data) | route-screen, signoff |
+| cells | about 48,000 placed | 81,722 synthesized, 91,454 placed after the trees and repair, without taps and macros | route-screen, signoff |
+| core outline | 1.5:1, 56% utilization | core 216.70 x 144.45 um at 56.0% of the area outside the macros; die 218.86 x 146.61 um, die_area_um2 32,087 | route-screen, signoff |
+| SLVT share | at most 35% | 22.6% of standard cells | route-screen, `make own-checks` |
+| routing | no overflow, no violation | no global overflow on M2 to M7; 26 violations after the bound of twelve detailed routing passes (97 min); signoff: 25 rule violations, 4 shorts | route-screen |
+| DRC, LVS | kit deck clean, no short or open | 54 markers of M6.W.2 (maximum M6 width) on 66 of 330 windows; 3 shorts | route-screen, signoff |
+| static IR drop | 3% on each rail | VDD 14.2%, VSS 7.7%; the northern row is fed only through the rails | route-screen, signoff |
+| power at the workload | | 76.5 mW, of it 46.8 mW in the macros and 12.5 mW in the clock tree | route-screen, signoff |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | route-screen, signoff bench |
+| packer_in, packer_out words a core cycle | at least 0.99 | 1.000, 0.9915 | route-screen, signoff bench |
+| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | route-screen, `make own-checks` |
+| bench | 12 runs at most, under 40 s | 12 runs pass (18 of 18 items) | route-screen, signoff |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | route-screen, signoff |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | route-screen, signoff |
+| scan shift | every chain at its described length | 16 chains pass on the final netlist | route-screen, `make own-checks` |
+| OCC simulation | programmed pulses, no short pulse, clean return | 384 runs pass | route-screen, `make own-checks` |
+| four-state reset | no control output unknown after reset | passes on the final netlist | route-screen, `make own-checks` |
+| gate-level bench | every run on both netlists, from random and all-ones starts | 24 of 24 items pass | route-screen, signoff |
+| logic checks | size, structure, crossings, equiv, rtl | size, structure, crossings (28 items) and equiv pass; rtl fails on register names (listed) | route-screen, signoff |
 | protocol models | complete within 5 minutes, no error | messages in 246 s, pipeline in 160 s, no error | make model on the frozen RTL |
-| static IR drop, power, DRC, LVS, timing at every corner and mode | `signoff run` | not run: they need the routed database | |
 
 ## Status
 
-The design is not signed off. Run route-82k has built the frozen RTL to
-global routing with no overflow and clk_core within 1 ps. Its detailed
-routing converged too slowly to finish and was stopped at 318 violations
-after 13 passes, most of them in ring control's cells in the west of the
-band. No GDS and no full `signoff run` exist yet.
+The design is not signed off. Run route-screen built the frozen RTL to a
+routed GDS and ran the whole `signoff run` in all three modes at SS, TT and
+FF with the bump feed points, and the project's own checks on the final
+netlist. Sign-off passed 20 checks and failed routing, ir, drc, lvs, slack,
+clocks and electrical, with rtl open; each miss now stands in
+`signoff/pending` with its figure and cause. Of the own checks, only the
+clock tree check fails (listed).
 
 Closed: the specification (doc/), the protocol models, the bench with 99%
 line coverage, the whole RTL at full size with all 22 macros behind their
 wrappers, the SDC of each mode, the flow from synthesis to GDS
-(`make layout`) with ECO stages for hold after detailed routing, the
-project's own checks with their bad inputs (`make own-checks`,
-`make own-tests`), and `make signoff`, which builds everything from a clean
-checkout and runs the whole sign-off and those checks.
+(`make layout`), detailed routing in 97 minutes after the density screen
+over ring control's slot lookup, the project's own checks with their bad
+inputs (`make own-checks`, `make own-tests`), and `make signoff`.
 
-Open:
+Open, in the order the next run should take them:
 
-- Detailed routing of route-82k, the ECO stages and the final stage, then
-  the whole `signoff run` in all three modes at every corner with the bump
-  feed points, and the project's checks on the final netlist. Every miss then
-  goes into `signoff/pending`.
-- Detailed routing converges slowly in one region: ring control's cells at x
-  20 to 60 um, y 60 to 100 um held 1,600 of the 1,852 violations after the
-  fifth pass, and the later passes there ran on about one thread, 9 to 18
-  minutes each. Pin density there is like the rest of the band (about 2,000
-  to 2,400 pins per 100 um2); it lies just west of the two register files that reach
-  down into the band at x 63 to 75 um, so wiring demand around them is the
-  likely cause; not yet traced. Routability-driven global placement did not
-  help: its estimate does not single out the region, it inflated 0.02% of
-  the cell area, and the first routing pass had as many violations (run
-  trial-routability).
-- The signoff rtl check pairs registers by name, and synthesis names the bits
-  of unpacked arrays of vectors in the other order (see `signoff/pending`).
-- The clk_core tree misses both targets: the latest pins arrive at 357 ps,
-  and each OCC's five own flops (trigger synchronizer, pulse counter and gate
-  enable) clock at 27 ps, ahead of the gate.
-- The design is about 1.7 times the estimate of 48,000 cells, and 91,300
-  after the trees and repair (4,451 hold buffers in functional mode, 2,091 in
-  shift). Going further needs a change of architecture, for example ring
-  state in a register-file macro, and that change needs a review.
+- The ECO route does not work on the routed database. The ECO stages
+  (`make -C flow eco`) repair setup to +20.2 ps and hold in all three modes
+  on extracted parasitics, but routing the 3,000 to 4,700 nets that each
+  stage rewires reported 2.5 million violations in its first pass. The final
+  stage therefore takes the detailed route, and the func setup miss, the
+  hold misses and the 26 routing violations stay. The cause is not yet
+  traced.
+- The power grid has no VDD via stack from M5 to M8 north of the band, so
+  the drop reaches 14.2%. Joining the macro grid's straps to M8 is on branch
+  synth-flop-names; the M6 pads of the via stacks break the 640 nm M6 width
+  rule (54 markers), so the stacks need M7 straps of their own.
+- The signal slew misses (1,644 pins at SS): the placement stage repairs in
+  a session with only the slow libraries, where it saw 367 violations; the
+  same database with both corners loaded shows 26,742. Not yet traced.
+- The rtl check pairs registers by name, and synthesis renames the flops of
+  five widened memories. The rename after synthesis is on branch
+  synth-flop-names and needs a full rerun.
+- The clk_core tree misses both targets (382.5 ps, 356.4 ps of skew), the
+  core reset's fanout misses setup on routed parasitics, and four chain
+  inputs have no port buffer.
+- The design is about 1.7 times the estimate of 48,000 cells, and 91,454
+  after the trees and repair. Going further needs a change of architecture,
+  for example ring state in a register-file macro, and that change needs a
+  review.
 - The bench's known weaknesses and the surviving mutants, with their
-  reasons, and the project's checks that fail are listed in
-  `signoff/pending`.
+  reasons, are listed in `signoff/pending`.
 - This is a flat block, so flat timing across a hierarchy does not apply.
 
 ## Building and testing
@@ -126,7 +129,8 @@ bad input that must fail.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
 | `make coverage` | the coverage check of `signoff` |
-| `make layout` | every stage from synthesis through detailed routing and the ECO stages for hold to the final database, netlist and GDS in `build/final` |
+| `make layout` | every stage from synthesis through detailed routing to the final database, netlist, GDS and layout picture in `build/final` |
+| `make -C flow eco` | the ECO stages after detailed routing (setup in func, hold in each mode, and the ECO route), outside the path to the final stage |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share and utilization on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject |
 | `make signoff` | `make layout`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; takes hours. `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
@@ -153,9 +157,8 @@ loads `pk_out_tlast` only with a word because the four-state reset
 simulation still found it unknown on the frozen RTL's netlist.
 
 The die outline that the 56% starting utilization gives for this RTL is
-218.86 x 146.61 um, 32,087 um2, with the core at 216.70 x 144.45 um (run
-route-82k, read from its global-route database). The sign-off figure
-die_area_um2 comes with the first full `signoff run`, which has not run yet.
+218.86 x 146.61 um, with the core at 216.70 x 144.45 um; sign-off's
+die_area_um2 is 32,087 (run route-screen, the first full `signoff run`).
 
 ## Documents
 
