@@ -51,4 +51,18 @@ $register connect $far_net
 puts [format "moved %s/%s from %s to %s, driver %.1f um away" \
   [[$register getInst] getName] [[$register getMTerm] getName] [$old_net getName] [$far_net getName] [microns $far_distance]]
 
+# Drop the wires of a routed design. The moved pin has none, which extraction
+# would report as a clock net without parasitics, so the check estimates the
+# copy from placement instead.
+set dropped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+if {$dropped > 0} {
+  puts "dropped the wires of $dropped nets"
+}
+
 write_db $::env(BAD_DB)
