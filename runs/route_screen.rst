@@ -133,7 +133,9 @@ Sign-off
 detailed route and ran the whole ``signoff run`` (32 minutes at -j 8) and the
 project's checks. The verdict was SIGNOFF FAIL, since the misses were not yet
 listed; with them in ``signoff/pending`` a second ``signoff run`` of the same
-database gives the verdict below.
+database (33 minutes) gave SIGNOFF OPEN: 21 checks pass, among them record
+against ``runs/signoff.csv``, and rtl, routing, ir, drc, lvs, slack, clocks and
+electrical are open.
 
 .. list-table::
    :header-rows: 1
@@ -167,13 +169,16 @@ database gives the verdict below.
        coverage (99.2%, 98.7%) and mutants (93.3%, 95%)
 
 The project's own checks on the final netlist and database pass but the
-clock tree check: scan shift through all 16 chains, the four-state reset,
+clock tree check (listed): scan shift through all 16 chains, the four-state reset,
 the OCC simulation (384 runs), ITP latency (3 link cycles), SLVT share
 (22.6%) and utilization (19 of 19). The clock tree check gives clk_core
 382.5 ps of insertion and 356.4 ps of skew, and clk_link 202.0 ps and
 174.2 ps. The chain end check (``scripts/chain_ends.py``) first stopped
 ``make signoff``, as chain 14 ended on a synchronizer's last stage and the
 script rejected every name with ``sync`` in it; it now bars only first
-stages, as the stitch stage does.
+stages, as the stitch stage does. In ``make own-tests`` the far-leaf case of
+the clock tree check stopped on a clock net without parasitics, since the
+moved pin had no routed wire; the case now drops the wires (commit 4818c2d),
+and the layout checks' test passes 6 of 6.
 
 ``route_screen_routed.png`` is the routed layout.

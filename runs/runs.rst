@@ -222,6 +222,20 @@ instances with taps, without macros.
      - 25,324
      - 97,067
      - route_screen.rst
+   * - ci-1f39980
+     - 81,722
+     - CI (.ci/run) on a clean clone with an empty HOME, with the final
+       stage on the detailed route: passed in 20 min 25 s, beside a
+       sign-off run
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - none
    * - ci-be72b29
      - 81,722
      - CI (.ci/run) on a clean clone with an empty HOME, with the density

@@ -25,7 +25,10 @@ RTL of commit 7a9115b, with the stages keyed by content (runs/route_screen.rst).
 Its final database is the detailed route, as the ECO route after it did not
 work (see Status). The sign-off figures are those of `signoff run` in that
 `make signoff` (verdict SIGNOFF FAIL, as its misses were not yet listed), and
-runs/signoff.csv holds its main figures.
+runs/signoff.csv holds its main figures. A second `signoff run` of the same
+database, with the misses listed, gave SIGNOFF OPEN: 21 checks pass, record
+among them, and rtl, routing, ir, drc, lvs, slack, clocks and electrical are
+open.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -63,7 +66,7 @@ routed GDS and ran the whole `signoff run` in all three modes at SS, TT and
 FF with the bump feed points, and the project's own checks on the final
 netlist. Sign-off passed 20 checks and failed routing, ir, drc, lvs, slack,
 clocks and electrical, with rtl open; each miss now stands in
-`signoff/pending` with its figure and cause. Of the own checks, only the
+`signoff/pending` with its figure and cause, and the run is SIGNOFF OPEN. Of the own checks, only the
 clock tree check fails (listed).
 
 Closed: the specification (doc/), the protocol models, the bench with 99%
