@@ -123,8 +123,11 @@ whose wires the three ECO stages had removed. Its first pass reported
 1,550,795 violations at 30% and 2,505,643 at 60%, against 57,126 after the
 first pass of the full detailed route, and was stopped 18 minutes in. The
 final stage now takes the detailed route, and the ECO stages stay as
-``make -C flow eco``. Why the router reports so many violations on a
-routed database is not yet traced.
+``make -C flow eco``. A trial detailed route of the unchanged detailed-route
+database (one pass, 6 threads) ended its pass with 89 violations, from 26, in
+15 minutes, so the router takes a routed database incrementally, and the
+blow-up comes from what the ECO stages changed. Which change is not yet
+traced.
 
 Sign-off
 --------

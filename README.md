@@ -83,8 +83,9 @@ Open, in the order the next run should take them:
   on extracted parasitics, but routing the 3,000 to 4,700 nets that each
   stage rewires reported 2.5 million violations in its first pass. The final
   stage therefore takes the detailed route, and the func setup miss, the
-  hold misses and the 26 routing violations stay. The cause is not yet
-  traced.
+  hold misses and the 26 routing violations stay. The same router on the
+  unchanged routed database ended a pass with 89 violations, so the cause is
+  in what the ECO stages change; not yet traced.
 - The power grid has no VDD via stack from M5 to M8 north of the band, so
   the drop reaches 14.2%. Joining the macro grid's straps to M8 is on branch
   synth-flop-names; the M6 pads of the via stacks break the 640 nm M6 width
