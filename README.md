@@ -20,8 +20,11 @@ M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 
 The RTL is frozen at the commit named in the section RTL freeze below. The
 figures come from run route-screen: `make -C flow route` and then
-`make signoff SIGNOFF_ARGS=--record` in the checkout at commit 8e2b305, on the
-RTL of commit 7a9115b, with the stages keyed by content (runs/route_screen.rst).
+`make signoff SIGNOFF_ARGS=--record` in the checkout, on the RTL of commit
+7a9115b, with the stages keyed by content (runs/route_screen.rst). The layout
+and the sign-off run used the files of commit 0acaa41, and the own checks
+those of commit 8e2b305, which gave the utilization check its floorplan
+database.
 Its final database is the detailed route, as the ECO route after it did not
 work (see Status). The sign-off figures are those of `signoff run` in that
 `make signoff` (verdict SIGNOFF FAIL, as its misses were not yet listed), and
@@ -66,8 +69,8 @@ routed GDS and ran the whole `signoff run` in all three modes at SS, TT and
 FF with the bump feed points, and the project's own checks on the final
 netlist. Sign-off passed 20 checks and failed routing, ir, drc, lvs, slack,
 clocks and electrical, with rtl open; each miss now stands in
-`signoff/pending` with its figure and cause, and the run is SIGNOFF OPEN. Of the own checks, only the
-clock tree check fails (listed).
+`signoff/pending` with its figure and cause, and the run is SIGNOFF OPEN.
+Of the own checks, only the clock tree check fails (listed).
 
 Closed: the specification (doc/), the protocol models, the bench with 99%
 line coverage, the whole RTL at full size with all 22 macros behind their
