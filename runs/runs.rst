@@ -222,6 +222,19 @@ instances with taps, without macros.
      - 25,324
      - 97,067
      - route_screen.rst
+   * - ci-5c790e0
+     - 81,722
+     - CI (.ci/run) on a clean clone with an empty HOME, with every miss of
+       route-screen listed: passed in 14 min 31 s
+     -
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - none
    * - ci-1f39980
      - 81,722
      - CI (.ci/run) on a clean clone with an empty HOME, with the final
