@@ -56,11 +56,15 @@ log_step "took [llength $macro_gates] macro clock gates off their nets"
 
 # Build one tree below each OCC, one for the register port and one for clk_scan.
 # The OCC's own flops clock ahead of its gate and stay on the port buffer. Leaf
-# clusters of up to 60 sinks within 60 um take clk_core from 599 leaves under
-# six H-tree levels to 205 under four; a BUFx16f drives such a cluster at about
-# 40 ps of slew at SS.
-set leaf_sinks 60
-set leaf_diameter 60
+# clusters of up to 30 sinks within 40 um. Run closure-1's 60 sinks within
+# 60 um gave 206 leaves under four H-tree levels, but the level-4 nets then
+# fed 8 to 16 leaf buffers over 46 to 100 um, and their slow slew passed on to
+# 399 register clock pins over the 60 ps limit at TT. On closure-1's
+# placement (run tree-trial-2), 30 within 40 left 32 pins over 60 ps at TT,
+# against 159 with 60 within 60 and 103 with 40 within 50, and the latest
+# clk_core sink at 379 ps of the placement estimate, against 393 and 373.
+set leaf_sinks 30
+set leaf_diameter 40
 log_step "building the clock trees"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -clk_nets {core_clk link_clk cfg_clk clk_scan} \
@@ -250,6 +254,75 @@ dict for {net_name pins} $occ_groups {
   incr index
   log_step [format "%d OCC flops on %s through %s, %.1f um from its driver" [llength $pins] $net_name [$buffer getName] $reach]
 }
+
+# Buffer each far group of sinks on a leaf net. Clustering keeps to its
+# diameter only where the sinks allow it: in run tree-trial-2 one clk_link leaf
+# reached 14 ITP receive flops 80 um east of its buffer and, through the tree's
+# wire buffer, ten more 100 um west, at 142 and 162 ps of slew at TT. Sinks are
+# grouped on a 20 um grid; a group whose middle lies over 30 um from the
+# net's driver gets a buffer of its own there, on the same net.
+set group_um 20.0
+set far_um 30.0
+set split 0
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      if {[[$inst getMaster] isBlock]} {
+        incr other
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        incr other
+      }
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  if {![string match clkbuf_leaf_* [$driver getName]] && !([string match wire* [$driver getName]] && [lsearch -exact $clock_buffers [[$driver getMaster] getName]] >= 0 && $other == 0)} continue
+  lassign [$driver getLocation] dx dy
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    dict lappend groups "[expr {int([microns $x] / $group_um)}] [expr {int([microns $y] / $group_um)}]" $sink
+  }
+  if {[dict size $groups] < 2} continue
+  dict for {cell pins} $groups {
+    set sx 0
+    set sy 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $pins]}]
+    set cy [expr {$sy / [llength $pins]}]
+    set reach [microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+    if {$reach <= $far_um} continue
+    set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] leaf_clkbuf_$split]
+    set branch [odb::dbNet_create $block leaf_clknet_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $branch
+    }
+    foreach supply {VDD VSS} {
+      [$buffer findITerm $supply] connect [$block findNet $supply]
+    }
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    incr split
+    log_step [format "%d sinks of %s through %s, %.1f um from its driver" [llength $pins] [$net getName] [$buffer getName] $reach]
+  }
+}
+log_step "$split far sink groups buffered"
 
 log_step "legalizing the tree buffers"
 detailed_placement

@@ -65,6 +65,11 @@ global_route -start_incremental
 # tree from the global routes, which failed on the routed database (RSZ-0074,
 # and a crash in getPinGridPositions without the incremental router).
 if {$mode eq "func"} {
+  # Slew, capacitance and fanout first, on the extracted wires: the routed
+  # wires are longer than global routing's estimate, and in run closure-1
+  # 279 pins at SS exceeded the 320 ps limit with no repair after routing.
+  log_step "repairing slew, capacitance and fanout"
+  repair_design -slew_margin 5 -cap_margin 5
   log_step "repairing setup"
   repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 }

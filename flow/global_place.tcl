@@ -27,38 +27,19 @@ set place_density [expr {min(0.95, $row_utilization + $place_headroom)}]
 log_step [format "cells %.1f um2 in %.1f um2 of rows (%.1f%%), global placement at density %.2f" \
   $cell_area $row_area [expr {100 * $row_utilization}] $place_density]
 
-# A density screen in front of the first northern bank pair, west of the
-# context files. Ring control's slot lookup (wide OA33x2 and AND4 select trees)
-# gathers there; in run route-82k its 10 um bins held 72 to 88% of cells and
-# 3,300 pins, and 1,600 of the 1,852 violations after the fifth detailed
-# routing pass lay in it. The placer fills the screen to half at most; it is
-# removed after global placement, so that legalization and repair see none.
-set block [ord::get_db_block]
-set banks {}
-set context_box {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "fakeram_256x64"} {
-    lappend banks [list [$inst getName] $inst]
-  } elseif {$master eq "fakeregfile_32x46" && [string match u_cfg_regs/* [$inst getName]]} {
-    set context_box [$inst getBBox]
-  }
-}
-if {[llength $banks] != 16 || $context_box eq {}} {
-  error "density screen: expected 16 banks and the register file under u_cfg_regs"
-}
-set first_bank [[lindex [lsort -dictionary -index 0 $banks] 0 1] getBBox]
-set screen_box [list [expr {[$first_bank xMin] - [dbu 6.0]}] [expr {[$first_bank yMin] - [dbu 28.0]}] \
-  [expr {[$context_box xMin] - [dbu 1.0]}] [$first_bank yMin]]
-set screen [odb::dbBlockage_create $block {*}$screen_box]
-$screen setMaxDensity 50
-log_step [format "density screen of 50%% over x %.2f to %.2f um, y %.2f to %.2f um" \
-  [microns [lindex $screen_box 0]] [microns [lindex $screen_box 2]] [microns [lindex $screen_box 1]] [microns [lindex $screen_box 3]]]
+# No density screen. Screens of 50% pushed ring control's slot lookup against
+# their edges: in run closure-1, 428 of the 440 violations left after
+# detailed routing lay just east of the screen in front of the first northern
+# bank pair, where the global routes filled the horizontal layers (M2, M4,
+# M6) to 0.9 to 1.1 of their tracks. On closure-1's scan-swapped database
+# (run screen-trial), placement and global routing without a screen left 12
+# bins of 5 um over 0.85 of the horizontal tracks, against 29 with that
+# screen, 29 with a second one under the context files and 26 with a broad
+# screen of 70% over the western band.
 
 # Timing-driven mode was stopped after six minutes in its first repair pass at
 # 64,000 endpoints; timing is repaired after stitching instead.
 global_placement -density $place_density
-odb::dbBlockage_destroy $screen
 
 # Move each OCC beside its clock port, where its tree starts. The placer pulls it
 # toward the OCC control chain at the south-west corner otherwise.
