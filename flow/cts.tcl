@@ -74,7 +74,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
 # Move each buffer that drives leaf buffers to the middle of its leaves. The
 # tree builder keeps its branch buffers off the macros, and so left the
 # fourth-level buffers of the eastern bank pairs up to 107 um from their leaves,
-# whose wires then set the latest arrivals.
+# whose wires then set the latest arrivals. The tree's wire repair buffers
+# (wire*) move too: in the tree stage of commit b789443 one stood beside its
+# level-5 driver and sent 71 um of wire to 12 leaf buffers, whose input slew
+# of 106 ps set clk_core's latest sink (375 ps at SS).
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
@@ -88,7 +91,8 @@ dict for {net_name loads} $leaves {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_root_* [$driver getName]]} continue
+  if {$driver eq "" || [string match clkbuf_root_* [$driver getName]]} continue
+  if {![string match clkbuf_* [$driver getName]] && !([string match wire* [$driver getName]] && [lsearch -exact $clock_buffers [[$driver getMaster] getName]] >= 0)} continue
   set xs [lsort -integer [lmap load $loads {lindex [$load getLocation] 0}]]
   set ys [lsort -integer [lmap load $loads {lindex [$load getLocation] 1}]]
   set middle [expr {[llength $loads] / 2}]
@@ -290,7 +294,6 @@ foreach net [$block getNets] {
     lassign [[$sink getInst] getLocation] x y
     dict lappend groups "[expr {int([microns $x] / $group_um)}] [expr {int([microns $y] / $group_um)}]" $sink
   }
-  if {[dict size $groups] < 2} continue
   dict for {cell pins} $groups {
     set sx 0
     set sy 0

@@ -161,9 +161,19 @@ module link_tx (
   always_ff @(posedge clk_link) begin
     if (flush_end) begin
       taken_count_q <= '0;
-      taken_gray_q <= '0;
     end else if (port_taken) begin
       taken_count_q <= taken_count_q + 8'd1;
+    end
+  end
+
+  // The Gray count's top bit equals the count's: keep its flops, or synthesis
+  // merges that bit into taken_count_q and the crossing starts from a register
+  // that its bound does not name
+  (* keep *)
+  always_ff @(posedge clk_link) begin
+    if (flush_end) begin
+      taken_gray_q <= '0;
+    end else if (port_taken) begin
       taken_gray_q <= binary_to_gray(taken_count_q + 8'd1);
     end
   end
