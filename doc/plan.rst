@@ -491,8 +491,9 @@ The insertion budget of 350 ps is spent about as follows at SS: 20 ps in the
 port buffer, 70 ps in the OCC's mux and gate, 60 ps along a trunk of about 100
 um on M5 and M6 with a non-default rule from the west edge to the centre of
 the band, and five levels of BUFx16f buffers of 22 to 33 ps each, with
-leaves of up to 60 sinks. Macros are
-taken off the tree during clock tree synthesis and hung on the register tree
+leaves of up to 30 sinks within 40 um, and a buffer of its own for any
+group of a leaf's sinks that lies over 30 um from the leaf's driver. Macros
+are taken off the tree during clock tree synthesis and hung on the register tree
 after it, and the banks may be clocked up to 50 ps early, within the 80 ps
 skew, to ease bank input hold and the read path.
 

@@ -292,6 +292,34 @@ instances with taps, without macros.
      - 25,182
      - 97,064
      - closure_1.rst
+   * - screen-trial
+     - 81,473
+     - closure-1's scan-swapped database placed with four density screen
+       settings, legalized and routed globally; 5 um bins over 0.85 of the
+       horizontal tracks: 29 with closure-1's screen, 12 without a screen
+     -
+     -
+     -
+     -
+     - 0
+     - not routed
+     -
+     -
+     - closure_2_trials.rst
+   * - tree-trial-2
+     - 81,473
+     - clock trees with three leaf sizes on a trial placement of closure-1's
+       netlist; clock pins over 60 ps at TT: 159 (60 sinks within 60 um), 103
+       (40 within 50), 32 (30 within 40)
+     - -5.0
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     -
+     - closure_2_trials.rst
    * - ci-dce8c26
      - 84,937
      - CI (.ci/run) on a clean clone with an empty HOME, with closure-1's
