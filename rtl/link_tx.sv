@@ -166,16 +166,12 @@ module link_tx (
     end
   end
 
-  // The Gray count's top bit equals the count's: keep its flops, or synthesis
-  // merges that bit into taken_count_q and the crossing starts from a register
-  // that its bound does not name
-  (* keep *)
+  // The Gray count follows the count one link cycle later, as the FIFO's Gray
+  // pointers follow theirs. Loaded in the same cycle as the count, its top
+  // flop equals the count's and synthesis merged the two, so that the
+  // crossing started from a register that its bound does not name.
   always_ff @(posedge clk_link) begin
-    if (flush_end) begin
-      taken_gray_q <= '0;
-    end else if (port_taken) begin
-      taken_gray_q <= binary_to_gray(taken_count_q + 8'd1);
-    end
+    taken_gray_q <= binary_to_gray(taken_count_q);
   end
 
   // Bring the count to clk_core
