@@ -121,4 +121,7 @@ insertion under 350 ps is not reached by these changes.
 The same tree stage timed the TX taken count's crossing into clk_core as a
 clk_link to clk_core path (-60.9 ps setup, -102.8 ps hold at FF): synthesis
 had merged the Gray count's top flop into the binary count, which the
-crossing's bound does not name. Commit bd06b59 keeps the Gray flops.
+crossing's bound does not name. Commit bd06b59 marked the Gray flops to be
+kept; synthesis then kept the flop but still drove the synchronizer from the
+count's. Commit b300971 loads the Gray count a link cycle after the count,
+as the FIFO's pointers are loaded, and synthesis keeps all eight.

@@ -91,6 +91,18 @@ Each change after commit 44b5c7d names its reason in its commit message.
        register was empty, from an unwritten FIFO entry's flag, so the
        output was unknown 3 ns after the resets' release. The bench passed
        on the change (18 of 18 items, 71 s).
+   * - b300971
+     - the TX taken count's Gray flops (``u_link_tx/taken_gray_q``, from
+       commit dffd17f) loaded from the count one link cycle after it
+     - the tree stage of commit b789443 timed the count's crossing into
+       clk_core as a clk_link to clk_core path (-60.9 ps setup, -102.8 ps
+       hold at FF): synthesis had merged the Gray count's top flop into
+       ``taken_count_q[7]``, which loads the same value in the same cycle and
+       which the crossing's bound does not name. A keep attribute (commit
+       bd06b59) kept the flop but not its fanout. The count now reaches
+       clk_core one link cycle later; the bench passed on the change (18 of
+       18 items, 59 s, ``test=flush_select`` among them), and synthesis
+       keeps all eight Gray flops.
 
 Reset distribution after route-screen
 -------------------------------------
