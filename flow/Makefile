@@ -36,9 +36,10 @@ place: $(BUILD)/8_detail_place.odb
 
 cts: $(BUILD)/11_capture_hold.odb
 route: $(BUILD)/13_detail_route.odb
-# The ECO stages after detailed routing, outside the path to the final stage
-# until an ECO route ends clean. The ECO route writes 17_eco_route.odb only
-# when it does, and needs about 30 GB, so it runs alone.
+# The ECO stages after detailed routing (slew, setup and hold repair on the
+# extracted wires, then the ECO route), whose result the final stage takes.
+# The ECO route writes 17_eco_route.odb when it leaves no more violations than
+# detailed routing, and needs about 30 GB, so it runs alone.
 eco: $(BUILD)/17_eco_route.odb
 final: $(FINAL)/usb_ep_engine.gds
 views: $(VIEWS)/views.done
@@ -166,7 +167,7 @@ $(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(
 $(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/final.key: $(BUILD)/13_detail_route.odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
+$(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
 $(BUILD)/keys/views.key: $(FINAL)/usb_ep_engine.gds $(FINAL)/usb_ep_engine.odb $(FLOW)/views.tcl $(BUILD)/scan_chains.txt \
 	$(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 

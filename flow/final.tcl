@@ -1,7 +1,7 @@
 # Fill, final views and GDS
 source [file dirname [info script]]/setup.tcl
 
-load_stage_corners 13_detail_route
+load_stage_corners 17_eco_route
 set final [file normalize $build/../final]
 file mkdir $final
 
