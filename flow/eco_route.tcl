@@ -15,13 +15,16 @@ foreach net [$block getNets] {
 log_step "detailed routing of $unwired nets without wires"
 
 # The router keeps the routed nets in its first three passes and routes only
-# the nets without wires. Bounded at eight passes, for the reason given in the
-# detailed routing stage. Run it alone: a pass keeps a quarter of the block's
-# workers in memory until they finish, so its size follows the block rather
-# than the thread count (18.7 GB at 10% of the first pass with 8 threads).
+# the nets without wires; later passes search and repair around every
+# violation. Bounded at five passes, so that two of them work on what
+# detailed routing left: such a pass costs about ten minutes on a block with
+# a few thousand violations (passes 7 to 9 of run closure-2's detailed
+# routing). Run it alone: a pass keeps a quarter of the block's workers in
+# memory until they finish, so its size follows the block rather than the
+# thread count (18.7 GB at 10% of the first pass with 8 threads).
 set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_report $build/reports/17_eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 8 -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 5 -drc_report_iter_step 1 -verbose 1
 
 # The final stage takes 17_eco_route. It is written when the ECO route leaves
 # no more violations than detailed routing did, so that the repairs after
