@@ -12,6 +12,10 @@ export NUM_CORES
 # as private, since a target's variable otherwise passes to every stage that it
 # depends on.
 ROUTE_CORES ?= 12
+# The routed database that the final stage fills and writes out: the ECO
+# route's result, or 13_detail_route to leave the ECO stages out when there
+# is no time for them (a run that does so says so in its record)
+FINAL_FROM ?= 17_eco_route
 
 RTL_FILES ?= $(ROOT)/rtl/usb_ep_pkg.sv $(filter-out %/usb_ep_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 SDC_FUNC ?= $(ROOT)/constraints/func.sdc
@@ -110,7 +114,7 @@ $(BUILD)/17_eco_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/17_eco_route.odb: $(BUILD)/keys/eco_route.key
 	$(call stage,eco_route)
 $(FINAL)/usb_ep_engine.gds: $(BUILD)/keys/final.key
-	$(call stage,final)
+	$(call stage,final,FINAL_FROM=$(FINAL_FROM))
 
 # Hand-off views: the SS session writes the parasitics that the SDC sessions
 # read, then every other view runs in a session of its own, side by side
@@ -167,7 +171,7 @@ $(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(
 $(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(FLOW)/padding.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/final.key: $(BUILD)/17_eco_route.odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
+$(BUILD)/keys/final.key: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
 $(BUILD)/keys/views.key: $(FINAL)/usb_ep_engine.gds $(FINAL)/usb_ep_engine.odb $(FLOW)/views.tcl $(BUILD)/scan_chains.txt \
 	$(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 
