@@ -10,6 +10,11 @@ and 1.1. It is a report for judging a placement at global routing, not a
 check: it passes nothing and fails nothing.
 
     python3 scripts/route_congestion.py guides.txt [gcell_um]
+    python3 scripts/route_congestion.py --screens LIMIT guides.txt [gcell_um]
+
+With --screens it prints instead one line "x0 y0 x1 y1" in um for each group
+of touching bins over LIMIT: the group's bounding box grown by one bin on
+every side, which the placement stage screens (flow/global_place.tcl).
 """
 import collections
 import sys
@@ -18,9 +23,40 @@ BIN = 5.0
 PITCH = {"M2": 0.036, "M4": 0.048, "M6": 0.064}
 
 
+def screens(share, limit, columns, rows):
+    """Bounding boxes, grown by a bin, of the groups of touching bins over limit"""
+    hot = {key for key, value in share.items() if value > limit}
+    boxes = []
+    while hot:
+        stack = [hot.pop()]
+        group = []
+        while stack:
+            i, j = stack.pop()
+            group.append((i, j))
+            for di in (-1, 0, 1):
+                for dj in (-1, 0, 1):
+                    if (i + di, j + dj) in hot:
+                        hot.remove((i + di, j + dj))
+                        stack.append((i + di, j + dj))
+        i0 = max(0, min(i for i, j in group) - 1)
+        j0 = max(0, min(j for i, j in group) - 1)
+        i1 = min(columns, max(i for i, j in group) + 2)
+        j1 = min(rows, max(j for i, j in group) + 2)
+        boxes.append((i0 * BIN, j0 * BIN, i1 * BIN, j1 * BIN))
+    return sorted(boxes)
+
+
 def main():
-    if len(sys.argv) not in (2, 3):
+    args = sys.argv[1:]
+    limit = None
+    if args[:1] == ["--screens"]:
+        if len(args) < 3:
+            sys.exit(__doc__)
+        limit = float(args[1])
+        args = args[2:]
+    if len(args) not in (1, 2):
         sys.exit(__doc__)
+    sys.argv = [sys.argv[0]] + args
     gcell = float(sys.argv[2]) if len(sys.argv) == 3 else 0.57
     use = collections.Counter()
     lines = 0
@@ -54,6 +90,10 @@ def main():
         for j in range(rows):
             share[(i, j)] = sum(use[(layer, i, j)] / cells / (gcell / PITCH[layer])
                                 for layer in PITCH) / len(PITCH)
+    if limit is not None:
+        for box in screens(share, limit, columns, rows):
+            print("%.1f %.1f %.1f %.1f" % box)
+        return
     over85 = sum(1 for value in share.values() if value > 0.85)
     over90 = sorted(((value, key) for key, value in share.items() if value > 0.9), reverse=True)
     print("route_congestion: %d guides, %d bins of %.0f um; %d over 0.85 and %d over 0.9 of the horizontal tracks"
