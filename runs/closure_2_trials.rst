@@ -125,3 +125,50 @@ crossing's bound does not name. Commit bd06b59 marked the Gray flops to be
 kept; synthesis then kept the flop but still drove the synchronizer from the
 count's. Commit b300971 loads the Gray count a link cycle after the count,
 as the FIFO's pointers are loaded, and synthesis keeps all eight.
+
+Run gr-screen-trial: screens from the global routes
+---------------------------------------------------
+
+Run closure-2 placed without a screen, and its global route (the flow's, with
+repair) showed 20 bins over 0.85 and 6 over 0.9 of the horizontal tracks
+(``scripts/route_congestion.py``), the worst at x 40 to 45 um, y 90 to 95 um
+(1.14). Its detailed routing then left 3,684 violations after the fifth pass,
+2,353 of them in the 10 um bins at x 30 to 50 um, y 70 to 100 um, that is in
+and beside those bins.
+
+Closure-2's scan-swapped database was placed again with two screens of 60%
+over the bins that its global route showed over 0.9 (x 30 to 55 um, y 75 to
+100 um, and x 80 to 95 um, y 55 to 70 um), legalized and stitched by the
+committed stages at 3 threads, and routed globally with the flow's layer
+settings but no repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - bins over 0.85
+     - bins over 0.9
+     - worst bin
+     - clk_core at placement (ps)
+   * - closure-2, no screen (its global route stage)
+     - 20
+     - 6
+     - 1.14
+     - +13.6
+   * - screens of 60% over closure-2's bins over 0.9
+     - 6
+     - 0
+     - 0.9
+     - +3.9
+
+Screens placed from the global routes of the same netlist, unlike screens
+placed by rules or by cell counts, lowered the peak without raising a new one
+at their edges. The flow does not do this yet: it needs a global route inside
+the placement stage, then the screens, then placement again.
+
+The same rule inside the placement stage (a first pass, a global route of
+it at 3 threads in 7 minutes, screens of 60% over each group of bins over
+0.9, grown by a bin, and a second pass) found 4 bins over 0.9 after the
+first pass and set one screen (x 30 to 50 um, y 75 to 100 um). After
+legalization, stitching and a global route without repair, 9 bins stood
+over 0.85 and none over 0.9, with clk_core at +6.1 ps after placement.
