@@ -155,7 +155,8 @@ $(BUILD)/keys/floorplan.key: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(COMMON)
 $(BUILD)/keys/macro_place.key: $(BUILD)/2_floorplan.odb $(FLOW)/macro_place.tcl $(COMMON)
 $(BUILD)/keys/pdn.key: $(BUILD)/3_macro_place.odb $(FLOW)/pdn.tcl $(COMMON)
 $(BUILD)/keys/scan_swap.key: $(BUILD)/4_pdn.odb $(FLOW)/scan_swap.tcl $(COMMON)
-$(BUILD)/keys/global_place.key: $(BUILD)/5_scan_swap.odb $(FLOW)/global_place.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/global_place.key: $(BUILD)/5_scan_swap.odb $(FLOW)/global_place.tcl $(ROOT)/scripts/route_congestion.py \
+	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/scan_stitch.key: $(BUILD)/6_global_place.odb $(FLOW)/scan_stitch.tcl $(COMMON)
 $(BUILD)/keys/detail_place.key: $(BUILD)/7_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/padding.tcl $(FLOW)/report_placed.tcl \
 	$(FLOW)/layout_image.py $(SDC_FUNC) $(SDC_SHARED) $(COMMON)

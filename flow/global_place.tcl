@@ -27,19 +27,70 @@ set place_density [expr {min(0.95, $row_utilization + $place_headroom)}]
 log_step [format "cells %.1f um2 in %.1f um2 of rows (%.1f%%), global placement at density %.2f" \
   $cell_area $row_area [expr {100 * $row_utilization}] $place_density]
 
-# No density screen. Screens of 50% pushed ring control's slot lookup against
-# their edges: in run closure-1, 428 of the 440 violations left after
-# detailed routing lay just east of the screen in front of the first northern
-# bank pair, where the global routes filled the horizontal layers (M2, M4,
-# M6) to 0.9 to 1.1 of their tracks. On closure-1's scan-swapped database
-# (run screen-trial), placement and global routing without a screen left 12
-# bins of 5 um over 0.85 of the horizontal tracks, against 29 with that
-# screen, 29 with a second one under the context files and 26 with a broad
-# screen of 70% over the western band.
+# Density screens from the global routes. A first pass places the design, a
+# global route on that placement (the routing stage's layers and
+# reservations, no repair) gives each 5 um bin's use of the horizontal
+# tracks (scripts/route_congestion.py), and each group of touching bins over
+# $screen_limit gets a screen of $screen_density, grown by a bin on every
+# side, for a second pass from the start. Detailed routing fails where the
+# global routes fill the horizontal layers: in run closure-1 its last 440
+# violations, and in run closure-2 its violations after the fifth pass, lay
+# in and beside the bins over 0.9. Screens placed by rules or by cell counts
+# pushed ring control's slot lookup against their edges (run screen-trial);
+# screens over closure-2's bins over 0.9 took them from 6 to none, and the
+# bins over 0.85 from 20 to 6 (run gr-screen-trial). The screens are removed
+# after global placement, so that legalization and repair see none.
+set screen_limit 0.9
+set screen_density 60
+log_step "global placement, first pass"
+global_placement -density $place_density
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+log_step "global routing of the first pass"
+global_route -allow_congestion
+set block [ord::get_db_block]
+set guide_file $build/6_global_place_guides.txt
+set out [open $guide_file w]
+set guides 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $out [format "%s %.4f %.4f %.4f %.4f" [[$guide getLayer] getName] \
+      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    incr guides
+  }
+  $net clearGuides
+}
+close $out
+if {$guides == 0} {
+  error "density screens: the first pass's global route left no guides"
+}
+set congestion [file normalize [file dirname [info script]]/../scripts/route_congestion.py]
+log_step [lindex [split [exec python3 $congestion $guide_file] \n] 0]
+set screens {}
+foreach line [split [string trim [exec python3 $congestion --screens $screen_limit $guide_file]] \n] {
+  if {$line eq ""} continue
+  if {[llength $line] != 4} {
+    error "density screens: unparsed line '$line'"
+  }
+  lassign $line x0 y0 x1 y1
+  set screen [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $screen setMaxDensity $screen_density
+  lappend screens $screen
+  log_step [format "density screen of %d%% over x %.1f to %.1f um, y %.1f to %.1f um" $screen_density $x0 $x1 $y0 $y1]
+}
+file delete $guide_file
 
 # Timing-driven mode was stopped after six minutes in its first repair pass at
 # 64,000 endpoints; timing is repaired after stitching instead.
+log_step "global placement, second pass with [llength $screens] screens"
 global_placement -density $place_density
+foreach screen $screens {
+  odb::dbBlockage_destroy $screen
+}
 
 # Move each OCC beside its clock port, where its tree starts. The placer pulls it
 # toward the OCC control chain at the south-west corner otherwise.
