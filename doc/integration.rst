@@ -11,12 +11,12 @@ Clocks and test
 The chip balances its own clock trees to the block's published insertion
 delay, because every port budget counts from the mean clock arrival at the
 block's registers. The target is 350 ps from the port through the OCC and
-80 ps of skew on clk_core and clk_link. The Liberty views of run closure-1
+80 ps of skew on clk_core and clk_link. The Liberty views of run closure-2
 give these clock tree paths, from the port to the clock pins, for a rising
 clock. The shortest paths of clk_core and clk_link end at the OCC's own flops
 ahead of its gate, and the longest at the registers behind it.
 
-.. list-table:: Clock insertion, run closure-1 (ps, shortest / longest)
+.. list-table:: Clock insertion, run closure-2 (ps, shortest / longest)
    :header-rows: 1
 
    * - clock
@@ -24,24 +24,30 @@ ahead of its gate, and the longest at the registers behind it.
      - TT
      - FF
    * - clk_core
-     - 14.7 / 363.0
-     - 11.7 / 296.7
-     - 10.1 / 263.7
+     - 14.9 / 321.7
+     - 11.9 / 258.4
+     - 10.3 / 227.5
    * - clk_link
-     - 14.8 / 185.0
-     - 11.8 / 143.4
-     - 10.2 / 126.4
+     - 14.7 / 208.2
+     - 11.7 / 171.8
+     - 10.2 / 153.6
    * - clk_cfg
-     - 65.3 / 75.6
-     - 50.9 / 58.7
-     - 43.3 / 50.1
+     - 63.6 / 72.5
+     - 49.6 / 56.3
+     - 42.2 / 48.0
    * - clk_scan
-     - 132.1 / 148.0
-     - 109.1 / 123.8
-     - 97.0 / 111.0
+     - 126.3 / 140.0
+     - 103.9 / 116.1
+     - 92.2 / 103.4
 
-Closure-1's clk_core tree misses its targets (see the README), so these
-figures will change with the next run.
+The project's clock tree check on the same final database, over every
+register and macro clock pin behind each OCC's gate at SS with the flow's
+extraction, measured clk_core at 283.4 to 348.3 ps (64.9 ps of skew) and
+clk_link at 182.1 to 229.6 ps (47.5 ps). Sign-off gave the mean register
+arrival that the port budgets count from as 290.7 ps (clk_core), 181.9 ps
+(clk_link) and 77.9 ps (clk_cfg) at SS, 232.3, 144.0 and 58.8 ps at TT, and
+202.6, 125.0 and 49.1 ps at FF. Run closure-2 is not signed off (see the
+README), so these figures may still move.
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.

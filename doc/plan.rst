@@ -354,7 +354,11 @@ The design is larger than planned. Run route-screen synthesized 81,722 cells
 and placed 82,846 after detailed placement and 91,454 after the clock trees
 and the timing and hold repairs, at ``SLOTS`` = 16, against the plan's
 estimate of about 48,000 placed cells. Nothing was added or cut to reach a
-size. The units that exceed their first estimate are these.
+size. Run closure-2, with the reset copies and the transmit engine's flush
+fix, synthesized 84,915 cells and placed 88,213 after detailed placement and
+96,448 after the clock trees and repairs (5,352 hold buffers at the tree
+stage), which fill the frozen rows to 75.6% before the trees. The units that
+exceed their first estimate are these.
 
 .. list-table:: Synthesized cells per unit, route-screen
    :header-rows: 1

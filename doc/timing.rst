@@ -433,5 +433,13 @@ Once shift left ``scan_en`` free, the three SDCs were read again by
 database, and passed. The ``scan_en`` paths of shift on the routed database of
 run route-screen, at SS and FF, are in the record scan_en_shift.rst in runs/.
 
-Not checked yet: timing with the built tree, hold after the tree, and the
-corners other than SS in the flow's own reports.
+Sign-off of run closure-2 (runs/closure_2.rst) timed the routed database
+with the built trees in the three modes at SS, TT and FF with extracted
+parasitics. Its exceptions (53, covering 761 endpoints), constrained and sdc
+checks passed, and so did the crossings. Setup met in shift and at TT and
+FF in every mode (worst +120.6 ps in shift at SS); func and capture missed
+by -51.2 ps at SS on 12 endpoints of ring control's configuration lookup,
+whose routed wires run through the congested slot lookup. Hold missed by
+-6.5 ps at FF in func and capture and by up to -22.1 ps in shift, at a
+chain input, since that run's final database had no repair after routing.
+Both are listed in signoff/pending with their cause; they are not yet met.

@@ -116,7 +116,8 @@ same placement that took the leaves' input slew to 52 ps but lengthened the
 wire ahead of it, and the latest sink stayed at 373.7 ps (a retry queue
 register, behind the same level-5 buffer). The latest sinks lie behind a
 level-5 buffer 60 to 120 um from its leaves, which the tree builder places;
-insertion under 350 ps is not reached by these changes.
+insertion under 350 ps is not reached by these changes in the placement
+estimate (the routed tree of run closure-2 met it: 348.3 ps).
 
 The same tree stage timed the TX taken count's crossing into clk_core as a
 clk_link to clk_core path (-60.9 ps setup, -102.8 ps hold at FF): synthesis

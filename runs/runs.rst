@@ -292,6 +292,48 @@ instances with taps, without macros.
      - 25,182
      - 97,064
      - closure_1.rst
+   * - closure-2
+     - 84,915
+     - sign-off of the routed GDS of the RTL of b300971 (the detailed route;
+       the ECO stages left out by FINAL_FROM), all three modes at SS, TT
+       and FF
+     - -51.2
+     - met
+     - 158 (12 endpoints)
+     - -22.1 (shift, FF)
+     - 0
+     - 1,729 after 12 passes; 119 DRC markers, 68 shorts
+     - 25,623
+     - 102,061
+     - closure_2.rst
+   * - ci-d0e51f3
+     - 84,915
+     - CI (.ci/run) on a clean clone with an empty HOME, with the placement
+       stage's screens from a first global route: passed in 27 min 48 s,
+       beside closure-2's sign-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - none
+   * - gr-screen-trial
+     - 84,915
+     - closure-2's scan-swapped database placed with screens from global
+       routes, legalized and routed globally: no 5 um bin over 0.9 of the
+       horizontal tracks, 9 over 0.85 (closure-2: 6 and 20)
+     - +6.1
+     -
+     -
+     -
+     - 0
+     - not routed
+     -
+     -
+     - closure_2_trials.rst
    * - screen-trial
      - 81,473
      - closure-1's scan-swapped database placed with four density screen

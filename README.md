@@ -9,79 +9,75 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Routed layout](runs/closure_1_routed.png)
+![Routed layout](runs/closure_2_routed.png)
 
-The picture is the routed layout of run closure-1 (macros in two rows of
+The picture is the routed layout of run closure-2 (macros in two rows of
 eight banks along the north and south edges, logic in the band between them;
 M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 `flow/routed_image.py` in the final stage.
 
 ## Targets and results
 
-The figures come from run closure-1 (runs/closure_1.rst): `make -C flow
-route` in a clean clone at commit 73844af, then `make signoff
-SIGNOFF_ARGS=--record` in the same checkout at commit b89b51b, whose RTL,
-constraints and stage scripts on the path to the final database are those of
-73844af (only the ECO stages, which are off that path, the bench, the
-pending rows and a comment changed), so that no stage was rebuilt. Its
-RTL is that of commit 5856713 (the reset copies). The final database is the
-detailed route, since the ECO route has not yet run to its end. The
-sign-off verdict of that run was SIGNOFF FAIL: 20 checks passed, crossings,
-drc and slack failed on items not yet listed, and routing, lvs, clocks and
-electrical were open. runs/signoff.csv holds its figures. The later commits
-list those items and change the transmit engine (commit dffd17f), which is
-checked at the RTL but not yet laid out.
+The figures come from run closure-2 (runs/closure_2.rst): `make -C flow
+route` in a clean clone at commit b300971, then `make signoff
+SIGNOFF_ARGS=--record FINAL_FROM=13_detail_route` in the same checkout at
+commit b356caa, whose RTL, constraints and stage scripts up to detailed
+routing are those of b300971, so that no stage was rebuilt. Its RTL is that
+of b300971 (the flush fix and the taken count's Gray flops). The final
+database is the detailed route: the run left the ECO stages out
+(`FINAL_FROM`), so no repair after routing reached it. The sign-off verdict
+of that run was SIGNOFF FAIL: 21 checks passed, slack failed on a setup
+miss not yet listed (listed since) and clocks on a pending row with nothing
+left under it (removed since); routing, drc, lvs and electrical were open.
+runs/signoff.csv holds its figures. The later commits (from d0e51f3) change
+global placement, which is not yet laid out in detail.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, SS, 5% OCV | met in every mode | met in func, shift and capture (worst +5.0 ps) | closure-1, signoff |
-| hold, SS, TT and FF | met in every mode | worst -13.7 ps (shift, FF, 17 endpoints); func and capture -7.0 ps at FF (14); -1.7 ps at `scan_out[14]` in shift | closure-1, signoff |
-| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 391.8 ps and 108.5 ps (the OCC's own flops, at 27 ps, left out) | closure-1, `make own-checks` |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 205.6 ps and 31.3 ps | closure-1, `make own-checks` |
-| clock slew | 60 ps | 109 ps at TT, 399 of 12,882 clock pins over | closure-1, signoff |
-| signal slew | 320 ps | 279 pins over at SS (worst 426 ps), none at TT or FF | closure-1, signoff |
-| cells | about 48,000 placed | 81,473 synthesized, 91,451 placed after the trees and repair, without taps and macros | closure-1 |
-| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-1, signoff goals |
-| SLVT share | at most 35% | 21.5% of standard cells | closure-1, `make own-checks` |
-| routing | no overflow, no violation | no global overflow; 440 violations after the twelve detailed routing passes (149 min), 428 of them in ring control's slot lookup | closure-1 |
-| DRC, LVS | kit deck clean, no short or open | 30 markers of five M4, M5 and V4 rules at the routing violations (M6.W.2 gone); 48 shorts | closure-1, signoff |
-| static IR drop | 3% on each rail | VDD 1.68%, VSS 1.64% | closure-1, signoff |
-| power at the workload | | 71.1 mW | closure-1, signoff |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-1, signoff bench |
-| packer_in, packer_out words a core cycle | at least 0.99 | 0.9998, 0.9915 | closure-1, signoff bench |
-| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | closure-1, `make own-checks` |
-| bench | 12 runs at most, under 40 s | 11 runs pass (17 of 17 items); 12 with `test=flush_select` from commit dffd17f | closure-1, signoff |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.6% of branches | closure-1, signoff |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20) | closure-1, signoff |
-| scan shift | every chain at its described length | 16 chains pass on the final netlist, with the fast clocks running | closure-1, `make own-checks` |
-| OCC simulation | programmed pulses, no short pulse, clean return | 576 runs pass at the shortest capture window | closure-1, `make own-checks` |
-| four-state reset | no control output unknown after reset | passes on the final netlist | closure-1, `make own-checks` |
-| gate-level bench | every run on both netlists | 22 of 22 items pass | closure-1, signoff |
-| logic checks | size, structure, crossings, equiv, rtl | size, structure, equiv and rtl pass (rtl on every register and macro input); crossings failed one shift item, since listed | closure-1, signoff |
-| hand-off views | every view built and read back | every view built (about 6 minutes); ports, pin edges, supplies, obstructions, SDCs, the same arcs at SS, TT and FF, and the chain lengths pass | closure-1, `make own-checks` |
+| setup slack, SS, 5% OCV | met in every mode | -51.2 ps in func and capture (12 endpoints, through the congested slot lookup); shift met | closure-2, signoff |
+| hold, SS, TT and FF | met in every mode | worst -22.1 ps (shift, FF, 8 endpoints); func and capture -6.5 ps at FF (7); -2.0 ps at `scan_out[14]` in shift | closure-2, signoff |
+| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 348.3 ps and 64.9 ps (the OCC's own flops left out) | closure-2, `make own-checks` |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 229.6 ps and 47.5 ps | closure-2, `make own-checks` |
+| clock slew | 60 ps | 43.8 ps at TT (passes) | closure-2, signoff |
+| signal slew | 320 ps | 265 pins over at SS (worst 414.6 ps), none at TT or FF | closure-2, signoff |
+| cells | about 48,000 placed | 84,915 synthesized, 96,448 placed after the trees and repair, without taps and macros | closure-2 |
+| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-2, signoff goals |
+| routing | no overflow, no violation | no global overflow; 1,729 violations after the twelve detailed routing passes (197 min), 1,722 of them in ring control's slot lookup | closure-2 |
+| DRC, LVS | kit deck clean, no short or open | 119 markers of eight M4 to M6 and V4 to V6 rules at the routing violations; 68 shorts | closure-2, signoff |
+| static IR drop | 3% on each rail | 1.62% | closure-2, signoff |
+| power at the workload | | 74.5 mW | closure-2, signoff |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-2, signoff bench |
+| packer_in, packer_out words a core cycle | at least 0.99 | 0.9998, 0.9915 | closure-2, signoff bench |
+| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | closure-2, `make own-checks` |
+| bench | 12 runs at most, under 40 s | 12 runs, 18 of 18 items pass | closure-2, signoff |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | closure-2, signoff |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | closure-2, signoff |
+| gate-level bench | every run on both netlists | 24 of 24 items pass | closure-2, signoff |
+| logic checks | size, structure, crossings, equiv, rtl | all pass (crossings 31 of 31, rtl on every register and macro input) | closure-2, signoff |
+| scan shift, OCC, four-state reset | chains at their lengths, programmed pulses, no unknown control output | see runs/closure_2.rst | closure-2, `make own-checks` |
+| hand-off views | every view built and read back | see runs/closure_2.rst | closure-2, `make own-checks` |
 | protocol models | complete within 5 minutes, no error | messages in 246 s, pipeline in 160 s, no error | make model on the frozen RTL |
 
 ## Status
 
-The design is not signed off. Run closure-1 took the route-screen fixes
-through a routed GDS and the whole `signoff run`. Setup now meets in every
-mode, the IR drop (1.7%) and the rtl check pass, the grid's M6 width errors
-are gone, and the channels route clean. What is left stands in
-`signoff/pending` with its figure and cause:
+The design is not signed off, and release 1.0 is not built. Run closure-2
+laid out the current RTL: the clock trees now meet their targets (clk_core
+348.3 ps of insertion and 64.9 ps of skew) and the clock slew at TT passes, the crossings,
+rtl, IR drop and logic checks pass, but detailed routing left 1,729
+violations in ring control's slot lookup, which moved west once the density
+screen was taken away, and the congestion there costs 51 ps of setup. What
+is left stands in `signoff/pending` with its figure and cause:
 
-- Detailed routing left 440 violations (48 LVS shorts, 30 DRC markers), 428
-  of them in ring control's slot lookup, which the reset copies and the new
-  repair moved just east of the fixed density screen. The screen is to
-  follow the lookup's own cells.
-- The ECO stages no longer move routed cells and give every rewired net
-  guides, but the ECO route needs about 30 GB alone and has not run to its
-  end, so no repair after routing reaches the final database: hold misses
-  of up to 13.7 ps and 279 slew pins at SS remain.
-- The clk_core tree (leaves of up to 60 sinks) misses its targets and the
-  clock slew limit at TT (109 ps).
-- The transmit engine's flush fix (commit dffd17f, `test=flush_select`
-  passes, 84,937 synthesized cells) is checked at the RTL only.
-- The design is about 1.7 times the estimate of 48,000 cells; doc/plan.rst
+- Routing: 1,729 violations (68 LVS shorts, 119 DRC markers), all where the
+  global routes fill the horizontal tracks. Global placement now screens
+  those bins from a first pass's global route (commit d0e51f3), which on the
+  same netlist left no bin over 0.9 of the horizontal tracks; it is not yet
+  routed in detail.
+- The ECO stages (slew, setup and hold repair on the extracted wires, then
+  the ECO route) now feed the final stage, but closure-2 left them out for
+  time, so hold misses of up to 22 ps, 265 slew pins at SS and the setup
+  miss remain.
+- The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
 
 ## Building and testing
@@ -111,7 +107,7 @@ bad input that must fail.
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
 | `make coverage` | the coverage check of `signoff` |
 | `make layout` | every stage from synthesis through detailed routing to the final database, netlist, GDS and layout picture in `build/final` |
-| `make -C flow eco` | the ECO stages after detailed routing (setup in func, hold in each mode, and the ECO route), outside the path to the final stage until the ECO route ends clean; the ECO route needs about 30 GB and runs alone |
+| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, and the ECO route), whose result the final stage takes; the ECO route needs about 30 GB and runs alone. `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chain description (doc/integration.rst) |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share, the frozen outline and the views check on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject |
