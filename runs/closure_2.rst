@@ -172,3 +172,10 @@ latest a retry queue register), clk_link 182.1 to 229.6 ps (47.5 ps). The
 tree stage's placement estimate had put clk_core's latest register at
 356.8 ps; the routed tree came out 8.5 ps earlier. Its pending row is
 removed.
+
+Every own test rejected its bad inputs. ``make signoff`` took 56 minutes
+after detailed routing (final stage, views, sign-off, own checks and tests,
+beside a CI rehearsal) and ended failed on sign-off's verdict alone. With the
+pending rows of commit ad01a29 (the setup row added, the clock slew and
+clock tree rows removed), ``signoff run --only slack,clocks`` on the same
+final database read slack as OPEN.
