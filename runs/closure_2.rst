@@ -178,4 +178,4 @@ after detailed routing (final stage, views, sign-off, own checks and tests,
 beside a CI rehearsal) and ended failed on sign-off's verdict alone. With the
 pending rows of commit ad01a29 (the setup row added, the clock slew and
 clock tree rows removed), ``signoff run --only slack,clocks`` on the same
-final database read slack as OPEN.
+final database read slack as OPEN and clocks as PASS (30 of 30 items).
