@@ -1,4 +1,4 @@
-# ECO after detailed routing: route the nets that the hold repairs changed
+# ECO after detailed routing: route the block again with the repairs of the hold stages
 source [file dirname [info script]]/setup.tcl
 
 load_stage_corners 16_eco_capture
@@ -12,19 +12,29 @@ foreach net [$block getNets] {
     incr unwired
   }
 }
-log_step "detailed routing of $unwired nets without wires"
+log_step "$unwired nets without wires"
 
-# The router keeps the routed nets in its first three passes and routes only
-# the nets without wires; later passes search and repair around every
-# violation. Bounded at five passes, so that two of them work on what
-# detailed routing left: such a pass costs about ten minutes on a block with
-# a few thousand violations (passes 7 to 9 of run closure-2's detailed
-# routing). Run it alone: a pass keeps a quarter of the block's workers in
-# memory until they finish, so its size follows the block rather than the
-# thread count (18.7 GB at 10% of the first pass with 8 threads).
+# Every signal wire is taken off and the whole block is routed again from
+# the guides: the routed nets keep the global routes that detailed routing
+# followed, and the changed nets have their own from the hold stages. Run
+# closure-3 routed only the nets without wires, beside the wires of the
+# detailed route: the router's first pass then found 24,340 nets whose wires
+# did not reach their pins ("pin not visited"), broke 123 nets' connectivity
+# and stopped on signal 11 at 40 GB. Bounded at twelve passes, as detailed
+# routing is; run it alone (about 33 GB at 12 threads).
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+log_step "$destroyed signal wires taken off"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_report $build/reports/17_eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 5 -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 12 -drc_report_iter_step 5 -verbose 1
 
 # The final stage takes 17_eco_route. It is written when the ECO route leaves
 # no more violations than detailed routing did, so that the repairs after
