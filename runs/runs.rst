@@ -320,6 +320,20 @@ instances with taps, without macros.
      -
      -
      - none
+   * - closure-3
+     - 84,915
+     - ECO route of the RTL of b300971 with the placement screens (detailed
+       route and ECO stages at d5d7b7a, ECO route at 1bef2dd); the final
+       stage and sign-off did not run, the build was lost
+     - +1.1 (global route)
+     -
+     -
+     - +10.0 (global route, FF)
+     - 0
+     - 18 after detailed routing's 12 passes, 0 after the ECO route's 12
+     -
+     - 96,566 without taps (global route)
+     - closure_3.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
