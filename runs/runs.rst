@@ -320,6 +320,20 @@ instances with taps, without macros.
      -
      -
      - none
+   * - release-1.0
+     - 84,915
+     - sign-off of the routed GDS of 1bef2dd from an empty build (the
+       detailed route; the ECO route left out by FINAL_FROM), all three
+       modes at SS, TT and FF
+     - +17.6
+     - met
+     - 0
+     - -6.0 (FF, every mode)
+     - 0
+     - 26 after 12 passes; 0 DRC markers, 4 shorts
+     - 25,641
+     - 102,179
+     - release_1_0.rst
    * - closure-3
      - 84,915
      - ECO route of the RTL of b300971 with the placement screens (detailed
