@@ -11,12 +11,12 @@ Clocks and test
 The chip balances its own clock trees to the block's published insertion
 delay, because every port budget counts from the mean clock arrival at the
 block's registers. The target is 350 ps from the port through the OCC and
-80 ps of skew on clk_core and clk_link. The Liberty views of run closure-2
+80 ps of skew on clk_core and clk_link. The Liberty views of run release-1.0
 give these clock tree paths, from the port to the clock pins, for a rising
 clock. The shortest paths of clk_core and clk_link end at the OCC's own flops
 ahead of its gate, and the longest at the registers behind it.
 
-.. list-table:: Clock insertion, run closure-2 (ps, shortest / longest)
+.. list-table:: Clock insertion, run release-1.0 (ps, shortest / longest)
    :header-rows: 1
 
    * - clock
@@ -24,30 +24,30 @@ ahead of its gate, and the longest at the registers behind it.
      - TT
      - FF
    * - clk_core
-     - 14.9 / 321.7
-     - 11.9 / 258.4
-     - 10.3 / 227.5
+     - 14.8 / 323.4
+     - 11.9 / 261.0
+     - 10.3 / 231.8
    * - clk_link
-     - 14.7 / 208.2
-     - 11.7 / 171.8
-     - 10.2 / 153.6
+     - 15.0 / 205.6
+     - 12.0 / 169.1
+     - 10.4 / 150.6
    * - clk_cfg
-     - 63.6 / 72.5
-     - 49.6 / 56.3
-     - 42.2 / 48.0
+     - 62.7 / 74.6
+     - 48.6 / 58.0
+     - 41.1 / 49.3
    * - clk_scan
-     - 126.3 / 140.0
-     - 103.9 / 116.1
-     - 92.2 / 103.4
+     - 127.6 / 138.1
+     - 105.2 / 114.4
+     - 93.4 / 101.8
 
 The project's clock tree check on the same final database, over every
 register and macro clock pin behind each OCC's gate at SS with the flow's
-extraction, measured clk_core at 283.4 to 348.3 ps (64.9 ps of skew) and
-clk_link at 182.1 to 229.6 ps (47.5 ps). Sign-off gave the mean register
-arrival that the port budgets count from as 290.7 ps (clk_core), 181.9 ps
-(clk_link) and 77.9 ps (clk_cfg) at SS, 232.3, 144.0 and 58.8 ps at TT, and
-202.6, 125.0 and 49.1 ps at FF. Run closure-2 is not signed off (see the
-README), so these figures may still move.
+extraction, measured clk_core at 349.9 ps of insertion (66.1 ps of skew) and
+clk_link at 227.1 ps (44.3 ps). Sign-off gave the mean register arrival that
+the port budgets count from as 290.3 ps (clk_core), 182.4 ps (clk_link) and
+76.0 ps (clk_cfg) at SS, 231.5, 144.3 and 57.5 ps at TT, and 201.6, 125.2
+and 47.9 ps at FF. Run release-1.0 is not signed off and its final database
+is the detailed route (see the README), so these figures may still move.
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.

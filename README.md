@@ -9,14 +9,25 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Routed layout](runs/closure_2_routed.png)
+![Routed layout](runs/release_1_0_routed.png)
 
-The picture is the routed layout of run closure-2 (macros in two rows of
+The picture is the routed layout of run release-1.0 (macros in two rows of
 eight banks along the north and south edges, logic in the band between them;
 M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 `flow/routed_image.py` in the final stage.
 
 ## Targets and results
+
+Release 1.0 is commit 1bef2dd. Its run, release-1.0 (runs/release_1_0.rst),
+ran `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
+build, with `FINAL_FROM=13_detail_route`: the final database and the views
+are the detailed route, since the ECO route did not fit in the run's time.
+Its verdict was SIGNOFF FAIL, on stale pending rows (removed since), with
+routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold
+(-6.0 ps at FF) open; setup is met (+17.6 ps), clocks, IR drop, crossings,
+rtl, equiv, bench, coverage, mutants and gatesim pass, and runs/signoff.csv
+holds its figures. The table below still gives closure-2's figures where
+release-1.0's record does not replace them.
 
 The figures come from run closure-2 (runs/closure_2.rst): `make -C flow
 route` in a clean clone at commit b300971, then `make signoff
@@ -60,23 +71,18 @@ global placement, which is not yet laid out in detail.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not built. Run closure-2
-laid out the current RTL: the clock trees now meet their targets (clk_core
-348.3 ps of insertion and 64.9 ps of skew) and the clock slew at TT passes, the crossings,
-rtl, IR drop and logic checks pass, but detailed routing left 1,729
-violations in ring control's slot lookup, which moved west once the density
-screen was taken away, and the congestion there costs 51 ps of setup. What
-is left stands in `signoff/pending` with its figure and cause:
+The design is not signed off. Release 1.0 (commit 1bef2dd) is built from
+a clean checkout, with every view built from its detailed route and the
+views check passing (run release-1.0). What is left stands in
+`signoff/pending` with its figure and cause:
 
-- Routing: 1,729 violations (68 LVS shorts, 119 DRC markers), all where the
-  global routes fill the horizontal tracks. Global placement now screens
-  those bins from a first pass's global route (commit d0e51f3), which on the
-  same netlist left no bin over 0.9 of the horizontal tracks; it is not yet
-  routed in detail.
-- The ECO stages (slew, setup and hold repair on the extracted wires, then
-  the ECO route) now feed the final stage, but closure-2 left them out for
-  time, so hold misses of up to 22 ps, 265 slew pins at SS and the setup
-  miss remain.
+- Routing: 26 violations after detailed routing, on ring control nets in
+  the north-west of the band, with 4 LVS shorts among them. The ECO route,
+  which routes every signal net again from the guides, left 0 on closure-3's
+  detailed route, but no sign-off has read its result yet.
+- Hold (-6.0 ps at FF) and slew (219 pins at SS) are repaired by the ECO
+  stages on the extracted wires, which ran on release-1.0's detailed route,
+  but their route was left out of that run for time.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
 
