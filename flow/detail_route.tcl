@@ -7,12 +7,14 @@ if {![grt::have_routes]} {
 }
 
 log_step "detailed routing"
-# Bounded at twelve passes. Route-82k left 318 violations after thirteen
+# Bounded at sixteen passes. Route-82k left 318 violations after thirteen
 # passes in 2 hours 52 minutes, its late passes taking 9 to 18 minutes on
-# about one thread; a run that has not converged by the twelfth pass keeps
+# about one thread. Release-1.0 was still falling at its twelfth and last pass
+# (201, 163, 62, 42, 26 violations in passes 8 to 12), so four more passes
+# are allowed; the router stops early at 0. A run that has not converged keeps
 # its violations, which sign-off's drc then lists.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build/reports/13_route_drc.rpt \
-  -droute_end_iter 12 -drc_report_iter_step 5 -verbose 1
+  -droute_end_iter 16 -drc_report_iter_step 4 -verbose 1
 
 save_stage 13_detail_route

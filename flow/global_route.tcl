@@ -60,6 +60,13 @@ log_step "timing at global route, after the new route"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
+# Slew and capacitance on the new route, with a margin. Run release-1.0 left
+# 29 pins over the 320 ps limit at SS here with no repair of them after this
+# route, and sign-off found 219 on its detailed route (worst 404.5 ps): the
+# routed wires are longer than the guides. A 20% margin repairs each net to
+# 256 ps of slew in this estimate.
+log_step "repairing slew and capacitance on the new route, with a 20% margin"
+repair_design -slew_margin 20 -cap_margin 20
 log_step "repairing setup and hold on the new route"
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
