@@ -357,8 +357,11 @@ estimate of about 48,000 placed cells. Nothing was added or cut to reach a
 size. Run closure-2, with the reset copies and the transmit engine's flush
 fix, synthesized 84,915 cells and placed 88,213 after detailed placement and
 96,448 after the clock trees and repairs (5,352 hold buffers at the tree
-stage), which fill the frozen rows to 75.6% before the trees. The units that
-exceed their first estimate are these.
+stage), which fill the frozen rows to 75.6% before the trees. Run
+release-1.0 (release 1.0, commit 1bef2dd) synthesized the same 84,915 cells,
+had 96,566 after the trees, the hold repairs and global routing (5,462 hold
+buffers at the tree stage), and ended with 102,179 cells with the taps, at
+82.4% utilization. The units that exceed their first estimate are these.
 
 .. list-table:: Synthesized cells per unit, route-screen
    :header-rows: 1
@@ -693,7 +696,9 @@ the clock tree and hold buffers (63 mW), it gives 1.7% and 1.6%.
 
 Sign-off's own analysis of run closure-1, the first routed layout on this
 grid, measured 1.68% on VDD and 1.64% on VSS at 71.1 mW, and its DRC check
-found no marker of the M6 width rule.
+found no marker of the M6 width rule. Run release-1.0 measured a worst drop
+of 1.62% at 74.6 mW, and its DRC check found no marker outside the stock
+block's classes.
 
 Test
 ----

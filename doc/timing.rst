@@ -443,3 +443,13 @@ whose routed wires run through the congested slot lookup. Hold missed by
 -6.5 ps at FF in func and capture and by up to -22.1 ps in shift, at a
 chain input, since that run's final database had no repair after routing.
 Both are listed in signoff/pending with their cause; they are not yet met.
+
+Sign-off of run release-1.0 (runs/release_1_0.rst; release 1.0, commit
+1bef2dd) timed its detailed route in the same way. Setup met in every mode:
++17.6 ps at SS in func and capture and +107.2 ps in shift. Hold missed by
+-6.0 ps at FF in each mode on two to four endpoints, the worst the event
+queue's write data into its macro (``u_event_queue/store_data[20]`` to the
+macro's ``wdata_in[20]``), and in shift also ``scan_en`` to two scan flops by
+1.4 and 0.8 ps; nothing missed hold at SS or TT. That database had no repair
+after routing, since the run left the ECO route out. The misses are listed
+in signoff/pending.

@@ -26,48 +26,23 @@ Its verdict was SIGNOFF FAIL, on stale pending rows (removed since), with
 routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold
 (-6.0 ps at FF) open; setup is met (+17.6 ps), clocks, IR drop, crossings,
 rtl, equiv, bench, coverage, mutants and gatesim pass, and runs/signoff.csv
-holds its figures. The table below still gives closure-2's figures where
-release-1.0's record does not replace them.
-
-The figures come from run closure-2 (runs/closure_2.rst): `make -C flow
-route` in a clean clone at commit b300971, then `make signoff
-SIGNOFF_ARGS=--record FINAL_FROM=13_detail_route` in the same checkout at
-commit b356caa, whose RTL, constraints and stage scripts up to detailed
-routing are those of b300971, so that no stage was rebuilt. Its RTL is that
-of b300971 (the flush fix and the taken count's Gray flops). The final
-database is the detailed route: the run left the ECO stages out
-(`FINAL_FROM`), so no repair after routing reached it. The sign-off verdict
-of that run was SIGNOFF FAIL: 21 checks passed, slack failed on a setup
-miss not yet listed (listed since) and clocks on a pending row with nothing
-left under it (removed since); routing, drc, lvs and electrical were open.
-runs/signoff.csv holds its figures. The later commits (from d0e51f3) change
-global placement, which is not yet laid out in detail.
+holds its figures; the table below gives them.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, SS, 5% OCV | met in every mode | -51.2 ps in func and capture (12 endpoints, through the congested slot lookup); shift met | closure-2, signoff |
-| hold, SS, TT and FF | met in every mode | worst -22.1 ps (shift, FF, 8 endpoints); func and capture -6.5 ps at FF (7); -2.0 ps at `scan_out[14]` in shift | closure-2, signoff |
-| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 348.3 ps and 64.9 ps (the OCC's own flops left out) | closure-2, `make own-checks` |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 229.6 ps and 47.5 ps | closure-2, `make own-checks` |
-| clock slew | 60 ps | 43.8 ps at TT (passes) | closure-2, signoff |
-| signal slew | 320 ps | 265 pins over at SS (worst 414.6 ps), none at TT or FF | closure-2, signoff |
-| cells | about 48,000 placed | 84,915 synthesized, 96,448 placed after the trees and repair, without taps and macros | closure-2 |
-| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-2, signoff goals |
-| routing | no overflow, no violation | no global overflow; 1,729 violations after the twelve detailed routing passes (197 min), 1,722 of them in ring control's slot lookup | closure-2 |
-| DRC, LVS | kit deck clean, no short or open | 119 markers of eight M4 to M6 and V4 to V6 rules at the routing violations; 68 shorts | closure-2, signoff |
-| static IR drop | 3% on each rail | 1.62% | closure-2, signoff |
-| power at the workload | | 74.5 mW | closure-2, signoff |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-2, signoff bench |
-| packer_in, packer_out words a core cycle | at least 0.99 | 0.9998, 0.9915 | closure-2, signoff bench |
-| ITP latency | constant, at most 6 link cycles | 3 link cycles for each of 25 ITPs | closure-2, `make own-checks` |
-| bench | 12 runs at most, under 40 s | 12 runs, 18 of 18 items pass | closure-2, signoff |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.6% of branches | closure-2, signoff |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 90% (18 of 20) | closure-2, signoff |
-| gate-level bench | every run on both netlists | 24 of 24 items pass | closure-2, signoff |
-| logic checks | size, structure, crossings, equiv, rtl | all pass (crossings 31 of 31, rtl on every register and macro input) | closure-2, signoff |
-| scan shift, OCC, four-state reset | chains at their lengths, programmed pulses, no unknown control output | see runs/closure_2.rst | closure-2, `make own-checks` |
-| hand-off views | every view built and read back | see runs/closure_2.rst | closure-2, `make own-checks` |
-| protocol models | complete within 5 minutes, no error | messages in 246 s, pipeline in 160 s, no error | make model on the frozen RTL |
+| setup slack, SS, 5% OCV | met in every mode | +17.6 ps in func and capture, +107.2 ps in shift | release-1.0, signoff |
+| hold, SS, TT and FF | met in every mode | -6.0 ps at FF in each mode (2 to 4 endpoints, the event queue's write data into its macro); met at SS and TT | release-1.0, signoff |
+| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 349.9 ps and 66.1 ps (the OCC's own flops left out) | release-1.0, `make own-checks` |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 227.1 ps and 44.3 ps | release-1.0, `make own-checks` |
+| clock slew | 60 ps | 46.8 ps at TT (passes) | release-1.0, signoff |
+| signal slew | 320 ps | 219 pins over at SS (worst 404.5 ps), none at TT or FF | release-1.0, signoff |
+| cells | about 48,000 placed | 84,915 synthesized, 96,566 after the trees, repairs and global routing, without taps and macros | release-1.0 |
+| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | release-1.0, signoff goals |
+| routing | no overflow, no violation | no global overflow; 26 violations after the twelve detailed routing passes (141 min), 25 of them in ring control | release-1.0 |
+| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; 4 shorts at the routing violations | release-1.0, signoff |
+| static IR drop | 3% on each rail | 1.62% | release-1.0, signoff |
+| power at the workload | | 74.6 mW | release-1.0, signoff |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | release-1.0, signoff bench |
 
 ## Status
 
