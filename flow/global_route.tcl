@@ -69,7 +69,29 @@ log_step "repairing slew and capacitance on the new route, with a 20% margin"
 repair_design -slew_margin 20 -cap_margin 20
 log_step "repairing setup and hold on the new route"
 repair_timing -setup -repair_tns 100
+# Hold at the macros' inputs with 16 ps more margin. In run release-1.0 every
+# func and capture hold miss after detailed routing was at an SRAM data input
+# (the event queue macro's wdata_in, -6.0 ps at FF), where this estimate read
+# the 10 ps margin: the routed pin access at the macro edge and the macro's
+# clock branch differ from the guides there. For this repair each macro clock
+# pin carries the SDC's 10 ps of hold uncertainty plus 16 ps, which the
+# checks at that macro's inputs take in place of the clock's; it is removed
+# before the stage's reports.
+set macro_clock_sta_pins {}
+foreach iterm [macro_clock_pins] {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timing pin for macro clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend macro_clock_sta_pins $pin
+}
+if {![llength $macro_clock_sta_pins]} {
+  error "no macro clock pins found"
+}
+set_clock_uncertainty -hold 26 $macro_clock_sta_pins
+log_step "[llength $macro_clock_sta_pins] macro clock pins at 26 ps of hold uncertainty for the repair"
 repair_timing -hold -hold_margin $hold_margin_ps
+unset_clock_uncertainty -hold $macro_clock_sta_pins
 legalize
 global_route -end_incremental -allow_congestion
 
