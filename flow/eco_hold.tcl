@@ -57,6 +57,10 @@ foreach inst [$block getInsts] {
 # Open an incremental global routing session around the repairs: the resizer
 # reports each change to the global router, which crashes in addDirtyNet when
 # its nets were never loaded.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
 
 # Repair setup in func first, as hold buffers then see the final gates. The
@@ -75,7 +79,6 @@ if {$mode eq "func"} {
 }
 log_step "repairing $mode hold at both corners"
 repair_timing -hold -hold_margin $hold_margin_ps
-global_route -end_incremental -allow_congestion
 
 # Lock every routed cell that kept its master, so that legalization moves only
 # new and resized cells. Unlocked, it shifted 2,008 routed neighbours of the
@@ -132,17 +135,18 @@ dict for {name terms} $after {
 }
 log_step "[llength $changed] nets changed or new, their wires removed"
 
-# Route globally the nets without wires, with the settings of the global
-# routing stage; the router keeps the routed nets and their guides. The
-# incremental session's guides are not enough: it keeps a net's old guides
-# when it sees no pin move, and after the func repair 35 pins lay outside
-# their net's guides. Congestion is allowed and left to the detailed router.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
-log_step "global routing of the nets without wires"
-global_route -congestion_iterations 100 -allow_congestion -verbose
+# Close the incremental global routing session only now, after legalization
+# and with the changed nets' wires off, so that the router sees every moved
+# pin and gives the changed nets new guides while the routed nets keep the
+# guides that detailed routing followed. Closed before legalization, as it
+# was until run release-1.0, it kept the old guides of nets whose pins the
+# legalizer then moved (35 pins outside their net's guides after the func
+# repair), and the global route of the whole block that made up for it gave
+# the routed nets new guides too; with those, routing only the changed nets
+# beside the old wires found 24,340 nets whose guides missed their wires'
+# pins (run closure-3).
+log_step "global routing of the changed nets"
+global_route -end_incremental -allow_congestion
 
 # Check the guides of the nets without wires
 set unwired 0
@@ -172,6 +176,35 @@ foreach net [$block getNets] {
   }
 }
 log_step "$unwired nets without wires, [llength $unguided] of them without guides, [llength $uncovered] pins outside their net's guides"
+
+# The routed nets must keep guides over their pins, or the ECO route cannot
+# follow their wires: count those whose guides miss a pin
+set wired 0
+set missed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  incr wired
+  set guides [lmap guide [$net getGuides] {$guide getBox}]
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set covered 0
+    foreach guide $guides {
+      if {[$guide xMin] <= [$box xMax] && [$guide xMax] >= [$box xMin] && [$guide yMin] <= [$box yMax] && [$guide yMax] >= [$box yMin]} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend missed [$net getName]
+      break
+    }
+  }
+}
+log_step "$wired routed nets, [llength $missed] of them with a pin outside their guides"
+if {[llength $missed]} {
+  puts [join [lrange $missed 0 19] \n]
+  error "routed nets lost the guides over their pins"
+}
 if {[llength $unguided] || [llength $uncovered]} {
   puts [join [lrange [concat $unguided $uncovered] 0 19] \n]
   error "nets without wires lack guides to their pins"

@@ -1,4 +1,4 @@
-# ECO after detailed routing: route the block again with the repairs of the hold stages
+# ECO after detailed routing: route the repairs of the ECO stages
 source [file dirname [info script]]/setup.tcl
 
 load_stage_corners 16_eco_capture
@@ -14,27 +14,58 @@ foreach net [$block getNets] {
 }
 log_step "$unwired nets without wires"
 
-# Every signal wire is taken off and the whole block is routed again from
-# the guides: the routed nets keep the global routes that detailed routing
-# followed, and the changed nets have their own from the hold stages. Run
-# closure-3 routed only the nets without wires, beside the wires of the
-# detailed route: the router's first pass then found 24,340 nets whose wires
-# did not reach their pins ("pin not visited"), broke 123 nets' connectivity
-# and stopped on signal 11 at 40 GB. Bounded at twelve passes, as detailed
-# routing is; run it alone (about 33 GB at 12 threads).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
+# Two ways to route the repairs. "changed" (the default) routes the nets
+# that the ECO stages left without wires beside the detailed route's wires,
+# which keep the guides that they followed (flow/eco_hold.tcl closes its
+# incremental global routing session after legalization for this). "all"
+# (ECO_ROUTE=all) takes every signal wire off and routes the whole block
+# again from the guides: on closure-3's detailed route it left 0 violations
+# in 77 minutes at 12 threads and about 33 GB, as long as detailed routing
+# itself. Closure-3's attempt to route only the changed nets ran with guides
+# that the ECO stages' global route of the whole block had renewed: it found
+# 24,340 nets whose guides missed their wires' pins and stopped on signal 11.
+set eco_route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+if {$eco_route_mode ni {changed all}} {
+  error "ECO_ROUTE is '$eco_route_mode', not changed or all"
 }
-log_step "$destroyed signal wires taken off"
+if {$eco_route_mode eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  log_step "$destroyed signal wires taken off"
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_report $build/reports/17_eco_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 12 -drc_report_iter_step 5 -verbose 1
+# A routed block's ECO route can stop with a pin that has no access point on
+# a net that the ECO did not touch. That net's wires are taken off too and
+# the route runs again, three times at most.
+set attempt 1
+while {[catch {detailed_route -output_drc $drc_report -droute_end_iter 12 -drc_report_iter_step 4 -verbose 1} message]} {
+  set nets {}
+  foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
+    set iterm [$block findITerm $token]
+    if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {![llength $nets] || $attempt >= 3} {
+    error "ECO route stopped ($message)"
+  }
+  foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    log_step "ECO route stopped at a pin of [$net getName]; its wires taken off"
+  }
+  incr attempt
+}
 
 # The final stage takes 17_eco_route. It is written when the ECO route leaves
 # no more violations than detailed routing did, so that the repairs after
