@@ -14,17 +14,18 @@ foreach net [$block getNets] {
 }
 log_step "$unwired nets without wires"
 
-# Two ways to route the repairs. "changed" (the default) routes the nets
-# that the ECO stages left without wires beside the detailed route's wires,
-# which keep the guides that they followed (flow/eco_hold.tcl closes its
-# incremental global routing session after legalization for this). "all"
-# (ECO_ROUTE=all) takes every signal wire off and routes the whole block
-# again from the guides: on closure-3's detailed route it left 0 violations
-# in 77 minutes at 12 threads and about 33 GB, as long as detailed routing
-# itself. Closure-3's attempt to route only the changed nets ran with guides
-# that the ECO stages' global route of the whole block had renewed: it found
-# 24,340 nets whose guides missed their wires' pins and stopped on signal 11.
-set eco_route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+# Two ways to route the repairs. "all" (the default) takes every signal wire
+# off and routes the whole block again from the guides: on closure-3's
+# detailed route it left 0 violations in 77 minutes at 12 threads and about
+# 33 GB, as long as detailed routing itself. "changed" (ECO_ROUTE=changed)
+# routes only the nets that the ECO stages left without wires, beside the
+# detailed route's wires. Run closure-4 tried it at 6 threads with every
+# routed net's guides over its pins (flow/eco_hold.tcl checks that): the
+# router read the guides of all 98,911 routed nets, routed them again over
+# their own wires, and counted 1,699,084 violations at 30% of its first pass,
+# at 36 GB; it was stopped. Closure-3's attempt, with guides that a global
+# route of the whole block had renewed, had stopped on signal 11.
+set eco_route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
 if {$eco_route_mode ni {changed all}} {
   error "ECO_ROUTE is '$eco_route_mode', not changed or all"
 }

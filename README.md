@@ -88,7 +88,7 @@ bad input that must fail.
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
 | `make coverage` | the coverage check of `signoff` |
 | `make layout` | every stage from synthesis through detailed routing to the final database, netlist, GDS and layout picture in `build/final` |
-| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, and the ECO route), whose result the final stage takes; the ECO route routes the changed nets beside the detailed route's wires, or with `ECO_ROUTE=all` takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone). `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
+| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, and the ECO route), whose result the final stage takes; the ECO route takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone); `ECO_ROUTE=changed` routes only the changed nets beside the old wires, which did not converge (runs/closure_4.rst). `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chain description (doc/integration.rst) |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share, the frozen outline and the views check on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject |
