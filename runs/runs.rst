@@ -348,6 +348,19 @@ instances with taps, without macros.
      -
      - 96,566 without taps (global route)
      - closure_3.rst
+   * - closure-4
+     - 84,915
+     - sign-off of the routed GDS of 130014b from an empty build (the
+       detailed route, FINAL_FROM), all three modes at SS, TT and FF
+     - +19.2
+     - met
+     - 0
+     - -1.6 (FF, 1 endpoint, every mode)
+     - 0
+     - 0 after 15 passes; 0 DRC markers, 0 shorts
+     - 25,760
+     - 103,478
+     - closure_4.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

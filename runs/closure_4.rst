@@ -1,0 +1,146 @@
+Run closure-4
+=============
+
+Run closure-4 lays out commit 130014b from a clean checkout with an empty
+build folder, at 8 threads with detailed routing at 12: ``make -C flow cts``
+(synthesis to the test-mode hold stages, at a2cbd14, whose files for those
+stages are the same as 130014b's), then ``make signoff SIGNOFF_ARGS=--record
+FINAL_FROM=13_detail_route`` at 130014b. The checkout moved to 47ad313 while
+sign-off ran; the commits between change only the ECO route's script, the
+README and the docs, none of which that run read. The ECO stages and the ECO
+route then ran in the same build (section ECO below).
+
+.. image:: closure_4_routed.png
+
+What changed since release-1.0
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - class
+     - change, and its reason
+   * - slew
+     - global routing repairs slew and capacitance with a 20% margin after
+       its second route, where it repaired none before: release-1.0 left 29
+       pins over the limit there and sign-off found 219 after detailed
+       routing
+   * - hold
+     - the hold repair on that route gives each macro clock pin 26 ps of
+       hold uncertainty (the SDC's 10 ps and 16 ps more), removed before
+       the stage's report: every func and capture hold miss of release-1.0
+       was at the event queue macro's write data, -6.0 ps at FF, where
+       global routing read the 10 ps margin
+   * - routing
+     - detailed routing may run sixteen passes, up from twelve: release-1.0
+       was still falling at its last pass (62, 42, 26)
+   * - ECO
+     - the ECO stages close their incremental global routing session after
+       legalization, with the changed nets' wires off, and fail if a routed
+       net's guides miss one of its pins
+
+Layout
+------
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 221 s
+     - 84,915 cells, as before
+   * - global placement
+     - 526 s
+     - one screen of 60% over x 30 to 50 um, y 75 to 100 um; second pass
+       at density 0.88, as in release-1.0
+   * - clock trees, shift and capture hold
+     - 368 s, 202 s, 116 s
+     - 5,462, 1,821 and 24 hold buffers, as in release-1.0
+   * - global route
+     - 778 s
+     - first repair: 90 slew buffers, 261 hold buffers; new route: 277
+       slew and 3 capacitance violations at the 20% margin, repaired with
+       380 buffers on 194 nets and 95 resized cells; hold with the macro
+       margin: 877 endpoints, 991 hold buffers. No overflow (M2 58.1%, M3
+       53.5%, M4 45.9%); clk_core +2.3 ps, hold +10.0 ps at FF; no pin over
+       a slew, capacitance or fanout limit at any corner; 97,865 cells
+       without taps and macros (96,566 in release-1.0)
+   * - detailed route
+     - 4,604 s, 33.5 GB
+     - 57,852 / 18,551 / 17,373 / 2,682 / 1,057 / 707 / 515 / 326 / 189 /
+       132 / 63 / 21 / 13 / 2 / 0 violations (the router's reports, which
+       repeat some passes' counts): 0 at the end, in 77 minutes against
+       release-1.0's 141 and 26 violations
+   * - final
+     - 46 s
+     - the GDS, netlists and picture of the detailed route
+   * - views
+     - 115 s, then six sessions side by side in 131 s
+     - every view built
+
+The whole run from the empty build folder to the end of ``make signoff``
+took 2 hours 53 minutes (18:10 to 21:04 on the machine's clock).
+
+Sign-off of the detailed route
+------------------------------
+
+Verdict SIGNOFF FAIL: 23 checks passed; routing and lvs failed only on
+their pending rows, which had nothing left under them (0 routing violations,
+no short or open) and are removed since; slack and electrical were open on
+their rows. The sign-off run took 2,155 s at ``-j 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.0
+     - closure-4
+   * - routing violations
+     - 26
+     - 0
+   * - LVS shorts
+     - 4
+     - 0
+   * - setup, SS, func and capture
+     - +17.6 ps
+     - +19.2 ps (shift +98.2 ps)
+   * - hold, FF
+     - -6.0 ps, 2 to 4 endpoints a mode
+     - -1.6 ps, 1 endpoint a mode: ``u_bank_array/eg_rdata_n_q[11]`` to the
+       scan input of ``u_sched/group_reach_q[0][2]``; hold met at SS
+       (+9.4 ps in shift) and TT (+6.2 ps)
+   * - pins over the slew limit, SS
+     - 219, worst 404.5 ps
+     - 13, worst ``u_bank_array/_2771_/C`` at 334.9 ps; none at TT or FF
+   * - clock slew, TT
+     - 46.8 ps
+     - 46.6 ps
+   * - static drop
+     - 1.62%
+     - 1.62%
+   * - power at the workload
+     - 74.6 mW
+     - 74.7 mW
+   * - DRC markers outside the stock classes
+     - 0
+     - 0 (45,001 stock markers on 66 of 330 windows)
+   * - utilization
+     - 82.4%
+     - 82.8%
+
+Bench, coverage (99.15% of lines, 98.61% of branches), mutants (93.3%,
+90%), gatesim, equiv, rtl (187 of 42,432 compare points on random
+simulation only), crossings (31 of 31), clocks (30 of 30), sdc, exceptions
+(53, 761 endpoints), constrained, ir, power, drc, macros and the placement
+checks passed. The mean register arrival of clk_core was 291.2 ps at SS,
+232.2 ps at TT and 202.2 ps at FF.
+
+The project's own checks: scan shift, four-state reset, OCC, ITP latency,
+SLVT share (20.1%), utilization and the views check passed; the clock tree
+check failed on clk_core's insertion, 351.8 ps against 350 ps (skew 65.4 ps;
+clk_link 228.8 ps and 45.5 ps), which is now listed in signoff/pending. Every
+own test rejected its bad inputs. ``make signoff`` therefore ended failed on
+the own checks.
