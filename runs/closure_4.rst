@@ -71,9 +71,10 @@ Layout
    * - detailed route
      - 4,604 s, 33.5 GB
      - 57,852 / 18,551 / 17,373 / 2,682 / 1,057 / 707 / 515 / 326 / 189 /
-       132 / 63 / 21 / 13 / 2 / 0 violations (the router's reports, which
-       repeat some passes' counts): 0 at the end, in 77 minutes against
-       release-1.0's 141 and 26 violations
+       132 / 63 violations after passes 1 to 11, then 21, 13, 13, 2, 2 and
+       0 in the router's later reports, which name no pass: 0 at the end,
+       within the bound of sixteen passes, in 77 minutes against
+       release-1.0's 141 minutes and 26 violations
    * - final
      - 46 s
      - the GDS, netlists and picture of the detailed route

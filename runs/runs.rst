@@ -357,7 +357,7 @@ instances with taps, without macros.
      - 0
      - -1.6 (FF, 1 endpoint, every mode)
      - 0
-     - 0 after 15 passes; 0 DRC markers, 0 shorts
+     - 0 within 16 passes; 0 DRC markers, 0 shorts
      - 25,760
      - 103,478
      - closure_4.rst
