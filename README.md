@@ -9,55 +9,58 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Routed layout](runs/release_1_0_routed.png)
+![Routed layout](runs/closure_4_routed.png)
 
-The picture is the routed layout of run release-1.0 (macros in two rows of
+The picture is the routed layout of run closure-4 (macros in two rows of
 eight banks along the north and south edges, logic in the band between them;
 M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 `flow/routed_image.py` in the final stage.
 
 ## Targets and results
 
-Release 1.0 is commit 1bef2dd. Its run, release-1.0 (runs/release_1_0.rst),
-ran `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
-build, with `FINAL_FROM=13_detail_route`: the final database and the views
-are the detailed route, since the ECO route did not fit in the run's time.
-Its verdict was SIGNOFF FAIL, on stale pending rows (removed since), with
-routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold
-(-6.0 ps at FF) open; setup is met (+17.6 ps), clocks, IR drop, crossings,
-rtl, equiv, bench, coverage, mutants and gatesim pass, and runs/signoff.csv
-holds its figures; the table below gives them.
+Release 1.0 is commit 1bef2dd, built and signed off in run release-1.0
+(runs/release_1_0.rst): SIGNOFF FAIL, with routing (26 violations), LVS (4
+shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open.
+
+The latest run of the whole flow is closure-4 (runs/closure_4.rst): `make
+signoff SIGNOFF_ARGS=--record FINAL_FROM=13_detail_route` from a clean
+checkout of commit 130014b with an empty build, in 2 hours 53 minutes. Its
+final database is the detailed route. Its verdict was SIGNOFF FAIL: 23
+checks passed, and routing and lvs failed only on pending rows with nothing
+left under them (since removed). Hold at FF and slew at SS were open, and
+the project's clock tree check missed clk_core's insertion by 1.8 ps. The
+table and runs/signoff.csv give its figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, SS, 5% OCV | met in every mode | +17.6 ps in func and capture, +107.2 ps in shift | release-1.0, signoff |
-| hold, SS, TT and FF | met in every mode | -6.0 ps at FF in each mode (2 to 4 endpoints, the event queue's write data into its macro); met at SS and TT | release-1.0, signoff |
-| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 349.9 ps and 66.1 ps (the OCC's own flops left out) | release-1.0, `make own-checks` |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 227.1 ps and 44.3 ps | release-1.0, `make own-checks` |
-| clock slew | 60 ps | 46.8 ps at TT (passes) | release-1.0, signoff |
-| signal slew | 320 ps | 219 pins over at SS (worst 404.5 ps), none at TT or FF | release-1.0, signoff |
-| cells | about 48,000 placed | 84,915 synthesized, 96,566 after the trees, repairs and global routing, without taps and macros | release-1.0 |
-| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | release-1.0, signoff goals |
-| routing | no overflow, no violation | no global overflow; 26 violations after the twelve detailed routing passes (141 min), 25 of them in ring control | release-1.0 |
-| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; 4 shorts at the routing violations | release-1.0, signoff |
-| static IR drop | 3% on each rail | 1.62% | release-1.0, signoff |
-| power at the workload | | 74.6 mW | release-1.0, signoff |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | release-1.0, signoff bench |
+| setup slack, SS, 5% OCV | met in every mode | +19.2 ps in func and capture, +98.2 ps in shift | closure-4, signoff |
+| hold, SS, TT and FF | met in every mode | -1.6 ps at FF in each mode (1 endpoint, a scan link into the scheduler); met at SS and TT | closure-4, signoff |
+| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 351.8 ps and 65.4 ps (the OCC's own flops left out) | closure-4, `make own-checks` |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 228.8 ps and 45.5 ps | closure-4, `make own-checks` |
+| clock slew | 60 ps | 46.6 ps at TT (passes) | closure-4, signoff |
+| signal slew | 320 ps | 13 pins over at SS (worst 334.9 ps), none at TT or FF | closure-4, signoff |
+| cells | about 48,000 placed | 84,915 synthesized, 97,865 placed without taps and macros | closure-4 |
+| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-4, signoff goals |
+| routing | no overflow, no violation | no global overflow; 0 violations after detailed routing (77 min) | closure-4, signoff |
+| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; no short or open | closure-4, signoff |
+| static IR drop | 3% on each rail | 1.62% | closure-4, signoff |
+| power at the workload | | 74.7 mW | closure-4, signoff |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-4, signoff bench |
 
 ## Status
 
-The design is not signed off. Release 1.0 (commit 1bef2dd) is built from
-a clean checkout, with every view built from its detailed route and the
-views check passing (run release-1.0). What is left stands in
-`signoff/pending` with its figure and cause:
+The design is not signed off. Release 1.0 (commit 1bef2dd) is built from a
+clean checkout, with every view built from its detailed route and the views
+check passing (run release-1.0). Run closure-4 routed the block clean and
+passed LVS; what is left stands in `signoff/pending` with its figure and
+cause:
 
-- Routing: 26 violations after detailed routing, on ring control nets in
-  the north-west of the band, with 4 LVS shorts among them. The ECO route,
-  which routes every signal net again from the guides, left 0 on closure-3's
-  detailed route, but no sign-off has read its result yet.
-- Hold (-6.0 ps at FF) and slew (219 pins at SS) are repaired by the ECO
-  stages on the extracted wires, which ran on release-1.0's detailed route,
-  but their route was left out of that run for time.
+- Hold: -1.6 ps at FF on one scan link, and slew: 13 pins at SS, on the
+  detailed route. The ECO stages repair them on the extracted wires (29
+  slew buffers, 244 hold buffers in closure-4), and the ECO route then
+  routes the whole block again from the guides, as long as detailed routing.
+- clk_core's insertion behind the OCC's gate, 351.8 ps against the plan's
+  350 ps, in the project's clock tree check; sign-off's clocks check passes.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
 
@@ -92,7 +95,7 @@ bad input that must fail.
 | `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chain description (doc/integration.rst) |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share, the frozen outline and the views check on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject |
-| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; takes about four hours. `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 2 hours 53 minutes from an empty build without the ECO stages (run closure-4), and the ECO stages and route add about 90 minutes. `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models, outside CI |
 
 `build/` holds every result and is not committed. A check of the project's
