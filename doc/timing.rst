@@ -453,3 +453,11 @@ macro's ``wdata_in[20]``), and in shift also ``scan_en`` to two scan flops by
 1.4 and 0.8 ps; nothing missed hold at SS or TT. That database had no repair
 after routing, since the run left the ECO route out. The misses are listed
 in signoff/pending.
+
+Sign-off of run closure-4 (runs/closure_4.rst, commit 130014b) timed its
+detailed route in the same way, after global routing had repaired hold at
+the macros' inputs with 16 ps more margin. Setup met in every mode: +19.2 ps
+at SS in func and capture and +98.2 ps in shift. Hold missed by 1.6 ps at FF
+in each mode on one endpoint, the scan link from
+``u_bank_array/eg_rdata_n_q[11]`` into ``u_sched/group_reach_q[0][2]``; the
+event queue macro's inputs met. Hold met at SS and TT.
