@@ -145,3 +145,38 @@ check failed on clk_core's insertion, 351.8 ps against 350 ps (skew 65.4 ps;
 clk_link 228.8 ps and 45.5 ps), which is now listed in signoff/pending. Every
 own test rejected its bad inputs. ``make signoff`` therefore ended failed on
 the own checks.
+
+ECO
+---
+
+The ECO stages ran on the detailed route, first on a copy at 6 threads and
+then in the run's build at 8, with the same result in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (8 threads)
+     - result
+   * - func
+     - 321 s
+     - before repair +19.2 ps setup and -1.6 ps hold in the flow's own
+       extraction; 25 nets over the slew limit at the 5% margin, repaired
+       with 29 buffers; 1 setup endpoint, one cell swapped to a faster
+       threshold; 214 hold buffers; 2 cells resized, 0 routed cells moved;
+       487 nets without wires, each with guides over its pins, and every
+       routed net's guides still over its pins
+   * - shift
+     - 250 s
+     - 28 hold buffers (worst -14.1 ps before repair); 55 nets changed
+   * - capture
+     - 222 s
+     - 2 hold buffers; 536 nets without wires in all, all guided
+
+Routing only the changed nets (``ECO_ROUTE=changed``) ran on the copy at 6
+threads: the router read the guides of every net, including the 98,911
+routed ones, routed them again over their own wires, and counted 1,699,084
+violations from 30% of its first pass on, at 36 GB. It was stopped at 50%,
+after 16 minutes, beside the sign-off run. The ECO route therefore takes
+every signal wire off and routes the whole block again from the guides
+(``ECO_ROUTE=all``, the default again).
