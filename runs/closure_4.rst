@@ -180,3 +180,19 @@ violations from 30% of its first pass on, at 36 GB. It was stopped at 50%,
 after 16 minutes, beside the sign-off run. The ECO route therefore takes
 every signal wire off and routes the whole block again from the guides
 (``ECO_ROUTE=all``, the default again).
+
+The ECO route of the whole block (``make -C flow eco`` at 12 threads) took
+4,513 s at 32.8 GB and reported 58,738 / 18,399 / 16,921 / 3,034 / 1,428 /
+911 / 599 / 354 / 207 / 135 / 43 / 21 / 21 violations: 21 after its twelve
+passes, against the detailed route's 0, so the stage kept its result as
+``17_eco_route_unclean`` and failed, and the final database stayed the
+detailed route. The 21 lie in two places: 11 on bank array nets at x 92.6
+to 93.6 um, y 46.3 to 47.3 um (read data and transmit group nets, on M2
+and M3, one V3), and 10 on ring control nets, 8 of them at x 60 to 67 um,
+y 78 to 82 um, one at x 43.4 um and one at x 17.6 um; 10 shorts, 6 metal
+spacing, 3 end-of-line keep-out, one end-of-line spacing and one cut
+spacing, 7 of the 21 between a signal and a VDD or VSS shape on M3. Its detailed route had gone on from
+21 to 0 in the passes after the eleventh, so the ECO route is now bounded at
+sixteen passes as detailed routing is (commit after 47ad313, not yet run).
+The flow's own extraction of the ECO route read setup +12.6 ps, hold +6.5
+ps at FF on clk_core, and no pin over a slew, capacitance or fanout limit.
