@@ -196,3 +196,46 @@ spacing, 7 of the 21 between a signal and a VDD or VSS shape on M3. Its detailed
 sixteen passes as detailed routing is (commit after 47ad313, not yet run).
 The flow's own extraction of the ECO route read setup +12.6 ps, hold +6.5
 ps at FF on clk_core, and no pin over a slew, capacitance or fanout limit.
+
+Sign-off checks of the ECO route's result
+-----------------------------------------
+
+Since the ECO route's result had no final stage in the flow, a scratch
+clone of 47ad313 ran ``flow/final.tcl`` by hand on a copy of
+``17_eco_route_unclean.odb`` (as ``17_eco_route``), then ``signoff run
+--only slack,electrical,routing,lvs`` and the project's clock tree check on
+that final database. This is not a full sign-off and not a run of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - detailed route
+     - ECO route
+   * - setup, SS
+     - +19.2 ps
+     - +12.6 ps
+   * - hold, worst of every mode and corner
+     - -1.6 ps at FF, 1 endpoint a mode
+     - +5.5 ps (met; func at FF +6.5 ps)
+   * - pins over the slew limit
+     - 13 at SS
+     - none
+   * - routing violations
+     - 0
+     - 21
+   * - LVS shorts
+     - 0
+     - 10 in the routing check, 6 nets shorted in lvs
+   * - clk_core insertion and skew (own check)
+     - 351.8 ps, 65.4 ps
+     - 351.6 ps, 65.5 ps
+   * - clk_link insertion and skew (own check)
+     - 228.8 ps, 45.5 ps
+     - 227.2 ps, 43.9 ps
+
+The ECO stages therefore close hold and slew on the extracted wires, and
+what the ECO route's result still misses is its 21 routing violations,
+which the sixteen-pass bound is meant to clear, and the clock tree check's
+clk_core insertion, whose latest pins are the retry queue's flops at
+351.8 ps (``u_retry_queue/write_queue_q[2]``, ``ack_queue_q[1]``).

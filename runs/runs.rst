@@ -361,6 +361,20 @@ instances with taps, without macros.
      - 25,760
      - 103,478
      - closure_4.rst
+   * - closure-4-eco
+     - 84,915
+     - closure-4's ECO stages and ECO route of the whole block; slack,
+       electrical, routing and lvs of sign-off only, on a final stage run
+       by hand
+     - +12.6
+     - met
+     - 0
+     - +5.5
+     - 0
+     - 21 after the ECO route's 12 passes; 10 shorts
+     -
+     -
+     - closure_4.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
