@@ -58,7 +58,11 @@ cause:
 - Hold: -1.6 ps at FF on one scan link, and slew: 13 pins at SS, on the
   detailed route. The ECO stages repair them on the extracted wires (29
   slew buffers, 244 hold buffers in closure-4), and the ECO route then
-  routes the whole block again from the guides, as long as detailed routing.
+  routes the whole block again from the guides. On closure-4's ECO route,
+  sign-off's slack and electrical checks met hold (+5.5 ps) and slew, but
+  that route left 21 violations after its twelve passes (the detailed route
+  reached 0 in more), so it is not the final database; the ECO route is now
+  bounded at sixteen passes, which no run has tried yet.
 - clk_core's insertion behind the OCC's gate, 351.8 ps against the plan's
   350 ps, in the project's clock tree check; sign-off's clocks check passes.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
