@@ -361,7 +361,10 @@ stage), which fill the frozen rows to 75.6% before the trees. Run
 release-1.0 (release 1.0, commit 1bef2dd) synthesized the same 84,915 cells,
 had 96,566 after the trees, the hold repairs and global routing (5,462 hold
 buffers at the tree stage), and ended with 102,179 cells with the taps, at
-82.4% utilization. The units that exceed their first estimate are these.
+82.4% utilization. Run closure-4 (commit 130014b), whose global routing
+repairs slew with a margin and hold at the macros' inputs with more margin,
+had 97,865 cells after routing without taps and macros, at 82.8%
+utilization. The units that exceed their first estimate are these.
 
 .. list-table:: Synthesized cells per unit, route-screen
    :header-rows: 1
@@ -488,7 +491,11 @@ left out of them. They exchange data only with each other, with the gate's
 enable, and across the bounded crossings from the OCC control registers, so
 their early clock sets no skew against the tree, and the timer keeps all
 their paths in every mode. Any other register that takes a fast clock
-without passing its gate fails the clock tree check.
+without passing its gate fails the clock tree check. The project's check on
+run closure-4's detailed route measured clk_core at 351.8 ps of insertion
+and 65.4 ps of skew (the latest pins the retry queue's flops), and clk_link
+at 228.8 ps and 45.5 ps, so clk_core's insertion is 1.8 ps over this target
+and listed in signoff/pending.
 
 Port delays count from the mean clock arrival at the registers, because the
 chip balances its own tree to the block's published insertion delay. The
