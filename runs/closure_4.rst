@@ -177,7 +177,7 @@ Routing only the changed nets (``ECO_ROUTE=changed``) ran on the copy at 6
 threads: the router read the guides of every net, including the 98,911
 routed ones, routed them again over their own wires, and counted 1,699,084
 violations from 30% of its first pass on, at 36 GB. It was stopped at 50%,
-after 16 minutes, beside the sign-off run. The ECO route therefore takes
+after about 17 minutes, beside the sign-off run. The ECO route therefore takes
 every signal wire off and routes the whole block again from the guides
 (``ECO_ROUTE=all``, the default again).
 
