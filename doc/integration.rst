@@ -48,6 +48,12 @@ the port budgets count from as 290.3 ps (clk_core), 182.4 ps (clk_link) and
 76.0 ps (clk_cfg) at SS, 231.5, 144.3 and 57.5 ps at TT, and 201.6, 125.2
 and 47.9 ps at FF. Run release-1.0 is not signed off and its final database
 is the detailed route (see the README), so these figures may still move.
+The clock tree check measures at SS only; skew at TT and FF was not
+measured, and the shortest and longest paths above bound it at each corner.
+Run closure-4, whose global routing added hold buffers at the macros'
+inputs, measured clk_core at 351.8 ps of insertion and 65.4 ps of skew and
+clk_link at 228.8 ps and 45.5 ps, with mean arrivals of 291.2, 183.1 and
+77.0 ps at SS (clk_core, clk_link, clk_cfg).
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.
@@ -166,6 +172,13 @@ The drop analysis takes them at the points that ``scripts/power_sources.py``
 writes into ``signoff/power_sources.toml``: VDD bumps at x = 16.08 + 40i um
 and y = 13 + 40j um, VSS bumps at x = 6.08 + 40i um and y = 33 + 40j um,
 each fed at three points 6 um apart on the M9 strap under it.
+
+With the rails held ideal at those points, sign-off's static analysis of the
+block alone gave a worst drop of 1.62% of the supply (11.4 mV) at 74.7 mW of
+workload power in run closure-4, and 1.62% in run release-1.0. That is the
+block's own share: the chip's drop from its supply to those bumps comes on
+top, and the chip's budget must leave the block at least this share within
+the 3% limit of each rail.
 
 Hand-off views
 --------------
