@@ -49,7 +49,8 @@ the port budgets count from as 290.3 ps (clk_core), 182.4 ps (clk_link) and
 and 47.9 ps at FF. Run release-1.0 is not signed off and its final database
 is the detailed route (see the README), so these figures may still move.
 The clock tree check measures at SS only; skew at TT and FF was not
-measured, and the shortest and longest paths above bound it at each corner.
+measured, and the shortest paths above end at the OCC's own flops, so the
+table does not give it.
 Run closure-4, whose global routing added hold buffers at the macros'
 inputs, measured clk_core at 351.8 ps of insertion and 65.4 ps of skew and
 clk_link at 228.8 ps and 45.5 ps, with mean arrivals of 291.2, 183.1 and
