@@ -238,4 +238,11 @@ The ECO stages therefore close hold and slew on the extracted wires, and
 what the ECO route's result still misses is its 21 routing violations,
 which the sixteen-pass bound is meant to clear, and the clock tree check's
 clk_core insertion, whose latest pins are the retry queue's flops at
-351.8 ps (``u_retry_queue/write_queue_q[2]``, ``ack_queue_q[1]``).
+351.8 ps (``u_retry_queue/write_queue_q[2]``, ``ack_queue_q[1]``). The clock
+path to ``write_queue_q[2]``, read on the detailed route's final database
+with the flow's extraction at SS, runs from the fifth-level buffer
+``clkbuf_5_31_0_core_clk`` (one load, 22.3 ps) through a wire repeater,
+``wire3653`` (BUFx16f, 12 loads, 42.3 ps), to its leaf buffer
+``clkbuf_leaf_261_core_clk``: one stage more than the launch path beside it,
+whose fifth-level buffer drives its leaf directly. Where that repeater comes
+from and whether the leaf can move nearer its parent was not looked into.
