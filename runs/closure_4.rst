@@ -244,5 +244,8 @@ with the flow's extraction at SS, runs from the fifth-level buffer
 ``clkbuf_5_31_0_core_clk`` (one load, 22.3 ps) through a wire repeater,
 ``wire3653`` (BUFx16f, 12 loads, 42.3 ps), to its leaf buffer
 ``clkbuf_leaf_261_core_clk``: one stage more than the launch path beside it,
-whose fifth-level buffer drives its leaf directly. Where that repeater comes
-from and whether the leaf can move nearer its parent was not looked into.
+whose fifth-level buffer drives its leaf directly. The repeater comes from
+the tree builder's clock net repair (``-repair_clock_nets``), and the clock
+tree stage moved it 48.9 um to the middle of its 12 leaf buffers (its log);
+whether those leaves can hang on a nearer fifth-level buffer was not looked
+into.
