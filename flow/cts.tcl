@@ -78,6 +78,52 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
 # (wire*) move too: in the tree stage of commit b789443 one stood beside its
 # level-5 driver and sent 71 um of wire to 12 leaf buffers, whose input slew
 # of 106 ps set clk_core's latest sink (375 ps at SS).
+#
+# A wire repair buffer that is the only load of a branch buffer and drives only
+# leaf buffers is taken out first, and its leaves hang on the branch buffer,
+# which then moves to their middle. In run closure-4 the level-5 buffer
+# clkbuf_5_31_0 stayed at x 125 um while its repeater wire3653 moved 86 um
+# east to its 12 leaves: the branch kept both the 118 um wire and the extra
+# BUFx16f stage (42.3 ps), and its retry queue flops set clk_core's latest sink
+# (351.8 ps at SS, against 347.9 ps on the next branch).
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match wire* [$inst getName]] || [lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} continue
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} continue
+  set driver ""
+  set in_loads 0
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      incr in_loads
+    }
+  }
+  if {$driver eq "" || $in_loads != 1 || ![string match clkbuf_* [$driver getName]] || [string match clkbuf_root_* [$driver getName]]} continue
+  set loads {}
+  set only_leaves 1
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      set only_leaves 0
+    }
+    lappend loads $iterm
+  }
+  if {!$only_leaves || ![llength $loads] || [llength [$out_net getBTerms]]} continue
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  set name [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  incr bypassed
+  log_step "$name taken out: its [llength $loads] leaf buffers hang on [$driver getName]"
+}
+log_step "$bypassed wire repair buffers taken out of the trees"
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_leaf_* [$inst getName]]} {
