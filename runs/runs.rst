@@ -375,6 +375,37 @@ instances with taps, without macros.
      -
      -
      - closure_4.rst
+   * - tree-trials-5
+     - 84,915
+     - the clock tree stage on closure-4's detailed placement with the tree
+       builder's wire repair buffer taken out: branch buffer moved to its
+       leaves (committed), left in place, or moved halfway; clock tree check
+       on placement estimates: clk_core insertion 347.7, 387.2 and 360.9 ps
+       (closure-4's stage 360.3 ps)
+     - +2.7, +3.6, +3.0 (tree stage)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - closure_5.rst
+   * - closure-5
+     - 84,915
+     - sign-off of the routed GDS of 559b150 from an empty build, final
+       database the ECO route (the default FINAL_FROM), all three modes at
+       SS, TT and FF
+     - +22.7
+     - met
+     - 0
+     - +7.5 (FF, every mode)
+     - 0
+     - 0 after detailed routing and 0 after the ECO route, each within 16
+       passes; 0 DRC markers, LVS clean
+     - 25,761
+     - 103,469
+     - closure_5.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
