@@ -54,7 +54,12 @@ table does not give it.
 Run closure-4, whose global routing added hold buffers at the macros'
 inputs, measured clk_core at 351.8 ps of insertion and 65.4 ps of skew and
 clk_link at 228.8 ps and 45.5 ps, with mean arrivals of 291.2, 183.1 and
-77.0 ps at SS (clk_core, clk_link, clk_cfg).
+77.0 ps at SS (clk_core, clk_link, clk_cfg). Run closure-5, whose final
+database is the ECO route and whose tree stage takes a wire repair buffer
+out of the retry queue's branch, measured clk_core at 354.8 ps of insertion
+and 76.8 ps of skew and clk_link at 230.1 ps and 47.1 ps, with mean arrivals
+of 293.6, 183.3 and 76.2 ps at SS, 234.6, 145.0 and 57.5 ps at TT, and
+204.6, 125.9 and 47.9 ps at FF.
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.
@@ -176,7 +181,8 @@ each fed at three points 6 um apart on the M9 strap under it.
 
 With the rails held ideal at those points, sign-off's static analysis of the
 block alone gave a worst drop of 1.62% of the supply (11.4 mV) at 74.7 mW of
-workload power in run closure-4, and 1.62% in run release-1.0. That is the
+workload power in runs closure-4 and closure-5, and 1.62% in run
+release-1.0. That is the
 block's own share: the chip's drop from its supply to those bumps comes on
 top, and the chip's budget must leave the block at least this share within
 the 3% limit of each rail.

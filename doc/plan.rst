@@ -364,7 +364,9 @@ buffers at the tree stage), and ended with 102,179 cells with the taps, at
 82.4% utilization. Run closure-4 (commit 130014b), whose global routing
 repairs slew with a margin and hold at the macros' inputs with more margin,
 had 97,865 cells after routing without taps and macros, at 82.8%
-utilization. The units that exceed their first estimate are these.
+utilization, and run closure-5 (commit 559b150), whose ECO stages added 310
+buffers after routing, 97,856 at 82.8%. The units that exceed their first
+estimate are these.
 
 .. list-table:: Synthesized cells per unit, route-screen
    :header-rows: 1
@@ -492,10 +494,12 @@ enable, and across the bounded crossings from the OCC control registers, so
 their early clock sets no skew against the tree, and the timer keeps all
 their paths in every mode. Any other register that takes a fast clock
 without passing its gate fails the clock tree check. The project's check on
-run closure-4's detailed route measured clk_core at 351.8 ps of insertion
-and 65.4 ps of skew (the latest pins the retry queue's flops), and clk_link
-at 228.8 ps and 45.5 ps, so clk_core's insertion is 1.8 ps over this target
-and listed in signoff/pending.
+run closure-5's final database measured clk_core at 354.8 ps of insertion
+and 76.8 ps of skew (the latest pins under ``clkbuf_3_7_0_core_clk``: the
+scheduler's retry request and the transmit engine's selection flops), and
+clk_link at 230.1 ps and 47.1 ps, so clk_core's insertion is 4.8 ps over this
+target and listed in signoff/pending (closure-4: 351.8 ps on the retry
+queue's branch; release-1.0: 349.9 ps).
 
 Port delays count from the mean clock arrival at the registers, because the
 chip balances its own tree to the block's published insertion delay. The
@@ -506,7 +510,10 @@ port buffer, 70 ps in the OCC's mux and gate, 60 ps along a trunk of about 100
 um on M5 and M6 with a non-default rule from the west edge to the centre of
 the band, and five levels of BUFx16f buffers of 22 to 33 ps each, with
 leaves of up to 30 sinks within 40 um, and a buffer of its own for any
-group of a leaf's sinks that lies over 30 um from the leaf's driver. Macros
+group of a leaf's sinks that lies over 30 um from the leaf's driver. A wire
+repair buffer of the tree builder that is the only load of a branch buffer
+and drives only leaf buffers is taken out, and the branch buffer moves to
+the middle of those leaves (runs/closure_5.rst gives the trials). Macros
 are taken off the tree during clock tree synthesis and hung on the register tree
 after it, and the banks may be clocked up to 50 ps early, within the 80 ps
 skew, to ease bank input hold and the read path.

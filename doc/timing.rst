@@ -442,7 +442,8 @@ by -51.2 ps at SS on 12 endpoints of ring control's configuration lookup,
 whose routed wires run through the congested slot lookup. Hold missed by
 -6.5 ps at FF in func and capture and by up to -22.1 ps in shift, at a
 chain input, since that run's final database had no repair after routing.
-Both are listed in signoff/pending with their cause; they are not yet met.
+Both were listed in signoff/pending with their cause; run closure-5 met
+both (below).
 
 Sign-off of run release-1.0 (runs/release_1_0.rst; release 1.0, commit
 1bef2dd) timed its detailed route in the same way. Setup met in every mode:
@@ -451,7 +452,7 @@ Sign-off of run release-1.0 (runs/release_1_0.rst; release 1.0, commit
 queue's write data into its macro (``u_event_queue/store_data[20]`` to the
 macro's ``wdata_in[20]``), and in shift also ``scan_en`` to two scan flops by
 1.4 and 0.8 ps; nothing missed hold at SS or TT. That database had no repair
-after routing, since the run left the ECO route out. The misses are listed
+after routing, since the run left the ECO route out. The misses were listed
 in signoff/pending.
 
 Sign-off of run closure-4 (runs/closure_4.rst, commit 130014b) timed its
@@ -461,3 +462,9 @@ at SS in func and capture and +98.2 ps in shift. Hold missed by 1.6 ps at FF
 in each mode on one endpoint, the scan link from
 ``u_bank_array/eg_rdata_n_q[11]`` into ``u_sched/group_reach_q[0][2]``; the
 event queue macro's inputs met. Hold met at SS and TT.
+
+Sign-off of run closure-5 (runs/closure_5.rst, commit 559b150) timed its
+final database, the ECO route of the whole block after the ECO stages'
+repair in each mode. Setup met in every mode: +22.7 ps at SS in func and
+capture and +100.1 ps in shift. Hold met in every mode and corner: +7.5 ps at
+FF, +15.6 ps at TT and +24.6 ps (shift) and +30.1 ps (func, capture) at SS.
