@@ -299,6 +299,15 @@ repeater ``wire12748`` (BUFx2 at x 92.0 um) on the chain 11 input net; then
 228, 29 and 3 hold buffers. Its ECO route ended at 0 violations (58,548 /
 18,560 / 16,509 / 2,510 / 1,022 / 541 / 348 / 288 / 199 / 133 / 23 / 17 /
 16 / 16 / 0), and the stage's own extraction read no pin over the slew
-limit at SS, TT or FF, clk_core +16.6 ps and hold +5.6 ps at FF. Its final
-stage, views and sign-off were stopped before their end, so sign-off has
-not judged this result.
+limit at SS, TT or FF, clk_core +16.6 ps and hold +5.6 ps at FF.
+
+Its ``make signoff`` went on in that copy (09:13 to 11:23 on the machine's
+clock) through the final stage, the views, the whole sign-off run and the
+own checks and their tests, and ended passed: SIGNOFF PASS, 27 checks
+passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults and
+record. Setup +16.6 ps, hold +5.6 ps; no pin over the slew limit in any
+mode, the worst ``u_bank_array/_2659_/C`` at 292.6 ps at SS. The project's
+clock tree check read clk_core at 338.9 ps and 67.0 ps, clk_link at 215.3
+ps and 35.0 ps. The copy's stage keys were made by substituting the build
+folder's path, so this is not a run from an empty build and not a run of
+record; it forecasts the run of record of the commit that follows.

@@ -472,14 +472,15 @@ instances with taps, without macros.
      - the ECO stages of d23c187 (test pins freed for the slew repair) on
        a copy of closure-6's build folder: 173 slew nets at the 20% margin,
        249 buffers, the chain 11 input net among them; ECO route 0
-       violations, no slew pin in the stage's own extraction; sign-off not
-       run
-     -
-     -
-     -
-     -
-     -
-     -
+       violations; final stage, views and the whole sign-off in that copy:
+       SIGNOFF PASS, no pin over the slew limit (worst 292.6 ps at SS); not
+       a run of record (stage keys made by path substitution)
+     - +16.6
+     - met
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 after the ECO route; 0 DRC markers, LVS clean
      -
      -
      - closure_6.rst

@@ -62,8 +62,11 @@ included (337.9 ps against 350 ps); what is left stands in
   um away. func holds the chain inputs by case analysis and the repair
   skipped the constant net. Commit d23c187 frees the test pins for the func
   ECO stage's slew repair, which then buffered this net on closure-6's
-  detailed route; that ECO route ended at 0 violations with no slew pin in
-  the flow's own extraction, but sign-off of that result has not run.
+  detailed route; that ECO route ended at 0 violations, and a whole
+  sign-off run of its result in a scratch copy of closure-6's build folder
+  (run eco-chain-6, not a run of record) gave SIGNOFF PASS with no pin over
+  the slew limit. The run of record of that commit from an empty build
+  has not ended yet.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
 
