@@ -63,7 +63,11 @@ of 293.6, 183.3 and 76.2 ps at SS, 234.6, 145.0 and 57.5 ps at TT, and
 branch nets route on M6 and M7, measured clk_core at 337.9 ps of insertion
 and 64.9 ps of skew and clk_link at 215.2 ps and 35.0 ps, with mean arrivals
 of 280.3, 177.2 and 78.2 ps at SS, and 221.9 and 139.0 ps at TT and 192.0
-and 119.8 ps at FF (clk_core, clk_link).
+and 119.8 ps at FF (clk_core, clk_link). Run closure-7, the run of record,
+measured clk_core at 338.9 ps of insertion and 67.0 ps of skew and clk_link
+at 215.3 ps and 35.0 ps, with mean arrivals of 280.5, 177.4 and 78.5 ps at
+SS, and 222.0 and 139.2 ps at TT and 192.1 and 120.0 ps at FF (clk_core,
+clk_link).
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.
@@ -185,7 +189,8 @@ each fed at three points 6 um apart on the M9 strap under it.
 
 With the rails held ideal at those points, sign-off's static analysis of the
 block alone gave a worst drop of 1.62% of the supply (11.4 mV) at 74.7 mW of
-workload power in runs closure-4 and closure-5 (74.6 mW in run closure-6),
+workload power in runs closure-4 and closure-5 (74.6 mW in runs closure-6
+and closure-7),
 and 1.62% in run
 release-1.0. That is the
 block's own share: the chip's drop from its supply to those bumps comes on

@@ -367,7 +367,8 @@ had 97,865 cells after routing without taps and macros, at 82.8%
 utilization, run closure-5 (commit 559b150), whose ECO stages added 310
 buffers after routing, 97,856 at 82.8%, and run closure-6 (commit aaf3c04),
 whose ECO stage repairs slew at a 20% margin (500 buffers after routing),
-98,147 at 82.9%. The units that exceed their first
+98,147 at 82.9%, and run closure-7 (commit 36c6f5b), whose ECO stage also
+repairs the test pins' nets, 98,156 at 82.9%. The units that exceed their first
 estimate are these.
 
 .. list-table:: Synthesized cells per unit, route-screen
@@ -496,10 +497,11 @@ enable, and across the bounded crossings from the OCC control registers, so
 their early clock sets no skew against the tree, and the timer keeps all
 their paths in every mode. Any other register that takes a fast clock
 without passing its gate fails the clock tree check. The project's check on
-run closure-6's final database measured clk_core at 337.9 ps of insertion
-and 64.9 ps of skew (the latest pins under ``clkbuf_3_7_0_core_clk``: the
+run closure-7's final database measured clk_core at 338.9 ps of insertion
+and 67.0 ps of skew (the latest pins under ``clkbuf_3_7_0_core_clk``: the
 scheduler's retry request and the transmit engine's selection flops), and
-clk_link at 215.2 ps and 35.0 ps, so both trees meet this target (closure-5:
+clk_link at 215.3 ps and 35.0 ps, so both trees meet this target (closure-6:
+337.9 ps; closure-5:
 354.8 ps with the branches on M4 to M7; closure-4: 351.8 ps on the retry
 queue's branch; release-1.0: 349.9 ps).
 

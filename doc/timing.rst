@@ -475,3 +475,11 @@ and clk_core's mean arrival 13.3 ps earlier than closure-5's. Setup met in
 every mode: +17.1 ps at SS in func and capture and +134.0 ps in shift. Hold
 met in every mode and corner: +6.9 ps at FF, +15.6 ps at TT and +21.9 ps
 (shift) and +29.9 ps (func, capture) at SS.
+
+Sign-off of run closure-7 (runs/closure_7.rst, commit 36c6f5b), the run of
+record, timed its final database with the test pins freed for the slew
+repair after routing. Setup met in every mode: +16.6 ps at SS in func and
+capture (``u_cfg_regs/cfgr_addr[7]`` to ``u_ring_ctrl/ring_cfgr_data[26]``)
+and +131.4 ps in shift (``scan_en`` to ``u_occ_link/scan_select_q``). Hold
+met in every mode and corner: +5.6 ps at FF, +14.8 ps at TT and +30.5 ps at
+SS. No pin is over the slew or capacitance limit in any mode or corner.

@@ -484,6 +484,22 @@ instances with taps, without macros.
      -
      -
      - closure_6.rst
+   * - closure-7
+     - 84,915
+     - sign-off of the routed GDS of 36c6f5b from an empty build (the ECO
+       stage of d23c187 with the test pins freed for the slew repair), final
+       database the ECO route, all three modes at SS, TT and FF: SIGNOFF
+       PASS, run of record
+     - +16.6
+     - met
+     - 0
+     - +5.6 (FF, every mode)
+     - 0
+     - 0 after detailed routing and 0 after the ECO route, each within 16
+       passes; 0 DRC markers, LVS clean
+     - 25,785
+     - 103,769
+     - closure_7.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
