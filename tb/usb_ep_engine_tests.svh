@@ -1438,6 +1438,44 @@
     wait_host_idle();
     wait_link(200);
     reg_expect(REG_RING_PTR + 12'd116, ring_pointer(model.ring_total_words[29], 256), 32'h1FFF_1FFF);
+
+    // Ring 30 takes its base and size from its own context write only
+    phase("ring 30 keeps its base and size across a slot write and a context write of ring 21");
+    configure_endpoint(30, 1, 256, 1280, 256, 0);
+    configure_slot(6, 30, 0, 3, 0);
+    configure_endpoint(21, 0, 512, 1536, 512, 0);
+    reg_expect(REG_RING_PTR + 12'd120, 32'h0, 32'h1FFF_1FFF);
+
+    // Fill ring 30 to 231 of its 256 words, which leaves no room for another packet
+    for (int index = 0; index < 7; index++) send_packer(30, random_bytes(256));
+    wait_packer_idle();
+    wait_core(100);
+    check_count++;
+    if (model.ring_packets[30].size() != 7) fail($sformatf("%0d packets in ring 30, expected 7", model.ring_packets[30].size()));
+    reg_expect(REG_RING_PTR + 12'd120, {3'h0, 13'd0, 3'h0, 13'd231}, 32'h1FFF_1FFF);
+    send_packer(30, random_bytes(256));
+    wait_core(400);
+    check_count++;
+    if (model.ring_packets[30].size() != 7 || !pk_in_tvalid || pk_in_tready)
+      fail("pk_in took a packet to endpoint 30 beyond the 256 words of its ring");
+
+    // Send one burst in each bus interval, so that the waiting packet wraps the ring at 256 words
+    host_ack(30, 0, 4);
+    wait_interrupt_packets(30, 4);
+    wait_drained(6000, "first burst of ring 30");
+    send_itp();
+    host_ack(30, 4, 3);
+    wait_interrupt_packets(30, 3);
+    wait_packer_idle();
+    wait_drained(6000, "second burst of ring 30");
+    send_itp();
+    host_ack(30, 7, 1);
+    wait_interrupt_packets(30, 1);
+    wait_drained(6000, "packet that waited for ring 30");
+    host_ack(30, 8, 0);
+    wait_host_idle();
+    wait_link(200);
+    reg_expect(REG_RING_PTR + 12'd120, ring_pointer(model.ring_total_words[30], 256), 32'h1FFF_1FFF);
     check_events_done();
   endtask
 
