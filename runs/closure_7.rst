@@ -160,13 +160,30 @@ registers proved, 187 compare points on 20,000 random cycles), crossings
 constrained, corners, parasitics, ir, power, drc, lvs, routing, macros and
 the placement, size, structure, grid, design and goals checks passed.
 
-The mutant check's four survivors are listed by the tool in the run's
-report. Three have rows in signoff/pending (the context read of the receive
-engine, the held write data of the register port, the packet end of the
-egress). The fourth, ``u_ring_ctrl.cfg_hit_q[30]`` stuck at 1 in the load of
-ring 30's base and size (rtl/ring_ctrl.sv line 452), had no row; it now
-stands in signoff/pending as a weakness of the bench, with no test yet that
-kills it.
+The mutant check's four survivors are listed in the run's report. Three
+have rows in signoff/pending (the context read of the receive engine, the
+held write data of the register port, the packet end of the egress). The
+fourth, ``u_ring_ctrl.cfg_hit_q[30]`` stuck at 1 in the load of ring 30's
+base and size (rtl/ring_ctrl.sv line 452), had no row and no test that
+killed it. Commit c7ad54c, after the run, adds a phase to ``test=rings``
+that configures ring 30 (base 1280, 256 words), writes slot 6 and ring 21's
+context with another base and size (1536, 512 words), fills ring 30 to 231
+words, holds the next packet at ``pk_in`` and drains it across the wrap.
+``signoff run --only bench`` passed with it (18 of 18), and ``--only
+mutants`` caught that mutant in ``test=rings`` (its first error: 0 packets
+in ring 30, expected 7), at 93.3% of all mutants and 95% of control, with
+survivors 3, 16 and 97 left. The phase only shows a wrong base where it also
+changes the size, since the engine reads and writes through the same base.
+Gatesim and coverage were not run again with it.
+
+Release bars
+------------
+
+``signoff run signoff/usb_ep_engine.toml --release`` ran next on the same
+build folder (19:32 to 20:08, at ``-j 8``, beside the own checks): SIGNOFF
+PASS, 28 checks passed, record among them (19 of 19 figures as recorded);
+not applicable: lock, frozen, antenna, rebuilt, levels and faults.
+
 
 Own checks
 ----------

@@ -9,9 +9,9 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Routed layout](runs/closure_6_routed.png)
+![Routed layout](runs/closure_7_routed.png)
 
-The picture is the routed layout of run closure-6 (macros in two rows of
+The picture is the routed layout of run closure-7 (macros in two rows of
 eight banks along the north and south edges, logic in the band between them;
 M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 `flow/routed_image.py` in the final stage.
@@ -22,53 +22,56 @@ Release 1.0 is commit 1bef2dd, built and signed off in run release-1.0
 (runs/release_1_0.rst): SIGNOFF FAIL, with routing (26 violations), LVS (4
 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open.
 
-The latest run of the whole flow is closure-6 (runs/closure_6.rst): `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit aaf3c04 with
-an empty build, in 4 hours 28 minutes. Its final database is the ECO
-route's result, which ended at 0 violations. Its verdict was SIGNOFF FAIL:
-26 checks passed, and electrical failed on one pin over the slew limit at
-SS (320.9 ps), whose pending row had been taken out before the run and is
-back. Every one of the project's own checks passed, the clock tree check
-among them. The table and runs/signoff.csv give its figures.
+The run of record is closure-7 (runs/closure_7.rst): `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 36c6f5b with an empty
+build, in 4 hours 25 minutes. Its final database is the ECO route's result,
+which ended at 0 violations. Its verdict was SIGNOFF PASS in func, shift and
+capture: 27 checks passed, and lock, frozen, antenna, rebuilt, levels,
+faults and record were not applicable. Every one of the project's own checks
+passed, and each of them rejected its bad inputs. The table and
+runs/signoff.csv give its figures.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, SS, 5% OCV | met in every mode | +17.1 ps in func and capture, +134.0 ps in shift | closure-6, signoff |
-| hold, SS, TT and FF | met in every mode | +6.9 ps at FF in every mode; +15.6 ps at TT, +21.9 ps at SS | closure-6, signoff |
-| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 337.9 ps and 64.9 ps (the OCC's own flops left out) | closure-6, `make own-checks` |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 215.2 ps and 35.0 ps | closure-6, `make own-checks` |
-| clock slew | 60 ps | 46.9 ps at TT (passes) | closure-6, signoff |
-| signal slew | 320 ps | 1 pin over at SS (320.9 ps), none at TT or FF | closure-6, signoff |
-| cells | about 48,000 placed | 84,915 synthesized, 98,147 placed without taps and macros | closure-6 |
-| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-6, signoff goals |
-| routing | no overflow, no violation | no global overflow; 0 violations after detailed routing (78 min) and after the ECO route (79 min) | closure-6, signoff |
-| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; no short or open | closure-6, signoff |
-| static IR drop | 3% on each rail | 1.62% | closure-6, signoff |
-| power at the workload | | 74.6 mW | closure-6, signoff |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-6, signoff bench |
+| setup slack, SS, 5% OCV | met in every mode | +16.6 ps in func and capture, +131.4 ps in shift | closure-7, signoff |
+| hold, SS, TT and FF | met in every mode | +5.6 ps at FF in every mode; +14.8 ps at TT, +30.5 ps at SS | closure-7, signoff |
+| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 338.9 ps and 67.0 ps (the OCC's own flops left out) | closure-7, `make own-checks` |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 215.3 ps and 35.0 ps | closure-7, `make own-checks` |
+| clock slew | 60 ps | 47.2 ps at TT (passes) | closure-7, signoff |
+| signal slew | 320 ps | no pin over in any mode or corner; worst 292.6 ps at SS | closure-7, signoff |
+| cells | about 48,000 placed | 84,915 synthesized, 98,156 placed without taps and macros | closure-7 |
+| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-7, signoff goals |
+| routing | no overflow, no violation | no global overflow; 0 violations after detailed routing (68 min) and after the ECO route (85 min) | closure-7, signoff |
+| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; no short or open | closure-7, signoff |
+| static IR drop | 3% on each rail | 1.62% | closure-7, signoff |
+| power at the workload | | 74.6 mW | closure-7, signoff |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-7, signoff bench |
 
 ## Status
 
-The design is not signed off. Release 1.0 (commit 1bef2dd) is built from a
-clean checkout, with every view built from its detailed route and the views
-check passing (run release-1.0). Run closure-6 routed the block clean twice
-(detailed route and ECO route), passed LVS, met setup and hold in every
-mode and corner, and passed every own check, clk_core's clock tree
-included (337.9 ps against 350 ps); what is left stands in
-`signoff/pending` with its figure and cause:
+The design is signed off. Run closure-7 built commit 36c6f5b from a clean
+checkout with an empty build folder through `make signoff`, and `signoff`
+gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, with every
+one of the project's own checks passing. The release bars
+(`signoff run --release`) passed on the same build, with 28 checks passed.
 
-- Slew: 1 pin at SS over the 320 ps limit, 320.9 ps at the scan input of
-  chain 11's first flop, driven by the chain input buffer beside its pin 127
-  um away. func holds the chain inputs by case analysis and the repair
-  skipped the constant net. Commit d23c187 frees the test pins for the func
-  ECO stage's slew repair, which then buffered this net on closure-6's
-  detailed route; that ECO route ended at 0 violations, and a whole
-  sign-off run of its result in a scratch copy of closure-6's build folder
-  (run eco-chain-6, not a run of record) gave SIGNOFF PASS with no pin over
-  the slew limit. The run of record of that commit from an empty build
-  has not ended yet.
+What stays open or unchecked:
+
+- The SRAM macros are abstract models with typical-only timing views, so
+  the timing of paths that touch them, their power and the IR drop are
+  estimates, as the sign-off report notes.
+- The rows left in `signoff/pending` are the testbench's own weaknesses,
+  outside the sign-off verdict: tests that accept more than one outcome or
+  leave a case out, and the mutants that survive the bench, each with its
+  reason.
+- The testbench gained a phase after the run (commit c7ad54c) that kills a
+  mutant of ring 30's context load which survived in closure-7. The bench
+  and mutant checks passed with it; gatesim and coverage have not run with
+  it.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
+- Setup margin at SS is 16.6 ps of the 1,111 ps period, and hold margin at
+  FF 5.6 ps.
 
 ## Building and testing
 
@@ -101,7 +104,7 @@ bad input that must fail.
 | `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chain description (doc/integration.rst) |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share, the frozen outline and the views check on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject |
-| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 28 minutes from an empty build with the ECO stages and route (runs closure-5 and closure-6), and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 25 to 28 minutes from an empty build with the ECO stages and route (runs closure-5 to closure-7), and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models, outside CI |
 
 `build/` holds every result and is not committed. A check of the project's
