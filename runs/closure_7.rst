@@ -174,7 +174,8 @@ mutants`` caught that mutant in ``test=rings`` (its first error: 0 packets
 in ring 30, expected 7), at 93.3% of all mutants and 95% of control, with
 survivors 3, 16 and 97 left. The phase only shows a wrong base where it also
 changes the size, since the engine reads and writes through the same base.
-Gatesim and coverage were not run again with it.
+The coverage check ran with it in a CI rehearsal of commit 87d4f40 (99.15%
+of lines, 98.61% of branches, as before); gatesim has not run with it.
 
 Release bars
 ------------

@@ -65,9 +65,8 @@ What stays open or unchecked:
   leave a case out, and the mutants that survive the bench, each with its
   reason.
 - The testbench gained a phase after the run (commit c7ad54c) that kills a
-  mutant of ring 30's context load which survived in closure-7. The bench
-  and mutant checks passed with it; gatesim and coverage have not run with
-  it.
+  mutant of ring 30's context load which survived in closure-7. The bench,
+  mutant and coverage checks passed with it; gatesim has not run with it.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
 - Setup margin at SS is 16.6 ps of the 1,111 ps period, and hold margin at
