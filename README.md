@@ -16,20 +16,24 @@ eight banks along the north and south edges, logic in the band between them;
 M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 `flow/routed_image.py` in the final stage.
 
-## Targets and results
+## Releases
 
-Release 1.0 is commit 1bef2dd, built and signed off in run release-1.0
-(runs/release_1_0.rst): SIGNOFF FAIL, with routing (26 violations), LVS (4
-shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open.
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.1 | 36c6f5b | closure-7 (runs/closure_7.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed |
+| 1.0 | 1bef2dd | release-1.0 (runs/release_1_0.rst) | not signed off: SIGNOFF FAIL, with routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open |
 
-The run of record is closure-7 (runs/closure_7.rst): `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 36c6f5b with an empty
-build, in 4 hours 25 minutes. Its final database is the ECO route's result,
-which ended at 0 violations. Its verdict was SIGNOFF PASS in func, shift and
-capture: 27 checks passed, and lock, frozen, antenna, rebuilt, levels,
-faults and record were not applicable. Every one of the project's own checks
-passed, and each of them rejected its bad inputs. The table and
-runs/signoff.csv give its figures.
+Release 1.1 is the signed-off build. Run closure-7 built it with `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
+folder, in 4 hours 25 minutes. Its final database is the ECO route's result,
+which ended at 0 violations. The verdict was SIGNOFF PASS: 27 checks passed,
+and lock, frozen, antenna, rebuilt, levels, faults and record were not
+applicable. `signoff run --release` on the same build passed with 28 checks.
+Every one of the project's own checks passed, and each of them rejected its
+bad inputs. Release 1.0 was cut before closure and was never signed off.
+
+Every figure in the table below is release 1.1's, from run closure-7, and
+runs/signoff.csv holds the figures that sign-off recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,11 +53,10 @@ runs/signoff.csv give its figures.
 
 ## Status
 
-The design is signed off. Run closure-7 built commit 36c6f5b from a clean
-checkout with an empty build folder through `make signoff`, and `signoff`
-gave SIGNOFF PASS in func, shift and capture at SS, TT and FF, with every
-one of the project's own checks passing. The release bars
-(`signoff run --release`) passed on the same build, with 28 checks passed.
+Release 1.1 (commit 36c6f5b, run closure-7) is signed off in func, shift and
+capture at SS, TT and FF, and its figures stand for the design as handed
+off. The commits after it change the testbench, the records and the
+documents, not the layout.
 
 What stays open or unchecked:
 
