@@ -95,6 +95,7 @@ own-tests:
 	scripts/check_layout_scripts_test.sh $(FINAL_DB) || failed="$$failed clock_tree,slvt"; \
 	START_DB=build/flow/2_floorplan.odb scripts/check_floorplan_test.sh $(FINAL_DB) || failed="$$failed utilization"; \
 	scripts/chain_ends_test.sh || failed="$$failed chain_ends"; \
+	scripts/spare_count_test.sh $(FINAL_DB) || failed="$$failed spare_count"; \
 	scripts/check_views_test.sh build/views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "== own tests failed:$$failed"; exit 1; fi; \
 	echo "== own tests passed"

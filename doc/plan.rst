@@ -738,6 +738,103 @@ in each clk_scan cycle, so its chain would read a bit short and a stray 1
 could pass an extra pulse. The scan chain description lists each of these
 flops as left off, with its reason.
 
+Spare cells
+-----------
+
+A fix found after hand-off is made in the metal layers only, with spare cells
+that the base layers already hold. From release 1.2 on, the block carries
+spare groups of one fixed mix, each with its own tie cells:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - inputs tied
+   * - inverters
+     - 3 INVx1, 2 INVx2, 2 INVx4
+     - low
+   * - buffers
+     - 3 BUFx2, 2 BUFx4
+     - low
+   * - NAND2, NOR2
+     - 3 NAND2x1, 3 NOR2x1
+     - NAND high, NOR low
+   * - AOI, OAI
+     - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - AOI low, OAI high
+   * - XOR2
+     - XOR2x2
+     - low
+   * - scan flops
+     - 2 SDFHx1 (LVT)
+     - CLK, D, SE and SI low
+   * - ties
+     - TIELOx1, TIEHIx1
+     - the group's two tie nets
+
+The mix covers the usual repairs (an inversion, a buffer, a gate in a cone,
+a parity bit and a register), and XOR2x2 is taken because it is narrower
+than XOR2x1. A group is 2.87 um2 with its ties. The logic cells are RVT in
+most groups and LVT in the scheduler's and ring control's groups, whose paths
+have the least slack; the flops are LVT like every other flop of the design.
+Each input sits on one of the group's two tie nets, so an ECO cuts that
+branch and connects the input in metal, and it can take either level for an
+input that a fix leaves unused. Outputs are open.
+
+The number of groups is 1.5% of the standard-cell area at the start of
+detailed placement divided by the group's area. Each unit gets groups in
+proportion to its cell area, placed by k-means over its own cells, so that
+groups are denser where a unit's cells are. Groups are then added at the
+farthest cell until every logic cell has a group site within 20 um. Sites
+stay off the macros (with their keepout and 1 um more), the channels' soft
+blockages, the bins that needed a density screen in global placement, and
+the bins over 0.85 of the horizontal tracks in its first pass's global route.
+In run spare-trial, the first build with spares, 11,940 um2 of cells gave 62
+groups, and 9 more covered the strips and the channels' outer ends: 71 groups of 27 cells
+(1,917 instances, 204 um2), every logic cell within 19.9 um of a site and
+6.98 um on average.
+
+A spare flop needs 25 free sites side by side. With every placed cell locked
+after the last legalization, such gaps lay up to 51 um from the group's
+site in the band. Detailed placement therefore starts with a hard placement
+blockage of 50 sites by 5 rows (2.7 x 1.35 um) at each site, legalizes and
+repairs around them, and removes them after its last legalization. The
+spares are then packed into the nearest free sites, widest first, and a
+legalization with every other cell locked confirms that nothing else moves.
+In run spare-trial every spare stood within 3.5 um of its site.
+
+The spares are created after the tie split, because ``repair_tie_fanout``
+would give every tied input a tie of its own and stops on a ``dont_touch``
+cell. Spares, their ties and their tie nets are then ``dont_touch``, so that
+repair and resizing leave them. Every later stage counts the spares against
+the list that detailed placement writes, and stops on a spare missing or
+resized. The flow writes the list of spare cells (name, master, location,
+group and region) as a hand-off view.
+
+The spare flops are named ``spare_*``. Their clocks are tied, so they stay
+outside the clock trees and off the scan chains. The scan and floorplan check
+and the clock tree check skip exactly those flops and print their count, and
+the scan chain description lists them as left off with the reason.
+
+To use a spare flop in an ECO:
+
+- Take its clock from a leaf net of the register tree behind its domain's
+  OCC gate, on a leaf whose arrival lies within the skew window of the
+  domain's registers. Never take a macro clock gate's net, which runs about
+  85 ps ahead of the register mean, or the OCC's free clock ahead of the
+  gate, where in capture the flop would take every edge instead of the
+  programmed pulses.
+- Take its synchronous reset from the reset copy of its region, as every
+  other flop there does.
+- Stitch it into its domain's chain in metal, between two flops of that
+  chain near it, and correct the scan chain description.
+
+Decoupling capacitance stays out of the base. The kit's decap cells have a
+LEF view but no Liberty view, so neither their capacitance nor their leakage
+can be stated, and they are CORE SPACER cells that the repairs after routing
+would have to remove. The base keeps fillers only.
+
 Verification
 ------------
 

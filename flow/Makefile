@@ -158,8 +158,13 @@ $(BUILD)/keys/scan_swap.key: $(BUILD)/4_pdn.odb $(FLOW)/scan_swap.tcl $(COMMON)
 $(BUILD)/keys/global_place.key: $(BUILD)/5_scan_swap.odb $(FLOW)/global_place.tcl $(ROOT)/scripts/route_congestion.py \
 	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/scan_stitch.key: $(BUILD)/6_global_place.odb $(FLOW)/scan_stitch.tcl $(COMMON)
-$(BUILD)/keys/detail_place.key: $(BUILD)/7_scan_stitch.odb $(FLOW)/detail_place.tcl $(FLOW)/padding.tcl $(FLOW)/report_placed.tcl \
+$(BUILD)/keys/detail_place.key: $(BUILD)/7_scan_stitch.odb $(BUILD)/scan_chains_stitched.txt $(BUILD)/spare_keepouts.txt \
+	$(FLOW)/detail_place.tcl $(FLOW)/spare_sites.tcl $(FLOW)/spares.tcl $(ROOT)/scripts/spare_sites.py $(FLOW)/padding.tcl $(FLOW)/report_placed.tcl \
 	$(FLOW)/layout_image.py $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+# Files that a stage writes beside its database
+$(BUILD)/spare_keepouts.txt: $(BUILD)/6_global_place.odb ;
+$(BUILD)/scan_chains_stitched.txt: $(BUILD)/7_scan_stitch.odb ;
+$(BUILD)/scan_chains.txt $(BUILD)/spare_cells.txt: $(BUILD)/8_detail_place.odb ;
 
 $(BUILD)/keys/cts.key: $(BUILD)/8_detail_place.odb $(FLOW)/cts.tcl $(FLOW)/padding.tcl $(FLOW)/report_stage.tcl $(FLOW)/layout_image.py \
 	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)

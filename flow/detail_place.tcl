@@ -7,6 +7,7 @@ read_sdc_strict $::env(SDC_FUNC)
 set_wire_estimate
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+source [file dirname [info script]]/spare_sites.tcl
 
 # Free the test pins until repair is done. Every mode holds them by case
 # analysis, and repair skips a net that is constant, while sign-off still
@@ -113,6 +114,7 @@ set_case_analysis 0 $test_pins
 
 log_step "legalizing"
 detailed_placement
+source [file dirname [info script]]/spares.tcl
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

@@ -38,6 +38,7 @@ foreach bterm [$block getBTerms] {
   log_step "port $name: its net renamed from $old_name to $name"
 }
 
+count_spares final
 write_db $final/usb_ep_engine.odb
 write_def $final/usb_ep_engine.def
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $final/usb_ep_engine.v

@@ -82,6 +82,21 @@ foreach line [split [string trim [exec python3 $congestion --screens $screen_lim
   lappend screens $screen
   log_step [format "density screen of %d%% over x %.1f to %.1f um, y %.1f to %.1f um" $screen_density $x0 $x1 $y0 $y1]
 }
+
+# Keep the screens and the bins over 0.85 for the spare cells of detailed
+# placement, which stay out of both
+set out [open $build/spare_keepouts.txt w]
+puts $out "# spare cell keepouts: the density screens and the first pass bins over 0.85, x0 y0 x1 y1 in um"
+foreach screen $screens {
+  set box [$screen getBBox]
+  puts $out [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+set hot_bins [string trim [exec python3 $congestion --bins 0.85 $guide_file]]
+if {$hot_bins ne ""} {
+  puts $out $hot_bins
+}
+close $out
+log_step "[llength [split $hot_bins \n]] bins over 0.85 kept free of spare cells"
 file delete $guide_file
 
 # Timing-driven mode was stopped after six minutes in its first repair pass at

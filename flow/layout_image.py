@@ -30,9 +30,26 @@ styles = [
     (("OUTLINE",), 0x000000, 1, True),
 ]
 
+# Mark the spare cells of the list that detailed placement writes
+top = layout.top_cell()
+spare_list = os.environ.get("IMAGE_SPARES", "")
+if spare_list:
+    spare_layer = layout.layer(pya.LayerInfo(2000, 0, "SPARES"))
+    with open(spare_list) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, master, x, y = line.split()[:4]
+            cell = layout.cell(master)
+            if cell is None:
+                sys.exit(f"layout_image: no cell {master} for {name}")
+            left = round(float(x) / layout.dbu)
+            bottom = round(float(y) / layout.dbu)
+            top.shapes(spare_layer).insert(pya.Box(left, bottom, left + cell.bbox().width(), bottom + cell.bbox().height()))
+    styles.append((("SPARES",), 0xd0021b, 0, False))
+
 # Copy pins, blockages and the outline of the top cell to layers of their own, so
 # that those of the cells stay hidden
-top = layout.top_cell()
 view.clear_layers()
 for names, colour, pattern, top_only in styles:
     for index in layout.layer_indexes():

@@ -89,5 +89,6 @@ close $file
 write_def $build/8_detail_place.def
 set ::env(IMAGE_DEF) $build/8_detail_place.def
 set ::env(IMAGE_PNG) $reports/placed.png
+set ::env(IMAGE_SPARES) $build/spare_cells.txt
 exec klayout -zz -r [file dirname [info script]]/layout_image.py >@ stdout 2>@ stderr
 log_step "wrote $reports"

@@ -198,7 +198,7 @@ set chain0 [trace_rtl_chain 0 $domains]
 dict set description 0 [list clk_scan $chain0]
 
 # Write the chain description
-set file [open $build/scan_chains.txt w]
+set file [open $build/scan_chains_stitched.txt w]
 puts $file "# usb_ep_engine scan chains, scan_in\[n\] to scan_out\[n\], SDFH flops (QN, so each step inverts)"
 puts $file [format "%-6s %-9s %7s" chain domain length]
 foreach chain [lsort -integer [dict keys $description]] {
@@ -219,6 +219,6 @@ dict for {name entry} $excluded {
   }
 }
 close $file
-log_step "wrote $build/scan_chains.txt"
+log_step "wrote $build/scan_chains_stitched.txt"
 
 save_stage 7_scan_stitch

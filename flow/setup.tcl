@@ -79,8 +79,44 @@ proc load_stage {name} {
 
 proc save_stage {name} {
   global build
+  count_spares $name
   write_db $build/$name.odb
   log_step "wrote $name.odb"
+}
+
+# Count the spare cells against the list that detailed placement wrote. From
+# that stage on, no repair or legalization may add, remove or resize one.
+proc count_spares {stage} {
+  global build
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr count
+    }
+  }
+  if {[regexp {^[2-7]_} $stage]} {
+    log_step "spares: $count in $stage"
+    return
+  }
+  set listed {}
+  set file [open $build/spare_cells.txt]
+  foreach line [split [read $file] \n] {
+    if {$line ne "" && ![string match #* $line]} {
+      dict set listed [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $file
+  set changed {}
+  dict for {name master} $listed {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      lappend changed $name
+    }
+  }
+  log_step "spares: $count in $stage, [dict size $listed] listed, [llength $changed] missing or resized"
+  if {$count != [dict size $listed] || [llength $changed]} {
+    error "spares: $stage holds $count spare cells against [dict size $listed] listed ([lrange $changed 0 9])"
+  }
 }
 
 proc microns {value} {

@@ -11,10 +11,13 @@ check: it passes nothing and fails nothing.
 
     python3 scripts/route_congestion.py guides.txt [gcell_um]
     python3 scripts/route_congestion.py --screens LIMIT guides.txt [gcell_um]
+    python3 scripts/route_congestion.py --bins LIMIT guides.txt [gcell_um]
 
 With --screens it prints instead one line "x0 y0 x1 y1" in um for each group
 of touching bins over LIMIT: the group's bounding box grown by one bin on
-every side, which the placement stage screens (flow/global_place.tcl).
+every side, which the placement stage screens (flow/global_place.tcl). With
+--bins it prints the box of each bin over LIMIT, which the spare cells of
+detailed placement keep out of.
 """
 import collections
 import sys
@@ -49,7 +52,9 @@ def screens(share, limit, columns, rows):
 def main():
     args = sys.argv[1:]
     limit = None
-    if args[:1] == ["--screens"]:
+    mode = None
+    if args[:1] in (["--screens"], ["--bins"]):
+        mode = args[0]
         if len(args) < 3:
             sys.exit(__doc__)
         limit = float(args[1])
@@ -90,6 +95,11 @@ def main():
         for j in range(rows):
             share[(i, j)] = sum(use[(layer, i, j)] / cells / (gcell / PITCH[layer])
                                 for layer in PITCH) / len(PITCH)
+    if mode == "--bins":
+        for (i, j), value in sorted(share.items()):
+            if value > limit:
+                print("%.1f %.1f %.1f %.1f" % (i * BIN, j * BIN, (i + 1) * BIN, (j + 1) * BIN))
+        return
     if limit is not None:
         for box in screens(share, limit, columns, rows):
             print("%.1f %.1f %.1f %.1f" % box)
