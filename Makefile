@@ -59,8 +59,28 @@ check-occ_sim:
 	scripts/occ_sim/occ_sim.sh
 check-itp_latency:
 	scripts/check_itp_latency.sh
+# Each corner in a session of its own, TT and FF side by side on the SS session's extraction
 check-clock_tree:
-	CLOCK_DB=$(FINAL_DB) openroad -no_init -exit scripts/check_clock_tree.tcl
+	@db=$(or $(CLOCK_DB),$(FINAL_DB)); out=$(or $(OUT_DIR),build/layoutchecks); spef=$(SPEF); \
+	mkdir -p $$out; rm -f $$out/ss/extracted.spef; \
+	CORNER=ss CLOCK_DB=$$db OUT_DIR=$$out/ss SPEF=$$spef openroad -no_init -exit -threads 2 scripts/check_clock_tree.tcl > $$out/clock_ss.log 2>&1; \
+	status_ss=$$?; \
+	if [ -z "$$spef" ] && [ -f $$out/ss/extracted.spef ]; then spef=$$out/ss/extracted.spef; fi; \
+	CORNER=tt CLOCK_DB=$$db OUT_DIR=$$out/tt SPEF=$$spef openroad -no_init -exit -threads 2 scripts/check_clock_tree.tcl > $$out/clock_tt.log 2>&1 & \
+	job_tt=$$!; \
+	CORNER=ff CLOCK_DB=$$db OUT_DIR=$$out/ff SPEF=$$spef openroad -no_init -exit -threads 2 scripts/check_clock_tree.tcl > $$out/clock_ff.log 2>&1 & \
+	job_ff=$$!; \
+	wait $$job_tt; status_tt=$$?; \
+	wait $$job_ff; status_ff=$$?; \
+	failed=""; \
+	for corner in ss tt ff; do \
+	  echo "== clock tree at $$corner"; \
+	  cat $$out/clock_$$corner.log; \
+	  eval "status=\$$status_$$corner"; \
+	  if [ "$$status" -ne 0 ] || ! grep -q '^check_clock_tree: .*, 0 failed$$' $$out/clock_$$corner.log; then failed="$$failed $$corner"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_clock_tree: FAIL at$$failed"; exit 1; fi; \
+	echo "check_clock_tree: PASS at ss, tt and ff"
 check-slvt:
 	LAYOUT_DB=$(FINAL_DB) openroad -no_init -exit scripts/check_slvt.tcl
 check-utilization:

@@ -1,6 +1,6 @@
 # Clock insertion and skew check
-# Run in openroad with CLOCK_DB set, and SPEF for extracted parasitics.
-# INSERTION_LIMIT_PS and SKEW_LIMIT_PS may tighten the limits.
+# Run in openroad with CLOCK_DB and CORNER (ss, tt or ff) set, and SPEF for
+# extracted parasitics. INSERTION_LIMIT_PS and SKEW_LIMIT_PS may tighten the limits.
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 # targets of the specification
@@ -13,7 +13,12 @@ set listed_pins 5
 set root [file normalize [file join [file dirname [info script]] ..]]
 set clock_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$root/build/final/usb_ep_engine.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$root/build/layoutchecks"}]
+set corner [expr {[info exists ::env(CORNER)] ? [string tolower $::env(CORNER)] : ""}]
+if {$corner ni {ss tt ff}} {
+  puts "FAIL clock/corner CORNER is '$corner', not one of ss, tt and ff"
+  exit 1
+}
+set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "$root/build/layoutchecks/$corner"}]
 file mkdir $out_dir
 
 # Take a tighter limit from the environment, never a looser one
@@ -23,7 +28,7 @@ proc limit {variable spec} {
   }
   set value $::env($variable)
   if {![string is double -strict $value] || $value > $spec} {
-    puts "FAIL clock/limit $variable=$value is not a number at or below the specification's $spec ps"
+    puts "FAIL clock/$::corner/limit $variable=$value is not a number at or below the specification's $spec ps"
     exit 1
   }
   return $value
@@ -38,12 +43,28 @@ foreach path [concat $clock_db $spef] {
   }
 }
 
-# Read the design at SS in functional mode
+# Read the design in functional mode
 log_step "reading $clock_db"
 read_db $clock_db
-read_timing_libraries
+
+# Read the one corner's Liberty, named as the flow names it
+# Each session times one corner, as sign-off does, because with several
+# corners loaded the timer mixes their latencies on generated and divided clocks.
+log_step "reading the [string toupper $corner] libraries"
+suppress_message STA 1212
+define_corners $corner
+foreach tag $vt_tags {
+  set vt [string map {L LVT R RVT SL SLVT} $tag]
+  foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_${date}.lib.gz
+  }
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_[string toupper $corner]_nldm_220123.lib
+}
+foreach name $macro_masters {
+  read_liberty -corner $corner $lib_dir/$name.lib
+}
 if {abs([sta::unit_scale time] - 1e-12) > 1e-18} {
-  puts "FAIL clock/units the time unit is [sta::unit_scale time] s, not 1 ps"
+  puts "FAIL clock/$corner/units the time unit is [sta::unit_scale time] s, not 1 ps"
   exit 1
 }
 set ::clock_tree_built 1
@@ -84,7 +105,7 @@ if {$spef ne "" || $routed} {
   report_parasitic_annotation -report_unannotated
   set text [utl::teeStringEnd]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-    puts "FAIL clock/parasitics the annotation report has no count of unannotated drivers"
+    puts "FAIL clock/$corner/parasitics the annotation report has no count of unannotated drivers"
     exit 1
   }
   set bare {}
@@ -93,7 +114,7 @@ if {$spef ne "" || $routed} {
     if {[string match "Found *" $name]} continue
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
-      puts "FAIL clock/parasitics unannotated driver $name is not in the design"
+      puts "FAIL clock/$corner/parasitics unannotated driver $name is not in the design"
       exit 1
     }
     if {[$pin is_top_level_port]} {
@@ -106,29 +127,56 @@ if {$spef ne "" || $routed} {
     }
   }
   if {[llength $bare]} {
-    puts "FAIL clock/parasitics [llength $bare] clock nets have no parasitics: [lrange $bare 0 9]"
+    puts "FAIL clock/$corner/parasitics [llength $bare] clock nets have no parasitics: [lrange $bare 0 9]"
     exit 1
   }
   puts "parasitics: $unannotated unannotated drivers, none on a clock net"
+}
+
+# A spare flop is a scan flop named spare_* whose clock is tied low or undriven
+proc spare_flop {inst} {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] in {OUTPUT INOUT} && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Gather the sinks: register clock pins from the timer, macro clock pins by name
 # Clock gates are not registers, so the ICG CLK pins drop out here while the
 # registers behind each gate stay in.
 set sinks {}
+set spares 0
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isBlock]} {
-    lappend sinks $pin register
+  if {[[$inst getMaster] isBlock]} continue
+  if {[spare_flop $inst]} {
+    incr spares
+    continue
   }
+  lappend sinks $pin register
 }
+puts "$spares spare flops, clock tied, left out"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getName] in {clk wclk rclk}} {
       set pin [sta::find_pin [$inst getName]/[$mterm getName]]
       if {$pin eq "NULL" || $pin eq ""} {
-        puts "FAIL clock/macro_pins [$inst getName]/[$mterm getName] is not in the timing graph"
+        puts "FAIL clock/$corner/macro_pins [$inst getName]/[$mterm getName] is not in the timing graph"
         exit 1
       }
       lappend sinks $pin macro
@@ -188,32 +236,39 @@ proc behind_gate {gate} {
 # it holds the SDC's 5% late derate. Skew is taken among late arrivals alone,
 # unlike report_clock_latency, which sets the early minimum against the late
 # maximum and so adds the OCV spread that timing already derates for.
-log_step "timing the clock network at SS"
+log_step "timing the clock network at [string toupper $corner]"
 set unclocked {}
 set mixed {}
-foreach clock $measured_clocks {
-  set arrivals($clock) {}
+set shared {}
+foreach clock [all_clocks] {
+  set arrivals([get_name $clock]) {}
 }
 foreach {pin kind} $sinks {
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  set measured {}
-  foreach clock $clocks {
-    if {$clock in $measured_clocks} {
-      lappend measured $clock
-    }
-  }
   if {![llength $clocks]} {
     lappend unclocked [get_full_name $pin]
-  } elseif {[llength $clocks] > 1 && [llength $measured]} {
-    lappend mixed "[get_full_name $pin] ($clocks)"
-  } elseif {[llength $measured]} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      lappend unclocked [get_full_name $pin]
-    } else {
-      lappend arrivals($measured) [list [get_full_name $pin] $arrival $kind [pin_key [sta::sta_to_db_pin $pin]]]
-    }
+    continue
   }
+  if {[llength $clocks] > 1} {
+    set measured 0
+    foreach clock $clocks {
+      if {$clock in $measured_clocks} {
+        set measured 1
+      }
+    }
+    if {$measured} {
+      lappend mixed "[get_full_name $pin] ($clocks)"
+    } else {
+      lappend shared [get_full_name $pin]
+    }
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  lappend arrivals($clocks) [list [get_full_name $pin] $arrival $kind [pin_key [sta::sta_to_db_pin $pin]]]
 }
 
 set passed 0
@@ -230,17 +285,44 @@ proc result {ok name detail} {
   flush stdout
 }
 
-proc summary {entries} {
+proc spread {entries} {
   set values [lmap entry $entries {lindex $entry 1}]
   set total 0.0
   foreach value $values {
     set total [expr {$total + $value}]
   }
-  return [format "min %.1f, mean %.1f, max %.1f ps" [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  return [list [llength $values] [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
-result [expr {![llength $unclocked]}] clock/unclocked "[llength $unclocked] register or macro clock pins with no clock arrival [lrange $unclocked 0 9]"
-result [expr {![llength $mixed]}] clock/mixed "[llength $mixed] pins reached by two clocks [lrange $mixed 0 9]"
+proc summary {entries} {
+  return [format "%d pins, min %.1f, mean %.1f, max %.1f ps" {*}[spread $entries]]
+}
+
+# Keep a row of the arrival table, and every arrival for a closer look
+set table {}
+proc tabulate {clock sinks entries} {
+  global table
+  if {[llength $entries]} {
+    lappend table [list $clock $sinks {*}[spread $entries]]
+  } else {
+    lappend table [list $clock $sinks 0]
+  }
+}
+
+proc keep_arrivals {clock entries own} {
+  global out_dir
+  set file [open $out_dir/${clock}_arrivals.txt w]
+  foreach entry $entries {
+    puts $file [format "%.1f %s %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+  }
+  foreach entry $own {
+    puts $file [format "%.1f own %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+  close $file
+}
+
+result [expr {![llength $unclocked]}] clock/$corner/unclocked "[llength $unclocked] register or macro clock pins with no clock arrival [lrange $unclocked 0 9]"
+result [expr {![llength $mixed]}] clock/$corner/mixed "[llength $mixed] pins reached by two clocks [lrange $mixed 0 9]"
 
 # Judge each tree behind its OCC's gate, from the port
 foreach clock $measured_clocks {
@@ -252,8 +334,11 @@ foreach clock $measured_clocks {
       set gate $inst
     }
   }
-  result [expr {$gate ne ""}] clock/$clock/gate [expr {$gate eq "" ? "no OCC gate passes $clock" : "[$gate getName]"}]
-  if {$gate eq ""} continue
+  result [expr {$gate ne ""}] clock/$corner/$clock/gate [expr {$gate eq "" ? "no OCC gate passes $clock" : "[$gate getName]"}]
+  if {$gate eq ""} {
+    tabulate $clock registers {}
+    continue
+  }
   set occ [lindex [split [$gate getName] /] 0]
   set reached [behind_gate $gate]
 
@@ -273,11 +358,15 @@ foreach clock $measured_clocks {
     }
   }
   set count [llength $entries]
-  set macros [llength [lsearch -all -index 2 $entries macro]]
-  puts "$clock: $count clock pins behind $occ's gate, [expr {$count - $macros}] registers and $macros macro pins, port arrival [format %.1f $origin] ps"
-  result [expr {$count >= $least_pins}] clock/$clock/pins "$count reached, at least $least_pins expected"
-  result [expr {$falling == 0}] clock/$clock/edges "$falling falling-edge registers, which this check does not measure"
-  result [expr {![llength $stray]}] clock/$clock/ahead "[llength $stray] pins outside $occ take $clock without passing its gate [lrange [lmap entry $stray {lindex $entry 0}] 0 9]"
+  set register_entries [lsearch -all -inline -index 2 $entries register]
+  set macro_entries [lsearch -all -inline -index 2 $entries macro]
+  tabulate $clock registers $register_entries
+  tabulate $clock "macro pins" $macro_entries
+  tabulate $clock "OCC flops" $own
+  puts "$clock: $count clock pins behind $occ's gate, [llength $register_entries] registers and [llength $macro_entries] macro pins, port arrival [format %.1f $origin] ps"
+  result [expr {$count >= $least_pins}] clock/$corner/$clock/pins "$count reached, at least $least_pins expected"
+  result [expr {$falling == 0}] clock/$corner/$clock/edges "$falling falling-edge registers, which this check does not measure"
+  result [expr {![llength $stray]}] clock/$corner/$clock/ahead "[llength $stray] pins outside $occ take $clock without passing its gate [lrange [lmap entry $stray {lindex $entry 0}] 0 9]"
   puts "  $occ's own flops, ahead of the gate and left out of the figures:"
   foreach entry $own {
     puts [format "    %7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
@@ -287,7 +376,9 @@ foreach clock $measured_clocks {
   set earliest [lindex $entries 0 1]
   set latest [lindex $entries end 1]
   puts "  all pins: [summary $entries]"
-  set macro_entries [lsearch -all -inline -index 2 $entries macro]
+  if {[llength $register_entries]} {
+    puts "  registers: [summary $register_entries]"
+  }
   if {[llength $macro_entries]} {
     puts "  macro pins: [summary $macro_entries]"
   }
@@ -299,20 +390,48 @@ foreach clock $measured_clocks {
   foreach entry [lrange $entries 0 [expr {$listed_pins - 1}]] {
     puts [format "    %7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
   }
+  keep_arrivals $clock $entries $own
 
-  # Keep every arrival for a closer look
-  set file [open $out_dir/${clock}_arrivals.txt w]
-  foreach entry $entries {
-    puts $file [format "%.1f %s %s" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
-  }
-  foreach entry $own {
-    puts $file [format "%.1f own %s" [lindex $entry 1] [lindex $entry 0]]
-  }
-  close $file
-
-  result [expr {$latest <= $insertion_limit}] clock/$clock/insertion [format "%.1f ps, limit %.1f ps" $latest $insertion_limit]
-  result [expr {$latest - $earliest <= $skew_limit}] clock/$clock/skew [format "%.1f ps, limit %.1f ps" [expr {$latest - $earliest}] $skew_limit]
+  result [expr {$latest <= $insertion_limit}] clock/$corner/$clock/insertion [format "%.1f ps, limit %.1f ps" $latest $insertion_limit]
+  result [expr {$latest - $earliest <= $skew_limit}] clock/$corner/$clock/skew [format "%.1f ps, limit %.1f ps" [expr {$latest - $earliest}] $skew_limit]
 }
 
-puts "check_clock_tree: $clock_db, $parasitics, $passed passed, $failed failed"
+# Describe the slow clocks over all their register clock pins, with no limit
+foreach clock $clock_ports {
+  if {$clock in $measured_clocks} continue
+  if {![info exists arrivals($clock)]} {
+    puts "$clock: not a clock in functional mode"
+    tabulate $clock registers {}
+    continue
+  }
+  set origin [get_property [sta::find_pin $clock] arrival_max_rise]
+  set entries [lmap entry [lsort -real -index 1 $arrivals($clock)] {lreplace $entry 1 1 [expr {[lindex $entry 1] - $origin}]}]
+  set register_entries [lsearch -all -inline -index 2 $entries register]
+  set macro_entries [lsearch -all -inline -index 2 $entries macro]
+  tabulate $clock registers $register_entries
+  if {[llength $macro_entries]} {
+    tabulate $clock "macro pins" $macro_entries
+  }
+  puts "$clock: [llength $entries] clock pins, port arrival [format %.1f $origin] ps, no limit"
+  if {[llength $entries]} {
+    puts "  all pins: [summary $entries]"
+  }
+  keep_arrivals $clock $entries {}
+}
+if {[llength $shared]} {
+  puts "[llength $shared] clock pins take more than one slow clock and stay out of the figures [lrange $shared 0 9]"
+}
+
+# Print the arrival table
+puts "clock arrivals from the port at [string toupper $corner], functional mode, 5% late derate:"
+puts [format "  %-9s %-10s %6s %8s %8s %8s" clock sinks pins min mean max]
+foreach row $table {
+  if {[lindex $row 2] == 0} {
+    puts [format "  %-9s %-10s %6d %8s %8s %8s" {*}[lrange $row 0 2] - - -]
+  } else {
+    puts [format "  %-9s %-10s %6d %8.1f %8.1f %8.1f" {*}$row]
+  }
+}
+
+puts "check_clock_tree: [string toupper $corner], $clock_db, $parasitics, $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

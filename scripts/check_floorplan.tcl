@@ -526,25 +526,64 @@ foreach chain [array names chain_domain] {
 }
 result [expr {[llength $misplaced] == 0}] pins/scan_ends [expr {[llength $misplaced] ? $misplaced : "link chains east, others west"}]
 
-# Every scan flop is on exactly one chain
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+# A spare flop is a scan flop named spare_* whose clock is tied low or undriven
+proc spare_flop {inst} {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+    return 0
   }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] in {OUTPUT INOUT} && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      return 0
+    }
+  }
+  return 1
 }
-set unique [llength [lsort -unique $on_chains]]
-set unchained 0
+
+# Every scan flop but the spares is on exactly one chain, and no spare is on one
 set chained_flops {}
-foreach name [lsort -unique $on_chains] {
+foreach name $on_chains {
   dict set chained_flops $name 1
 }
+set scan_flops 0
+set spares 0
+set spares_chained {}
+set unchained {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $chained_flops [$inst getName]]} {
-    incr unchained
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[spare_flop $inst]} {
+    incr spares
+    if {[dict exists $chained_flops [$inst getName]]} {
+      lappend spares_chained [$inst getName]
+    }
+    continue
+  }
+  incr scan_flops
+  if {![dict exists $chained_flops [$inst getName]]} {
+    lappend unchained [$inst getName]
   }
 }
-result [expr {$unique == [llength $on_chains] && $unchained == 0}] scan/coverage "$scan_flops scan flops, [llength $on_chains] flops on chains, $unchained scan flops off them"
+set repeated [expr {[llength $on_chains] - [dict size $chained_flops]}]
+set detail "$scan_flops scan flops, [llength $on_chains] flops on chains, [llength $unchained] scan flops off them"
+if {[llength $unchained]} {
+  append detail " [lrange $unchained 0 4]"
+}
+append detail "; $spares spare flops, clock tied, left out"
+if {$repeated} {
+  append detail "; $repeated flops on two chains"
+}
+if {[llength $spares_chained]} {
+  append detail "; [llength $spares_chained] spare flops on a chain [lrange $spares_chained 0 4]"
+}
+result [expr {$repeated == 0 && ![llength $unchained] && ![llength $spares_chained]}] scan/coverage $detail
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]
