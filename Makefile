@@ -6,7 +6,7 @@ export NUM_CORES
 # extra arguments of the whole sign-off run in make signoff, such as --record
 SIGNOFF_ARGS ?=
 
-.PHONY: ci bench mutants coverage synth place early check-floorplan model signoff layout views own-checks own-tests clean
+.PHONY: ci bench mutants coverage synth place early check-floorplan model signoff layout views area own-checks own-tests clean
 
 # what CI runs on every landing
 ci: bench mutants coverage flow-ci
@@ -44,6 +44,11 @@ layout:
 # Hand-off views of the final database in build/views
 views:
 	$(MAKE) -C flow views
+
+# Standard-cell area of the final layout by class, and the utilization
+area:
+	@mkdir -p build/own
+	LAYOUT_DB=$(FINAL_DB) OUT=build/own/area_by_class.txt openroad -no_init -exit scripts/area_by_class.tcl
 
 # The project's own checks of what signoff does not measure, on the final
 # layout. Each one runs even after another fails.
@@ -116,6 +121,7 @@ own-tests:
 	START_DB=build/flow/2_floorplan.odb scripts/check_floorplan_test.sh $(FINAL_DB) || failed="$$failed utilization"; \
 	scripts/chain_ends_test.sh || failed="$$failed chain_ends"; \
 	scripts/spare_count_test.sh $(FINAL_DB) || failed="$$failed spare_count"; \
+	scripts/area_by_class_test.sh $(FINAL_DB) || failed="$$failed area_by_class"; \
 	scripts/check_views_test.sh build/views || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "== own tests failed:$$failed"; exit 1; fi; \
 	echo "== own tests passed"
