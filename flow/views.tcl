@@ -1,9 +1,10 @@
 # Hand-off views of the final database
 #
 # One session a view: VIEW is a corner (ss, tt, ff: parasitics and Liberty),
-# a mode (func, shift, capture: the chip's SDC) or abstract (netlists, LEF, GDS
-# and the scan chain description). A Liberty view is written with one corner
-# loaded, because with several the fast view takes the slow clock to output.
+# a mode (func, shift, capture: the chip's SDC) or abstract (netlists, LEF, GDS,
+# the scan chain description and the spare cell list). A Liberty view is
+# written with one corner loaded, because with several the fast view takes the
+# slow clock to output.
 source [file dirname [info script]]/setup.tcl
 
 set view $::env(VIEW)
@@ -343,6 +344,35 @@ switch $view {
     # Scan chain description as the flow wrote it from the database
     file copy -force $build/scan_chains.txt $views/usb_ep_engine_scan_chains.txt
     log_step "copied the GDS and the scan chain description"
+
+    # Collect the spare cells and their ties as placed
+    set spare_lines {}
+    set spare_groups {}
+    set spare_names [lmap inst [$block getInsts] {expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}}]
+    foreach name [lsort -dictionary $spare_names] {
+      set inst [$block findInst $name]
+      if {![regexp {^spare_g(\d+)_\w+$} $name -> digits]} {
+        error "spare cell $name has no group number in its name"
+      }
+      set group [scan $digits %d]
+      set property [odb::dbStringProperty_find $inst spare_region]
+      if {$property eq "NULL" || ![regexp {^\S+$} [$property getValue]]} {
+        error "spare cell $name has no spare_region property, or one that is not a single word"
+      }
+      lassign [$inst getLocation] x y
+      lappend spare_lines [format "%-20s %-22s %9.3f %9.3f %-4s %3d %s" $name [[$inst getMaster] getName] \
+        [microns $x] [microns $y] [$inst getOrient] $group [$property getValue]]
+      dict set spare_groups $group 1
+    }
+
+    # Write the list only after every spare has passed, so that an error leaves no partial list
+    set handle [open $views/usb_ep_engine_spare_cells.txt w]
+    puts $handle "# spare cells: name master x_um y_um orientation group region, x and y at the placed lower left corner"
+    foreach line $spare_lines {
+      puts $handle $line
+    }
+    close $handle
+    log_step "wrote the spare cell list, [llength $spare_lines] spares in [dict size $spare_groups] groups"
   }
 
   default {

@@ -2,6 +2,7 @@
 
 set views [file normalize [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/views"}]]
 set shift_log [expr {[info exists ::env(SHIFT_LOG)] ? $::env(SHIFT_LOG) : "build/own/scan_shift.log"}]
+set final_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "build/final/usb_ep_engine.odb"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 
@@ -22,7 +23,7 @@ proc need {path} {
 }
 
 set files {}
-foreach name {usb_ep_engine.v usb_ep_engine_pg.v usb_ep_engine.lef usb_ep_engine.gds usb_ep_engine_scan_chains.txt} {
+foreach name {usb_ep_engine.v usb_ep_engine_pg.v usb_ep_engine.lef usb_ep_engine.gds usb_ep_engine_scan_chains.txt usb_ep_engine_spare_cells.txt} {
   lappend files $views/$name
 }
 foreach corner {ss tt ff} {
@@ -31,7 +32,7 @@ foreach corner {ss tt ff} {
 foreach mode {func shift capture} {
   lappend files $views/usb_ep_engine_$mode.sdc
 }
-foreach path [concat $files [list $shift_log]] {
+foreach path [concat $files [list $shift_log $final_db]] {
   need $path
 }
 
@@ -229,6 +230,75 @@ foreach chain [lsort -integer -unique [concat [dict keys $described] [dict keys 
   }
 }
 result [expr {[dict size $described] == 16 && ![llength $differ]}] chains/lengths "[dict size $described] chains described, [dict size $simulated] simulated; [llength $differ] differ [lrange $differ 0 3]"
+
+# Spare cells of the final database, read into a database of their own beside the netlist
+puts "reading the final database"
+set layout [odb::dbDatabase_create]
+odb::read_db $layout $final_db
+set layout_block [[$layout getChip] getBlock]
+set layout_unit [$layout_block getDbUnitsPerMicron]
+set placed {}
+set incomplete {}
+foreach inst [$layout_block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  set group [expr {[regexp {^spare_g(\d+)_\w+$} $name -> digits] ? [scan $digits %d] : ""}]
+  set property [odb::dbStringProperty_find $inst spare_region]
+  set region [expr {$property eq "NULL" ? "" : [$property getValue]}]
+  if {$group eq "" || ![regexp {^\S+$} $region]} {
+    lappend incomplete $name
+  }
+  lassign [$inst getLocation] x y
+  dict set placed $name [list [[$inst getMaster] getName] $x $y [$inst getOrient] $group $region]
+}
+set groups [lsort -unique [lmap {name fields} $placed {expr {[lindex $fields 4] eq "" ? [continue] : [lindex $fields 4]}}]]
+puts "database: [dict size $placed] spares in [llength $groups] groups"
+
+# Spare list: one line a spare, in the database's units
+set listed {}
+set twice {}
+set unparsed {}
+set handle [open $views/usb_ep_engine_spare_cells.txt]
+set lines [split [read $handle] \n]
+close $handle
+if {![string match #* [lindex $lines 0]]} {
+  lappend unparsed "no header"
+}
+foreach line [lrange $lines 1 end] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+)\s+(\S+)\s+(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)\s+(R0|R90|R180|R270|MX|MY|MXR90|MYR90)\s+(\d+)\s+(\S+)\s*$} \
+          $line -> name master x y orient group region]} {
+    lappend unparsed $line
+    continue
+  }
+  if {[dict exists $listed $name]} {
+    lappend twice $name
+  }
+  dict set listed $name [list $master [expr {round([scan $x %f] * $layout_unit)}] [expr {round([scan $y %f] * $layout_unit)}] \
+    $orient [scan $group %d] $region]
+}
+
+# Every spare listed once as placed, and nothing else
+set missing {}
+set differ {}
+dict for {name fields} $placed {
+  if {![dict exists $listed $name]} {
+    lappend missing $name
+  } elseif {[dict get $listed $name] ne $fields} {
+    lassign $fields master x y orient group region
+    lappend differ [format "%s placed as %s %.3f %.3f %s %s %s" $name $master [expr {double($x) / $layout_unit}] \
+      [expr {double($y) / $layout_unit}] $orient $group $region]
+  }
+}
+set extra [lmap name [dict keys $listed] {expr {[dict exists $placed $name] ? [continue] : $name}}]
+set problems {}
+foreach {items text} [list $incomplete "without group or region in the database" $unparsed "lines unparsed" \
+    $missing missing $twice "listed twice" $extra "not in the database" $differ "listed otherwise"] {
+  if {[llength $items]} {
+    lappend problems "[llength $items] $text [lrange $items 0 2]"
+  }
+}
+result [expr {![llength $problems]}] spares/list "[dict size $placed] spares in [llength $groups] groups, [dict size $listed] listed[expr {[llength $problems] ? "; [join $problems {; }]" : ", each once as placed"}]"
 
 puts "check_views: [expr {$failures ? "FAIL, $failures failed" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]

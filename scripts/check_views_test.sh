@@ -5,6 +5,7 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 views=$(cd "${1:-$root/build/views}" && pwd)
 shift_log=${SHIFT_LOG:-$root/build/own/scan_shift.log}
+final_db=${FINAL_DB:-$root/build/final/usb_ep_engine.odb}
 work=$views/../views_test
 rm -rf "$work"
 mkdir -p "$work"
@@ -21,7 +22,7 @@ copy_views() {
 }
 
 echo "== check_views on $views"
-if VIEWS=$views SHIFT_LOG=$shift_log openroad -no_init -exit "$root/scripts/check_views.tcl" > "$work/good.log" 2>&1; then
+if VIEWS=$views SHIFT_LOG=$shift_log FINAL_DB=$final_db openroad -no_init -exit "$root/scripts/check_views.tcl" > "$work/good.log" 2>&1; then
   echo "views: passed, as they must"
   passed=$((passed + 1))
 else
@@ -34,6 +35,7 @@ fi
 cases=(
   "pin_off_edge|usb_ep_engine.lef|sed -f $root/tests/cases/views_pin_off_edge.sed|lef/edges"
   "chain_short|usb_ep_engine_scan_chains.txt|awk -f $root/tests/cases/views_chain_short.awk|chains/lengths"
+  "spare_moved|usb_ep_engine_spare_cells.txt|awk -f $root/tests/cases/views_spare_moved.awk|spares/list"
 )
 for entry in "${cases[@]}"; do
   IFS='|' read -r name view edit expected <<< "$entry"
@@ -44,7 +46,7 @@ for entry in "${cases[@]}"; do
   if cmp -s "$views/$view" "$work/$name/$view"; then
     echo "$name: the edit changed nothing"
     failed=$((failed + 1))
-  elif VIEWS=$work/$name SHIFT_LOG=$shift_log openroad -no_init -exit "$root/scripts/check_views.tcl" > "$work/$name.log" 2>&1; then
+  elif VIEWS=$work/$name SHIFT_LOG=$shift_log FINAL_DB=$final_db openroad -no_init -exit "$root/scripts/check_views.tcl" > "$work/$name.log" 2>&1; then
     echo "$name: check passed, but must fail"
     failed=$((failed + 1))
   elif grep -q "^FAIL $expected" "$work/$name.log"; then
