@@ -11,63 +11,107 @@ Clocks and test
 The chip balances its own clock trees to the block's published insertion
 delay, because every port budget counts from the mean clock arrival at the
 block's registers. The target is 350 ps from the port through the OCC and
-80 ps of skew on clk_core and clk_link. The Liberty views of run release-1.0
-give these clock tree paths, from the port to the clock pins, for a rising
-clock. The shortest paths of clk_core and clk_link end at the OCC's own flops
-ahead of its gate, and the longest at the registers behind it.
+80 ps of skew on clk_core and clk_link, and the project's clock tree check
+holds both trees to it at SS, TT and FF.
 
-.. list-table:: Clock insertion, run release-1.0 (ps, shortest / longest)
+The table gives the clock figures of release 1.1 for each corner, from run
+rebuild-1.1, a clean build of its commit that repeated run closure-7 stage by
+stage. The shortest and longest insertion are the clock tree paths of the
+Liberty views, from the port to the clock pins for a rising clock, which is
+what your timing tools read. The shortest paths of clk_core and clk_link end
+at the OCC's own flops ahead of the gate. The skew is the clock tree check's,
+over every register and macro clock pin behind each OCC's gate, with the
+late derate of the SDC. The mean register arrival is sign-off's, the figure
+that the port budgets count from, from its clocks check on the same final
+database. Every figure is for the functional mode except the shift figures
+of clk_scan, which in shift clocks all 13,476 scan flops through the OCC
+muxes.
+
+.. list-table:: Clocks of release 1.1 (ps)
    :header-rows: 1
 
    * - clock
-     - SS
-     - TT
-     - FF
+     - corner
+     - shortest insertion
+     - longest insertion
+     - skew behind the OCC's gate
+     - mean register arrival
    * - clk_core
-     - 14.8 / 323.4
-     - 11.9 / 261.0
-     - 10.3 / 231.8
+     - SS
+     - 14.8
+     - 312.9
+     - 67.0
+     - 280.5
+   * - clk_core
+     - TT
+     - 11.8
+     - 254.2
+     - 63.7
+     - 222.0
+   * - clk_core
+     - FF
+     - 10.3
+     - 225.2
+     - 64.8
+     - 192.1
    * - clk_link
-     - 15.0 / 205.6
-     - 12.0 / 169.1
-     - 10.4 / 150.6
+     - SS
+     - 15.2
+     - 194.6
+     - 35.0
+     - 177.4
+   * - clk_link
+     - TT
+     - 12.2
+     - 157.9
+     - 37.5
+     - 139.2
+   * - clk_link
+     - FF
+     - 10.7
+     - 139.3
+     - 40.2
+     - 120.0
    * - clk_cfg
-     - 62.7 / 74.6
-     - 48.6 / 58.0
-     - 41.1 / 49.3
+     - SS
+     - 63.2
+     - 76.7
+     - no OCC
+     - 78.5
+   * - clk_cfg
+     - TT
+     - 49.0
+     - 59.8
+     - no OCC
+     - 59.7
+   * - clk_cfg
+     - FF
+     - 41.6
+     - 51.4
+     - no OCC
+     - 50.2
    * - clk_scan
-     - 127.6 / 138.1
-     - 105.2 / 114.4
-     - 93.4 / 101.8
+     - SS
+     - 119.5
+     - 134.3
+     - no OCC
+     - 159.5 (shift 376.7)
+   * - clk_scan
+     - TT
+     - 97.1
+     - 110.6
+     - no OCC
+     - 122.8 (shift 296.5)
+   * - clk_scan
+     - FF
+     - 85.2
+     - 97.8
+     - no OCC
+     - 103.9 (shift 255.5)
 
-The project's clock tree check on the same final database, over every
-register and macro clock pin behind each OCC's gate at SS with the flow's
-extraction, measured clk_core at 349.9 ps of insertion (66.1 ps of skew) and
-clk_link at 227.1 ps (44.3 ps). Sign-off gave the mean register arrival that
-the port budgets count from as 290.3 ps (clk_core), 182.4 ps (clk_link) and
-76.0 ps (clk_cfg) at SS, 231.5, 144.3 and 57.5 ps at TT, and 201.6, 125.2
-and 47.9 ps at FF. Run release-1.0 is not signed off and its final database
-is the detailed route (see the README), so these figures may still move.
-The clock tree check measures at SS only; skew at TT and FF was not
-measured, and the shortest paths above end at the OCC's own flops, so the
-table does not give it.
-Run closure-4, whose global routing added hold buffers at the macros'
-inputs, measured clk_core at 351.8 ps of insertion and 65.4 ps of skew and
-clk_link at 228.8 ps and 45.5 ps, with mean arrivals of 291.2, 183.1 and
-77.0 ps at SS (clk_core, clk_link, clk_cfg). Run closure-5, whose final
-database is the ECO route and whose tree stage takes a wire repair buffer
-out of the retry queue's branch, measured clk_core at 354.8 ps of insertion
-and 76.8 ps of skew and clk_link at 230.1 ps and 47.1 ps, with mean arrivals
-of 293.6, 183.3 and 76.2 ps at SS, 234.6, 145.0 and 57.5 ps at TT, and
-204.6, 125.9 and 47.9 ps at FF. Run closure-6, whose clock trees' trunk and
-branch nets route on M6 and M7, measured clk_core at 337.9 ps of insertion
-and 64.9 ps of skew and clk_link at 215.2 ps and 35.0 ps, with mean arrivals
-of 280.3, 177.2 and 78.2 ps at SS, and 221.9 and 139.0 ps at TT and 192.0
-and 119.8 ps at FF (clk_core, clk_link). Run closure-7, the run of record,
-measured clk_core at 338.9 ps of insertion and 67.0 ps of skew and clk_link
-at 215.3 ps and 35.0 ps, with mean arrivals of 280.5, 177.4 and 78.5 ps at
-SS, and 222.0 and 139.2 ps at TT and 192.1 and 120.0 ps at FF (clk_core,
-clk_link).
+clk_cfg and clk_scan have no OCC. clk_cfg reaches its 104 registers within
+7.8 ps of each other at SS. Runs before release 1.1 are recorded in
+runs/clock_trees.rst.
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.
@@ -188,14 +232,11 @@ and y = 13 + 40j um, VSS bumps at x = 6.08 + 40i um and y = 33 + 40j um,
 each fed at three points 6 um apart on the M9 strap under it.
 
 With the rails held ideal at those points, sign-off's static analysis of the
-block alone gave a worst drop of 1.62% of the supply (11.4 mV) at 74.7 mW of
-workload power in runs closure-4 and closure-5 (74.6 mW in runs closure-6
-and closure-7),
-and 1.62% in run
-release-1.0. That is the
-block's own share: the chip's drop from its supply to those bumps comes on
-top, and the chip's budget must leave the block at least this share within
-the 3% limit of each rail.
+block alone gave release 1.1 a worst drop of 1.62% of the supply (11.4 mV)
+at 74.6 mW of workload power (run closure-7). That is the block's own share.
+The chip's drop from its supply to those bumps comes on top, and the chip's
+budget must leave the block at least this share within the 3% limit of each
+rail.
 
 Hand-off views
 --------------
@@ -240,6 +281,11 @@ of its own, and no view is kept in the repository.
        exceptions, each under the comment that gives its reason.
    * - ``usb_ep_engine_scan_chains.txt``
      - The scan chain description (see below).
+   * - ``usb_ep_engine_spare_cells.txt``
+     - Every spare cell and tie from release 1.2 on: name, master,
+       lower-left location in um, orientation, group and region (doc/plan.rst,
+       section Spare cells). Release 1.1 has none, so its list holds only
+       the header.
 
 The SDCs are self-contained. A port delay counts from the clock arrival at a
 named register's clock pin (``-reference_pin``), the register nearest the
@@ -247,16 +293,18 @@ mean arrival of its clock, so read the SDC with the block's netlist and
 propagated clocks. Times are in ps and capacitance in fF.
 
 The scan chain description is written by the flow when it stitches the
-chains (``build/flow/scan_chains.txt``) and copied into the views. It gives,
-for each of the 16 chains, its ports (``scan_in[n]`` to ``scan_out[n]``),
-clock domain and length, then its flops in shift order, and then every flop
-left off the chains with its reason. Every scan flop is an SDFH with only QN,
+chains and completed at detailed placement with the spare flops
+(``build/flow/scan_chains.txt``), then copied into the views. It gives, for
+each of the 16 chains, its ports (``scan_in[n]`` to ``scan_out[n]``), clock
+domain and length, then its flops in shift order, and then every flop left
+off the chains with its reason, the spare flops among them. Every scan flop is an SDFH with only QN,
 so each step inverts.
 
 ``scripts/check_views.tcl`` reads the views back in OpenROAD and holds them
 to the netlist: the same ports and directions in the netlist and the LEF,
 each LEF pin on its edge, the supplies on M9, the obstructions, each SDC read
 on the netlist with nothing unmatched, the same timing arcs at SS, TT and FF,
-and the chain lengths of the description against those that the scan shift
-simulation measures. ``make own-tests`` shows it rejecting a pin moved off its
-edge and a chain described one flop short.
+the chain lengths of the description against those that the scan shift
+simulation measures, and the spare cell list against the final database.
+``make own-tests`` shows it rejecting a pin moved off its edge, a chain
+described one flop short and a spare listed one site from its place.
