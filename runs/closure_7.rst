@@ -175,7 +175,70 @@ in ring 30, expected 7), at 93.3% of all mutants and 95% of control, with
 survivors 3, 16 and 97 left. The phase only shows a wrong base where it also
 changes the size, since the engine reads and writes through the same base.
 The coverage check ran with it in a CI rehearsal of commit 87d4f40 (99.15%
-of lines, 98.61% of branches, as before); gatesim has not run with it.
+of lines, 98.61% of branches, as before). ``signoff run --only gatesim``
+with it passed 24 of 24 items on the final database of run rebuild-1.1, a
+clean build of 36c6f5b that repeated this run.
+
+Area by class
+-------------
+
+``make area`` (``scripts/area_by_class.tcl``) sorts the standard cells of
+the final layout by the names that the flow's stages give them. It ran on
+run rebuild-1.1's final database, a clean build of the same commit that
+repeated closure-7 stage by stage, with the same cell count and area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - um2
+   * - logic
+     - 71,052
+     - 6,981.3
+   * - flops (13,468 scan, 24 plain)
+     - 13,492
+     - 4,916.8
+   * - clock tree (30 clock gates, 543 buffers)
+     - 573
+     - 179.5
+   * - hold buffers
+     - 8,584
+     - 625.8
+   * - repair buffers (slew, capacitance, wire length, setup, ports)
+     - 2,820
+     - 540.2
+   * - ties
+     - 1,635
+     - 71.5
+   * - standard cells
+     - 98,156
+     - 13,315.1
+   * - taps
+     - 5,613
+     - 163.7
+   * - fill
+     - 97,142
+     - 2,526.8
+   * - macros
+     - 22
+     - 12,470.1
+
+Sign-off's utilization of 82.9% divides the cells, taps and macros
+(25,948.9 um2) by the whole core (31,302.6 um2). The 56% of the RTL freeze
+is another figure: the synthesized cell area over the core outside the
+macros (18,832.5 um2). On that basis the final layout stands at 70.7%
+(13,315.1 um2). Of the 2,775 um2 added since the 10,540 um2 of the freeze,
+the hold and repair buffers, the tree and the ties make 1,418 um2; the rest
+(the scan swap and the RTL changes after the freeze among it) was not broken
+down.
+
+The hold buffers came in four steps: 5,283 at the tree stage, 1,845 more in
+the shift and capture hold stages, 1,196 at global routing (242 and 954 in
+its two hold repairs) and 260 after routing (228 in func, 29 in shift and 3
+in capture). Followed from each buffer through further hold buffers to the
+first other load, 4,295 of them end at a macro input, whose hold is 50 ps at
+every corner, 2,387 at a flop and 1,902 at other logic.
 
 Release bars
 ------------

@@ -500,6 +500,49 @@ instances with taps, without macros.
      - 25,785
      - 103,769
      - closure_7.rst
+   * - rebuild-1.1
+     - 84,915
+     - ``make layout views`` of 36c6f5b (release 1.1) from a clean checkout
+       with an empty build, for the release's clock figures at TT and FF and
+       its area by class: every stage repeated closure-7, the detailed route
+       and the ECO route falling to 0 in the same passes
+     - +16.6
+     - met
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0 after detailed routing and after the ECO route
+     - 25,785
+     - 103,769
+     - clock_trees.rst, closure_7.rst
+   * - ci-436abd8
+     - 84,915
+     - CI (.ci/run) on a clean clone with an empty HOME, with the spare
+       cell flow and the checks at three corners: passed in 29 min 21 s,
+       beside rebuild-1.1's ECO stages
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - none
+   * - spare-trial
+     - 84,915
+     - the spare groups of the base after release 1.1 (155ede8), through
+       global routing: 71 groups, 1,917 cells, every spare within 3.5 um of
+       its site; no overflow, one 5 um bin at 0.91 of the horizontal tracks
+     - +7.6 (global route)
+     - met
+     - 0
+     - +9.6 (global route, FF)
+     - 0
+     - not routed
+     - 25,986
+     - 105,582
+     - spare_trial.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
