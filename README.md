@@ -22,6 +22,7 @@ M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 |---|---|---|---|
 | 1.1 | 36c6f5b | closure-7 (runs/closure_7.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed |
 | 1.0 | 1bef2dd | release-1.0 (runs/release_1_0.rst) | not signed off: SIGNOFF FAIL, with routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open |
+| 1.2 | not cut | spare-trial (runs/spare_trial.rst), through global routing | in progress: the base with spare cells, not yet routed in detail or signed off |
 
 Release 1.1 is the signed-off build. Run closure-7 built it with `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
@@ -56,10 +57,20 @@ runs/signoff.csv holds the figures that sign-off recorded.
 Release 1.1 (commit 36c6f5b, run closure-7) is signed off in func, shift and
 capture at SS, TT and FF, and its figures stand for the design as handed
 off. The commits after it change the testbench, the records and the
-documents, not the layout.
+documents, and add the spare cells of release 1.2 to the flow, which changes
+the layout from detailed placement on. To rebuild release 1.1, check out
+commit 36c6f5b.
 
 What stays open or unchecked:
 
+- Release 1.2, the base with spare cells for metal-only fixes after
+  hand-off (doc/plan.rst, section Spare cells), is built through global
+  routing only (run spare-trial). It has not been routed in detail or signed
+  off, so release 1.1 stays the signed-off release.
+- Decoupling capacitance is left out of the base. The kit's decap cells have
+  a LEF view but no Liberty view, so neither their capacitance nor their
+  leakage can be stated, and as CORE SPACER cells they would block the
+  repairs after routing. The base keeps fillers only.
 - The SRAM macros are abstract models with typical-only timing views, so
   the timing of paths that touch them, their power and the IR drop are
   estimates, as the sign-off report notes.
@@ -69,7 +80,9 @@ What stays open or unchecked:
   reason.
 - The testbench gained a phase after the run (commit c7ad54c) that kills a
   mutant of ring 30's context load which survived in closure-7. The bench,
-  mutant and coverage checks passed with it; gatesim has not run with it.
+  mutant and coverage checks passed with it, and so did gatesim (24 of 24
+  items) on the final netlist of run rebuild-1.1, a clean build of release
+  1.1.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
 - Setup margin at SS is 16.6 ps of the 1,111 ps period, and hold margin at
@@ -103,9 +116,10 @@ bad input that must fail.
 | `make coverage` | the coverage check of `signoff` |
 | `make layout` | every stage from synthesis through detailed routing to the final database, netlist, GDS and layout picture in `build/final` |
 | `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, and the ECO route), whose result the final stage takes; the ECO route takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone); `ECO_ROUTE=changed` routes only the changed nets beside the old wires, which did not converge (runs/closure_4.rst). `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
-| `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode and the scan chain description (doc/integration.rst) |
-| `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree, SLVT share, the frozen outline and the views check on the final layout |
-| `make own-tests` | each of those checks on its bad inputs, which it must reject |
+| `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode, the scan chain description and the spare cell list (doc/integration.rst) |
+| `make area` | the final layout's standard cells by class (logic, flops, clock tree, hold, repair, ties, spares) and the utilization |
+| `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree (at SS, TT and FF), SLVT share, the frozen outline and the views check on the final layout |
+| `make own-tests` | each of those checks on its bad inputs, which it must reject, and the flow's spare count and the area report on theirs |
 | `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 25 to 28 minutes from an empty build with the ECO stages and route (runs closure-5 to closure-7), and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models, outside CI |
 
