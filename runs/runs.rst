@@ -532,14 +532,15 @@ instances with taps, without macros.
    * - spare-trial
      - 84,915
      - the spare groups of the base after release 1.1 (155ede8), through
-       global routing: 71 groups, 1,917 cells, every spare within 3.5 um of
-       its site; no overflow, one 5 um bin at 0.91 of the horizontal tracks
+       detailed routing: 71 groups, 1,917 cells, every spare within 3.5 um
+       of its site; no overflow, one 5 um bin at 0.91 of the horizontal
+       tracks
      - +7.6 (global route)
      - met
      - 0
      - +9.6 (global route, FF)
      - 0
-     - not routed
+     - 1 after 16 passes of detailed routing (rebuild-1.1: 0)
      - 25,986
      - 105,582
      - spare_trial.rst

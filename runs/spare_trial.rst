@@ -3,7 +3,7 @@ Spare cells through global routing: run spare-trial
 
 Run ``spare-trial`` lays out the spare cell groups of the base after release
 1.1 (commit 155ede8) in the checkout's build folder, from synthesis through
-global routing, and sets each stage beside run rebuild-1.1, a clean build of
+detailed routing, and sets each stage beside run rebuild-1.1, a clean build of
 release 1.1's commit 36c6f5b on the same machine, whose stages repeat
 closure-7's. Global and detailed placement ran at 6 threads, the later stages
 at 4 (closure-7: 8). The stages are keyed by content: a second pass from
@@ -103,8 +103,33 @@ and no pending row was needed for them. The own scan and floorplan check and
 the clock tree check at SS, TT and FF passed on the trial's databases, with
 142 spare flops left out of each.
 
+Detailed routing
+----------------
+
+Detailed routing then ran on the trial's global route at 12 threads, as the
+flow runs it, once rebuild-1.1's ECO route had ended (1 hour 35 minutes,
+beside rebuild-1.1's sign-off checks). The router's reports, against
+rebuild-1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - violations after each pass
+   * - rebuild-1.1
+     - 57,596 / 18,147 / 17,521 / 2,589 / 894 / 415 / 286 / 164 / 138 /
+       112 / 52 / 7 / 2 / 2 / 1 / 1 / 0
+   * - spare-trial
+     - 59,406 / 18,366 / 18,040 / 2,778 / 915 / 478 / 262 / 193 / 94 / 55 /
+       29 / 10 / 10 / 1 / 1 / 1
+
+The spares follow release 1.1's sequence within a few percent, but the last
+report of the trial reads 1 violation where rebuild-1.1 reached 0. The
+router's DRC report file is empty in both builds, so it does not settle the
+count. The ECO route, which routes every net again, was not run on the
+trial.
+
 Not run
 -------
 
-Detailed routing, the ECO stages, views and sign-off did not run in this
-trial.
+The ECO stages, the ECO route, views and sign-off did not run in this trial.
