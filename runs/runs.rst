@@ -540,7 +540,7 @@ instances with taps, without macros.
      - 0
      - +9.6 (global route, FF)
      - 0
-     - 1 after 16 passes of detailed routing (rebuild-1.1: 0)
+     - 0 after passes 0 to 16 of detailed routing (rebuild-1.1: 0)
      - 25,986
      - 105,582
      - spare_trial.rst

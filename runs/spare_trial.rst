@@ -121,13 +121,15 @@ rebuild-1.1's:
        112 / 52 / 7 / 2 / 2 / 1 / 1 / 0
    * - spare-trial
      - 59,406 / 18,366 / 18,040 / 2,778 / 915 / 478 / 262 / 193 / 94 / 55 /
-       29 / 10 / 10 / 1 / 1 / 1
+       29 / 10 / 10 / 1 / 1 / 1 / 0
 
-The spares follow release 1.1's sequence within a few percent, but the last
-report of the trial reads 1 violation where rebuild-1.1 reached 0. The
-router's DRC report file is empty in both builds, so it does not settle the
-count. The ECO route, which routes every net again, was not run on the
-trial.
+Both sequences are the router's DRT-0199 counts for passes 0 to 16. The
+spares follow release 1.1's sequence within a few percent, and the trial's
+last pass (the 16th, a stubborn-tiles pass) ended at 0 violations, as
+rebuild-1.1's did. The router's final DRC report file is empty in both
+builds. An earlier version of this record read the sequence without its last
+pass and gave 1 violation at the end; the router's log of the trial shows 0.
+The ECO route, which routes every net again, was not run on the trial.
 
 Not run
 -------

@@ -22,7 +22,7 @@ M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 |---|---|---|---|
 | 1.1 | 36c6f5b | closure-7 (runs/closure_7.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed |
 | 1.0 | 1bef2dd | release-1.0 (runs/release_1_0.rst) | not signed off: SIGNOFF FAIL, with routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open |
-| 1.2 | not cut | spare-trial (runs/spare_trial.rst), through detailed routing | in progress: the base with spare cells, detailed routing left 1 violation, not signed off |
+| 1.2 | not cut | spare-trial (runs/spare_trial.rst), through detailed routing | in progress: the base with spare cells, detailed routing ended at 0 violations, not signed off |
 
 Release 1.1 is the signed-off build. Run closure-7 built it with `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
@@ -65,8 +65,8 @@ What stays open or unchecked:
 
 - Release 1.2, the base with spare cells for metal-only fixes after
   hand-off (doc/plan.rst, section Spare cells), is built through detailed
-  routing only (run spare-trial), which left 1 violation after its 16
-  passes where release 1.1 reached 0. The ECO stages and sign-off have not
+  routing only (run spare-trial), which ended at 0 violations in its last
+  pass, as release 1.1's did. The ECO stages and sign-off have not
   run on it, so release 1.1 stays the signed-off release.
 - Decoupling capacitance is left out of the base. The kit's decap cells have
   a LEF view but no Liberty view, so neither their capacitance nor their
