@@ -529,6 +529,22 @@ instances with taps, without macros.
      -
      -
      - none
+   * - release-1.2
+     - 84,915
+     - sign-off of the routed GDS of 372e932, the base with spare cells,
+       from an empty build, final database the ECO route, all three modes
+       at SS, TT and FF: SIGNOFF PASS and the release bars passed, run of
+       record of release 1.2
+     - +16.4
+     - met
+     - 0
+     - +5.2 (FF, every mode)
+     - 0
+     - 0 after detailed routing and 0 after the ECO route, each within 16
+       passes; 0 DRC markers, LVS clean
+     - 26,180
+     - 106,017
+     - release_1_2.rst
    * - spare-trial
      - 84,915
      - the spare groups of the base after release 1.1 (155ede8), through

@@ -9,9 +9,9 @@ on both sides, and ACK, NRDY, ERDY, PING and retry handling. It is a flat
 ASAP7 block with 22 SRAM macros, to be signed off at 900 MHz on clk_core (SS,
 0.63 V, 100 C) in the functional, scan shift and at-speed capture modes.
 
-![Routed layout](runs/closure_7_routed.png)
+![Routed layout](runs/release_1_2_routed.png)
 
-The picture is the routed layout of run closure-7 (macros in two rows of
+The picture is the routed layout of run release-1.2 (macros in two rows of
 eight banks along the north and south edges, logic in the band between them;
 M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 `flow/routed_image.py` in the final stage.
@@ -20,54 +20,56 @@ M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.2 | 372e932 | release-1.2 (runs/release_1_2.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed. The base with 1,917 spare cells in 71 groups for metal-only fixes |
 | 1.1 | 36c6f5b | closure-7 (runs/closure_7.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed |
 | 1.0 | 1bef2dd | release-1.0 (runs/release_1_0.rst) | not signed off: SIGNOFF FAIL, with routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open |
-| 1.2 | not cut | spare-trial (runs/spare_trial.rst), through detailed routing | in progress: the base with spare cells, detailed routing ended at 0 violations, not signed off |
 
-Release 1.1 is the signed-off build. Run closure-7 built it with `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-folder, in 4 hours 25 minutes. Its final database is the ECO route's result,
-which ended at 0 violations. The verdict was SIGNOFF PASS: 27 checks passed,
-and lock, frozen, antenna, rebuilt, levels, faults and record were not
-applicable. `signoff run --release` on the same build passed with 28 checks.
-Every one of the project's own checks passed, and each of them rejected its
-bad inputs. Release 1.0 was cut before closure and was never signed off.
+Release 1.2 is the signed-off build, and the hand-off. It adds spare cells
+to the base layers of release 1.1 so that a late fix can be made in metal
+only (doc/plan.rst, section Spare cells; the list is the view
+`usb_ep_engine_spare_cells.txt`). Run release-1.2 built commit 372e932 with
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
+build folder, in 4 hours 39 minutes. Its final database is the ECO route's
+result, which ended at 0 violations. The verdict was SIGNOFF PASS: 27 checks
+passed, and lock, frozen, antenna, rebuilt, levels, faults and record were
+not applicable. `signoff run --release` on the same build passed with 28
+checks. Every one of the project's own checks passed, and each of them
+rejected its bad inputs. Release 1.1 (commit 36c6f5b, run closure-7) was
+signed off the same way without spares. Release 1.0 was cut before closure
+and was never signed off.
 
-Every figure in the table below is release 1.1's, from run closure-7, and
-runs/signoff.csv holds the figures that sign-off recorded.
+Every figure in the table below is release 1.2's, from run release-1.2, and
+runs/signoff.csv holds the figures that sign-off recorded in that run.
+runs/release_1_2.rst sets them beside release 1.1's.
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup slack, SS, 5% OCV | met in every mode | +16.6 ps in func and capture, +131.4 ps in shift | closure-7, signoff |
-| hold, SS, TT and FF | met in every mode | +5.6 ps at FF in every mode; +14.8 ps at TT, +30.5 ps at SS | closure-7, signoff |
-| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 338.9 ps and 67.0 ps (the OCC's own flops left out) | closure-7, `make own-checks` |
-| clk_link clock tree | 350 ps insertion, 80 ps skew | 215.3 ps and 35.0 ps | closure-7, `make own-checks` |
-| clock slew | 60 ps | 47.2 ps at TT (passes) | closure-7, signoff |
-| signal slew | 320 ps | no pin over in any mode or corner; worst 292.6 ps at SS | closure-7, signoff |
-| cells | about 48,000 placed | 84,915 synthesized, 98,156 placed without taps and macros | closure-7 |
-| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | closure-7, signoff goals |
-| routing | no overflow, no violation | no global overflow; 0 violations after detailed routing (68 min) and after the ECO route (85 min) | closure-7, signoff |
-| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; no short or open | closure-7, signoff |
-| static IR drop | 3% on each rail | 1.62% | closure-7, signoff |
-| power at the workload | | 74.6 mW | closure-7, signoff |
-| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | closure-7, signoff bench |
+| setup slack, SS, 5% OCV | met in every mode | +16.4 ps in func and capture, +124.2 ps in shift | release-1.2, signoff |
+| hold, SS, TT and FF | met in every mode | +5.2 ps at FF in every mode; +14.5 ps at TT, +29.3 ps at SS | release-1.2, signoff |
+| clk_core clock tree | 350 ps insertion, 80 ps skew behind the OCC's gate | 343.1 ps and 66.0 ps at SS (the OCC's own flops left out) | release-1.2, `make own-checks` |
+| clk_link clock tree | 350 ps insertion, 80 ps skew | 225.3 ps and 44.3 ps at SS | release-1.2, `make own-checks` |
+| clock slew | 60 ps | 47.6 ps at TT (passes) | release-1.2, signoff |
+| signal slew | 320 ps | no pin over in any mode or corner; worst 303.2 ps at SS | release-1.2, signoff |
+| cells | about 48,000 placed | 84,915 synthesized, 100,382 placed (sign-off's count), 1,917 of them spares | release-1.2 |
+| die outline | at most 32,100 um2 | 218.86 x 146.61 um, 32,087 um2 (frozen); core 216.70 x 144.45 um | release-1.2, signoff goals |
+| routing | no overflow, no violation | no global overflow; 0 violations after detailed routing (80 min) and after the ECO route (83 min) | release-1.2, signoff |
+| DRC, LVS | kit deck clean, no short or open | no marker outside the stock block's classes; no short or open | release-1.2, signoff |
+| static IR drop | 3% on each rail | 1.87% (VSS), 1.40% (VDD) | release-1.2, signoff |
+| power at the workload | | 74.6 mW | release-1.2, signoff |
+| link_tx, link_rx words a link cycle | at least 0.99 | 1.000, 0.996 | release-1.2, signoff bench |
 
 ## Status
 
-Release 1.1 (commit 36c6f5b, run closure-7) is signed off in func, shift and
-capture at SS, TT and FF, and its figures stand for the design as handed
-off. The commits after it change the testbench, the records and the
-documents, and add the spare cells of release 1.2 to the flow, which changes
-the layout from detailed placement on. To rebuild release 1.1, check out
-commit 36c6f5b.
+Release 1.2 (commit 372e932, run release-1.2) is signed off in func, shift
+and capture at SS, TT and FF, and its figures stand for the design as handed
+off. To rebuild release 1.1, the base without spares, check out commit
+36c6f5b.
 
 What stays open or unchecked:
 
-- Release 1.2, the base with spare cells for metal-only fixes after
-  hand-off (doc/plan.rst, section Spare cells), is built through detailed
-  routing only (run spare-trial), which ended at 0 violations in its last
-  pass, as release 1.1's did. The ECO stages and sign-off have not
-  run on it, so release 1.1 stays the signed-off release.
+- No spare has been used yet. The rule for an ECO flop's clock, reset and
+  chain link (doc/plan.rst, section Spare cells; design review row T3) is
+  checked only when an ECO uses a spare flop.
 - Decoupling capacitance is left out of the base. The kit's decap cells have
   a LEF view but no Liberty view, so neither their capacitance nor their
   leakage can be stated, and as CORE SPACER cells they would block the
@@ -79,15 +81,10 @@ What stays open or unchecked:
   outside the sign-off verdict: tests that accept more than one outcome or
   leave a case out, and the mutants that survive the bench, each with its
   reason.
-- The testbench gained a phase after the run (commit c7ad54c) that kills a
-  mutant of ring 30's context load which survived in closure-7. The bench,
-  mutant and coverage checks passed with it, and so did gatesim (24 of 24
-  items) on the final netlist of run rebuild-1.1, a clean build of release
-  1.1.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
-- Setup margin at SS is 16.6 ps of the 1,111 ps period, and hold margin at
-  FF 5.6 ps.
+- Setup margin at SS is 16.4 ps of the 1,111 ps period, hold margin at FF
+  5.2 ps, and clk_core's insertion at SS 343.1 ps of 350 ps.
 
 ## Building and testing
 
@@ -121,7 +118,7 @@ bad input that must fail.
 | `make area` | the final layout's standard cells by class (logic, flops, clock tree, hold, repair, ties, spares) and the utilization |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree (at SS, TT and FF), SLVT share, the frozen outline and the views check on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject, and the flow's spare count and the area report on theirs |
-| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 25 to 28 minutes from an empty build with the ECO stages and route (runs closure-5 to closure-7), and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 25 to 39 minutes from an empty build with the ECO stages and route (runs closure-5 to closure-7 and release-1.2), and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models, outside CI |
 
 `build/` holds every result and is not committed. A check of the project's
