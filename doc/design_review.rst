@@ -252,10 +252,10 @@ whose models have not changed since.
      - high
      - The spares are made after the tie split, and dont_touch is set on
        the spares, their tie cells and their tie nets.
-     - open until the release run of the new base: ``make place`` and the
-       tree stage must pass with the spares in, and the spare count that
-       every stage prints must be the same at each. Run spare-trial did so
-       through global routing, with 1,917 spares after every stage
+     - closed by run release-1.2: every stage from detailed placement to
+       the ECO route passed with the spares in and counted 1,917 spares
+       against the list, none missing or resized; the spare count test
+       rejects a removed and a resized spare (``make own-tests``)
    * - T2
      - A spare flop with a tied clock fails the clock tree check's item for
        unclocked flops. As a scan flop it fails the coverage item of the
@@ -265,10 +265,12 @@ whose models have not changed since.
      - The spare flops are scan flops named ``spare_*`` and left off the
        chains with a reason. The scan and clock tree checks skip exactly
        those and print their count, and the chain description lists them.
-     - open until the release run of the new base: both checks must pass
-       on it, and each must reject a functional flop named outside the
-       spare pattern and left off its chain. Both passed on run
-       spare-trial's databases, with 142 spare flops left out of each
+     - closed by run release-1.2: the scan and clock tree checks passed on
+       its final database with 142 spare flops left out of each. In
+       ``make own-tests`` the scan check rejected a functional flop renamed
+       ``spare_x`` and taken off its chain, and the clock tree check
+       rejected a functional flop with its clock tied and still timed a
+       flop renamed ``spare_x`` on its clock
    * - T3
      - An ECO flop clocked from the nearest clock net can land on a macro
        clock gate's net, about 85 ps ahead of the registers' mean arrival
@@ -301,6 +303,7 @@ whose models have not changed since.
        when a spare is used, with the ties inside the 1.5% share. The groups
        stay out of the screened bins, and the new base is closed again from
        its own run.
-     - open until the release run of the new base, whose routing, clock
-       tree and slack figures stand beside release 1.1's. Run spare-trial
-       gives them through global routing only
+     - closed by run release-1.2 (runs/release_1_2.rst, beside release
+       1.1's figures): detailed routing and the ECO route ended at 0
+       violations, clk_core 343.1 ps of insertion and 66.0 ps of skew at
+       SS, setup +16.4 ps and hold +5.2 ps, SIGNOFF PASS

@@ -14,9 +14,8 @@ block's registers. The target is 350 ps from the port through the OCC and
 80 ps of skew on clk_core and clk_link, and the project's clock tree check
 holds both trees to it at SS, TT and FF.
 
-The table gives the clock figures of release 1.1 for each corner, from run
-rebuild-1.1, a clean build of its commit that repeated run closure-7 stage by
-stage. The shortest and longest insertion are the clock tree paths of the
+The table gives the clock figures of release 1.2 for each corner, from run
+release-1.2, its run of record. The shortest and longest insertion are the clock tree paths of the
 Liberty views, from the port to the clock pins for a rising clock, which is
 what your timing tools read. The shortest paths of clk_core and clk_link end
 at the OCC's own flops ahead of the gate. The skew is the clock tree check's,
@@ -27,7 +26,7 @@ database. Every figure is for the functional mode except the shift figures
 of clk_scan, which in shift clocks all 13,476 scan flops through the OCC
 muxes.
 
-.. list-table:: Clocks of release 1.1 (ps)
+.. list-table:: Clocks of release 1.2 (ps)
    :header-rows: 1
 
    * - clock
@@ -39,79 +38,79 @@ muxes.
    * - clk_core
      - SS
      - 14.8
-     - 312.9
-     - 67.0
-     - 280.5
+     - 316.9
+     - 66.0
+     - 284.6
    * - clk_core
      - TT
      - 11.8
-     - 254.2
-     - 63.7
-     - 222.0
+     - 257.3
+     - 62.1
+     - 225.6
    * - clk_core
      - FF
-     - 10.3
-     - 225.2
-     - 64.8
-     - 192.1
+     - 10.2
+     - 227.2
+     - 62.1
+     - 195.3
    * - clk_link
      - SS
-     - 15.2
-     - 194.6
-     - 35.0
-     - 177.4
+     - 15.5
+     - 204.2
+     - 44.3
+     - 178.7
    * - clk_link
      - TT
-     - 12.2
-     - 157.9
-     - 37.5
-     - 139.2
+     - 12.5
+     - 166.0
+     - 45.4
+     - 140.3
    * - clk_link
      - FF
-     - 10.7
-     - 139.3
-     - 40.2
-     - 120.0
+     - 10.9
+     - 146.8
+     - 47.6
+     - 120.9
    * - clk_cfg
      - SS
      - 63.2
-     - 76.7
+     - 73.3
      - no OCC
-     - 78.5
+     - 77.5
    * - clk_cfg
      - TT
-     - 49.0
-     - 59.8
+     - 49.2
+     - 56.7
      - no OCC
-     - 59.7
+     - 58.6
    * - clk_cfg
      - FF
-     - 41.6
-     - 51.4
+     - 41.9
+     - 48.2
      - no OCC
-     - 50.2
+     - 48.9
    * - clk_scan
      - SS
-     - 119.5
-     - 134.3
+     - 119.8
+     - 126.1
      - no OCC
-     - 159.5 (shift 376.7)
+     - 151.4 (shift 375.1)
    * - clk_scan
      - TT
-     - 97.1
-     - 110.6
+     - 97.2
+     - 102.7
      - no OCC
-     - 122.8 (shift 296.5)
+     - 117.0 (shift 297.0)
    * - clk_scan
      - FF
-     - 85.2
-     - 97.8
+     - 85.3
+     - 90.3
      - no OCC
-     - 103.9 (shift 255.5)
+     - 98.9 (shift 256.4)
 
-clk_cfg and clk_scan have no OCC. clk_cfg reaches its 104 registers within
-7.8 ps of each other at SS. Runs before release 1.1 are recorded in
-runs/clock_trees.rst.
+clk_cfg and clk_scan have no OCC. clk_cfg's Liberty paths at SS lie between 63.2
+and 73.3 ps. Release 1.1's figures (run rebuild-1.1) and the runs
+before it are recorded in runs/clock_trees.rst.
 
 Each OCC stands within 10 um of its clock pin, on the west edge for clk_core
 and the east edge for clk_link, so that its tree starts at the port.
@@ -232,8 +231,8 @@ and y = 13 + 40j um, VSS bumps at x = 6.08 + 40i um and y = 33 + 40j um,
 each fed at three points 6 um apart on the M9 strap under it.
 
 With the rails held ideal at those points, sign-off's static analysis of the
-block alone gave release 1.1 a worst drop of 1.62% of the supply (11.4 mV)
-at 74.6 mW of workload power (run closure-7). That is the block's own share.
+block alone gave release 1.2 a worst drop of 1.87% of the supply (13.1 mV,
+VSS) at 74.6 mW of workload power (run release-1.2). That is the block's own share.
 The chip's drop from its supply to those bumps comes on top, and the chip's
 budget must leave the block at least this share within the 3% limit of each
 rail.
@@ -284,8 +283,8 @@ of its own, and no view is kept in the repository.
    * - ``usb_ep_engine_spare_cells.txt``
      - Every spare cell and tie from release 1.2 on: name, master,
        lower-left location in um, orientation, group and region (doc/plan.rst,
-       section Spare cells). Release 1.1 has none, so its list holds only
-       the header.
+       section Spare cells). Release 1.2 lists 1,917 cells in 71 groups;
+       release 1.1 has none, so its list holds only the header.
 
 The SDCs are self-contained. A port delay counts from the clock arrival at a
 named register's clock pin (``-reference_pin``), the register nearest the

@@ -1,14 +1,15 @@
 Run release-1.2
 ===============
 
-Run release-1.2 lays out commit 372e932, the base with spare cells, from a
+Run release-1.2 lays out commit 375a0c0, the base with spare cells, from a
 clean checkout with an empty build folder, at 8 threads with detailed routing
 and the ECO route at 12: ``make signoff SIGNOFF_ARGS=--record`` with the
 default ``FINAL_FROM`` (``17_eco_route``). It is
 the run of record of the spare cells (doc/plan.rst, section Spare cells),
 which change the layout from detailed placement on. The commits between
-release 1.1 (36c6f5b) and 372e932 change the testbench, the records, the
-documents, the own checks and the flow's spare cell stages.
+release 1.1 (36c6f5b) and 375a0c0 change the testbench, the records, the
+documents, the own checks and the flow's spare cell stages. Commit 372e932,
+right after 375a0c0, corrects a record only.
 
 .. image:: release_1_2_routed.png
 

@@ -531,7 +531,7 @@ instances with taps, without macros.
      - none
    * - release-1.2
      - 84,915
-     - sign-off of the routed GDS of 372e932, the base with spare cells,
+     - sign-off of the routed GDS of 375a0c0, the base with spare cells,
        from an empty build, final database the ECO route, all three modes
        at SS, TT and FF: SIGNOFF PASS and the release bars passed, run of
        record of release 1.2

@@ -20,14 +20,14 @@ M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 
 | release | commit | run | verdict |
 |---|---|---|---|
-| 1.2 | 372e932 | release-1.2 (runs/release_1_2.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed. The base with 1,917 spare cells in 71 groups for metal-only fixes |
+| 1.2 | 375a0c0 | release-1.2 (runs/release_1_2.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed. The base with 1,917 spare cells in 71 groups for metal-only fixes |
 | 1.1 | 36c6f5b | closure-7 (runs/closure_7.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed |
 | 1.0 | 1bef2dd | release-1.0 (runs/release_1_0.rst) | not signed off: SIGNOFF FAIL, with routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open |
 
 Release 1.2 is the signed-off build, and the hand-off. It adds spare cells
 to the base layers of release 1.1 so that a late fix can be made in metal
 only (doc/plan.rst, section Spare cells; the list is the view
-`usb_ep_engine_spare_cells.txt`). Run release-1.2 built commit 372e932 with
+`usb_ep_engine_spare_cells.txt`). Run release-1.2 built commit 375a0c0 with
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty
 build folder, in 4 hours 39 minutes. Its final database is the ECO route's
 result, which ended at 0 violations. The verdict was SIGNOFF PASS: 27 checks
@@ -60,7 +60,7 @@ runs/release_1_2.rst sets them beside release 1.1's.
 
 ## Status
 
-Release 1.2 (commit 372e932, run release-1.2) is signed off in func, shift
+Release 1.2 (commit 375a0c0, run release-1.2) is signed off in func, shift
 and capture at SS, TT and FF, and its figures stand for the design as handed
 off. To rebuild release 1.1, the base without spares, check out commit
 36c6f5b.
