@@ -4,6 +4,10 @@ module pk_ingress (
   input  logic        rst_n,
   input  logic        scan_mode,
 
+  // a write of EP_CFG_LO with enable 0, a cycle before ring_ctrl empties the ring
+  input  logic        ep_clear,
+  input  logic [4:0]  ep_clear_ep,
+
   input  logic        pk_in_tvalid,
   output logic        pk_in_tready,
   input  logic [63:0] pk_in_tdata,

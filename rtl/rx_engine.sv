@@ -4,6 +4,10 @@ module rx_engine (
   input  logic         rst_n,
   input  logic         scan_mode,
 
+  // a write of EP_CFG_LO with enable 0, a cycle before ring_ctrl empties the ring
+  input  logic         ep_clear,
+  input  logic [4:0]   ep_clear_ep,
+
   input  logic         rxf_valid,
   input  logic [34:0]  rxf_entry,
   output logic         rxf_rd,

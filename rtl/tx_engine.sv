@@ -4,6 +4,10 @@ module tx_engine (
   input  logic         rst_n,
   input  logic         scan_mode,
 
+  // a write of EP_CFG_LO with enable 0, a cycle before ring_ctrl empties the ring
+  input  logic         ep_clear,
+  input  logic [4:0]   ep_clear_ep,
+
   input  logic         txc_valid,
   input  logic [4:0]   txc_slot,
   input  logic [4:0]   txc_ep,

@@ -124,6 +124,16 @@ module usb_ep_engine
   logic [31:0] ring_cfgr_data;
   logic [6:0]  dev_addr;
 
+  // A write of EP_CFG_LO with enable 0, to every unit that holds ring state of the endpoint
+  // from one packet to the next. It is raised with the write on the configuration bus, a core
+  // cycle before ring_ctrl empties the ring.
+  logic            ep_clear;
+  logic [EP_W-1:0] ep_clear_ep;
+
+  assign ep_clear    = cfgw_valid & (cfgw_addr[11:8] == REG_EP_CFG[11:8]) & !cfgw_addr[2]
+                     & !cfgw_data[CTX_ENABLE];
+  assign ep_clear_ep = cfgw_addr[7:3];
+
   // register port
   logic        acc_valid;
   logic        acc_write;
@@ -550,6 +560,8 @@ module usb_ep_engine
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .scan_mode,
+    .ep_clear,
+    .ep_clear_ep,
     .txc_valid,
     .txc_slot,
     .txc_ep,
@@ -610,6 +622,8 @@ module usb_ep_engine
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .scan_mode,
+    .ep_clear,
+    .ep_clear_ep,
     .rxf_valid,
     .rxf_entry,
     .rxf_rd,
@@ -700,6 +714,8 @@ module usb_ep_engine
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .scan_mode,
+    .ep_clear,
+    .ep_clear_ep,
     .pk_in_tvalid,
     .pk_in_tready,
     .pk_in_tdata,
@@ -733,6 +749,8 @@ module usb_ep_engine
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .scan_mode,
+    .ep_clear,
+    .ep_clear_ep,
     .egc_valid,
     .egc_slot,
     .egc_ep,
