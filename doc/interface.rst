@@ -156,7 +156,8 @@ when the host acknowledges an interrupt packet.
      - outcome
    * - ``pk_in_tdest`` names a disabled endpoint or an OUT endpoint
      - the packet is accepted at one beat a cycle and discarded. One
-       EV_DROPPED with reason 2 (disabled) or 3 (direction) is stored when
+       EV_DROPPED with reason 3 (direction) for an OUT endpoint, enabled or
+       not, and 2 (disabled) for a disabled IN endpoint, is stored when
        the engine processes its last beat, which can be later than the beat's
        transfer at the port while earlier beats wait for ring space.
    * - the packet is longer than the endpoint's maximum packet size
@@ -173,7 +174,7 @@ carry 0. A zero-length packet is one beat with ``pk_out_tkeep`` 0,
 the order in which they were kept. ``pk_out_tvalid`` and the data are held
 until ``pk_out_tready``. The engine gives one beat a cycle while the packer is
 ready. An OUT packet's ring space is released once its last beat is in the
-engine's output buffer, which holds eight beats.
+engine's output buffer, which holds ten beats.
 
 Link interface
 --------------
@@ -487,22 +488,25 @@ answer, except where it says so.
 A refused packet (18, 19) is answered at its last word. If a ``sop`` arrives
 first, the refused packet gets EV_DROPPED with reason 5 and no answer. Outcomes
 18, 19 and 22 count as discarded in EP_STAT, and 23 as kept. The other
-outcomes are not counted.
+outcomes are not counted. A refused packet that ends bad or is cut by a
+``sop`` is not counted.
 
 Protocol
 --------
 
 Isochronous IN
    The host's ACK TP with D=1 is a request for NumP packets from Sequence
-   Number. It replaces any earlier request of the endpoint: the next packet
-   sent carries the request's Sequence Number. The engine sends up to NumP
-   data packets in this service interval, in bursts of at most MaxBurst+1
-   packets and at most Mult+1 bursts. A packet's ring space is released once
-   its last word is in the transmit FIFO: there is no handshake, no record and
-   no retry. The last packet that the endpoint sends in a service interval
-   carries the last-packet flag (EOB/LPF). A request that finds no complete
-   packet is answered with one zero-length data packet with the flag
-   (EV_ZLP_SENT). Rty and the ACK's acknowledgement meaning are ignored.
+   Number. It replaces any earlier request of the endpoint: the next packet of
+   a burst issued after it carries the request's Sequence Number, and bursts
+   already issued (at most the executing and the waiting one) keep their
+   numbers. The engine sends up to NumP data packets in this service interval,
+   in bursts of at most MaxBurst+1 packets and at most Mult+1 bursts. A
+   packet's ring space is released once its last word is in the transmit FIFO:
+   there is no handshake, no record and no retry. The last packet that the
+   endpoint sends in a service interval carries the last-packet flag (EOB/LPF).
+   A request that finds no complete packet is answered with one zero-length
+   data packet with the flag (EV_ZLP_SENT). Rty and the ACK's acknowledgement
+   meaning are ignored.
 
 Interrupt IN
    The host's ACK TP with D=1 acknowledges every packet before its Sequence
@@ -513,11 +517,14 @@ Interrupt IN
    no request (EV_ACK_ERROR). An ACK with NumP 0 only acknowledges. When NumP
    exceeds the unacknowledged packets held from the Sequence Number, Rty is 0
    and the ring holds no complete packet that has not been sent, the engine
-   answers NRDY and marks the endpoint. An ACK whose NumP the held packets
+   answers NRDY and marks the endpoint. The condition is taken when the
+   receive engine processes the ACK, after the RX FIFO, so a packet that
+   completes before then prevents the NRDY. An ACK whose NumP the held packets
    already fill gets no NRDY, and nothing new is sent for it. The NRDY closes the
    host's window: no data packet of the endpoint is sent until the host's next
    ACK, even if NumP was left from an earlier request. While the mark is set
-   and the ring holds such a packet, the engine sends ERDY and clears the mark.
+   and the ring holds such a packet (a held packet rewound for a retry
+   counts), the engine sends ERDY and clears the mark.
    The mark is set when the NRDY is sent, so ERDY always follows it.
 
    Each interrupt IN endpoint holds at most eight unacknowledged packets. It
@@ -535,10 +542,11 @@ Interrupt IN retry
    service interval's burst count and the free-record test, as soon as the
    scheduler picks the slot. Held packets beyond the window are sent when a
    later ACK opens the window. A retry whose Sequence Number is the next packet
-   to be sent holds nothing to resend and has no effect beyond its
-   acknowledgement. The retry waits until the transmit engine holds no packet
-   of the endpoint and at least eight core cycles after the ACK, so a burst of
-   the endpoint that is being sent when the ACK arrives is finished first.
+   to be sent holds nothing to resend, and sets the window as an ACK with Rty
+   0 does, without an NRDY. The retry waits until the transmit engine holds no
+   packet of the endpoint and at least eight core cycles after the ACK, so a
+   burst of the endpoint that is being sent when the ACK arrives is finished
+   first.
 
 Isochronous OUT
    A data packet with D=0 is written to the endpoint's ring when the ring has
@@ -638,7 +646,8 @@ Eligibility
 
    Of the eligible slots the scheduler issues the one with the earliest
    deadline, the lowest slot number first among equals. A slot that has just
-   been issued sits out the next pick.
+   been issued sits out the next pick, three core cycles later, whether or
+   not that pick issues a burst.
 
 Burst size and flags
    A burst takes the smallest of MaxBurst+1, the NumP left (IN), the complete
@@ -646,8 +655,8 @@ Burst size and flags
    (interrupt IN). A retry burst takes the held packets left to resend, capped
    by the NumP left and MaxBurst+1, and writes no records. The last packet of
    an isochronous IN burst carries LPF when the burst uses up the request, when
-   it takes every complete packet that was not reserved (a short burst), or
-   when it is the service interval's last burst. After a burst with LPF the
+   it takes every complete packet that was not reserved (whatever its length),
+   or when it is the service interval's last burst. After a burst with LPF the
    rest of the request is cleared. The last packet of every interrupt IN burst
    carries EOB.
 
@@ -665,6 +674,7 @@ SLOT_CFG write
    core cycles, and the serving slot of the endpoints named before and after
    it is settled two cycles later. It reloads the slot's burst count from the
    endpoint's type as EP_CFG gives it at that moment, so write EP_CFG first.
+   The slot keeps that type until it is written again.
    It clears the slot's isochronous request. When it names an IN endpoint, it
    clears that endpoint's NumP left, window, pending retry and next sequence
    number (to 0). A pick of the slot already in its three-cycle loop is still
@@ -825,6 +835,9 @@ A write of EP_CFG_LO with enable 1 keeps the ring's pointers.
      - packets discarded (CRC-32, sequence or space), modulo 4,096
      - cleared
 
+An IN endpoint uses only the mark. Its counters read 0, and [4:0] reads the
+value last written.
+
 .. list-table:: Slot configuration (SLOT_CFG)
    :header-rows: 1
 
@@ -847,7 +860,8 @@ is empty when both pointers are equal and full when they differ only in bit
 12. The release pointer of an OUT ring moves as packets leave for the packer.
 For an isochronous IN ring it moves as packets are sent, and for an interrupt
 IN ring as they are acknowledged. SLOT_STAT [4:0] of an isochronous IN slot
-shows NumP only while the request is live in this service interval.
+shows NumP only while the request is live in this service interval. A
+request that waits for the next boundary is live until it.
 
 Events
 ------
@@ -934,24 +948,25 @@ or in another domain.
        and every static context (EP_CFG reads 0, every endpoint is
        disabled). Rings become empty, and requests, marks, records, slots,
        events and the interval registers are cleared. Both two-clock FIFOs are
-       emptied through their handshake.
+       emptied through their handshake. A good ITP that has not reached
+       clk_core is lost, and INTERVAL reads 0 until the next good ITP.
    * - ``rst_link_n``
      - Resets every clk_link register but the count of TX FIFO words taken
        at ``lnk_tx``, and empties both two-clock FIFOs through their
        handshake. The transmit engine discards the rest of its open packet
        and every packet that it starts while the FIFO is being emptied, and
        resumes at the next packet start after it. Data packets among them
-       count as sent: an isochronous packet is lost (with its EV_IN_DONE) and
-       an interrupt packet keeps its record and waits for the host's retry.
-       A transaction packet or ERDY counts as sent only once its last word
-       has been taken at ``lnk_tx``. Every other one, also one already in the
-       TX FIFO or cut at ``lnk_tx``, is sent again whole when the emptying
-       ends, in its first order and ahead of new ones. You therefore see a
-       cut one twice, first cut and then whole, and never one that was taken
-       whole before the reset. The receive engine discards its open packet.
-       The ITP receiver clears its counter and length. The bus interval
-       number in clk_core keeps its value, and no service interval boundary
-       is passed until the next good ITP.
+       count as sent: an isochronous packet is lost, and its EV_IN_DONE is
+       posted. An interrupt packet keeps its record and waits for the host's
+       retry. A transaction packet or ERDY counts as sent only once its last
+       word has been taken at ``lnk_tx``. Every other one, also one already in
+       the TX FIFO or cut at ``lnk_tx``, is sent again whole when the emptying
+       ends, in its first order and ahead of new ones. You therefore see a cut
+       one twice, first cut and then whole, and never one that was taken whole
+       before the reset. The receive engine discards its open packet. The ITP
+       receiver clears its counter and length. INTERVAL and ITP_DELTA keep
+       their values, and no service interval boundary is passed until the next
+       good ITP.
    * - ``rst_cfg_n``
      - Resets the clk_cfg side of the register port. An access that clk_core
        has already started completes there, and its result is dropped.
@@ -1012,7 +1027,8 @@ or in another domain.
        cleared. Registers read their
        reset values: ID, 0 elsewhere. ``lnk_rx_ready`` rises once the RX FIFO
        handshake completes, and a packet received then finds every endpoint
-       disabled. ``lnk_tx_valid`` stays low until the engine has something to
+       disabled. Words taken before the first ``sop`` are dropped without an
+       event. ``lnk_tx_valid`` stays low until the engine has something to
        send.
    * - ``rst_link_n``
      - ``lnk_rx_ready`` is low and rises one link cycle after the RX FIFO
@@ -1042,12 +1058,16 @@ Where requests meet
      - Packets that start after ``cfg_ack`` use the new value. A packet in
        progress at the write may use either. The packer ingress decides
        enable and maximum packet size at a packet's first beat, and the
-       receive side at the header's second word. Change the ring of an
-       enabled endpoint and the result is undefined: disable it first.
+       receive side at the header's second word. Change the ring or the type
+       of an enabled endpoint and the result is undefined: disable it first.
+   * - register write to CTRL, and packets
+     - Packets that start after ``cfg_ack`` use the new address. One in
+       progress, or waiting in either two-clock FIFO, may use either.
    * - register write to SLOT_CFG, and a pick of that slot
      - A pick already in its three-cycle loop completes with the old
-       configuration and is issued. The write takes effect for the next pick
-       and reloads the slot's counters (see Scheduler).
+       configuration and is issued, and its burst is sent whole. The write
+       takes effect for the next pick and reloads the slot's counters (see
+       Scheduler).
    * - register access to EP_STAT, and the receive engine on that endpoint
      - The access is served between packets, so a read returns the state
        after the packet in progress, and a write is never lost or
@@ -1131,8 +1151,8 @@ flop update is on the first pulse that its OCC passes after that (for
 clk_core, ``pk_in_tready`` rises on that pulse). ``scan_en`` 1 shifts the 16
 chains on clk_scan, and ``scan_en`` 0 lets each OCC pass its programmed one or
 two pulses of its fast clock. In functional operation ``scan_out`` carries no
-function. The RTL drives it 0, but the netlist drives each bit from the last
-flop of its chain, so its value is not defined outside shift. The chains are listed in the scan chain
+function. Each bit comes from the last flop of its chain, so its value is not
+defined outside shift. The chains are listed in the scan chain
 description.
 
 Chain 0 holds only the OCC control registers, clocked by clk_scan, cleared
