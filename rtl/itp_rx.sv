@@ -5,6 +5,7 @@ module itp_rx (
   input  logic        scan_mode,
   input  logic        rxw_valid,
   input  logic [34:0] rxw_entry,
+  input  logic        core_flush,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -94,30 +95,41 @@ module itp_rx (
     end
   end
 
-  // Update the interval registers on a good ITP and measure the interval in link cycles
-  // These registers assert with the synchronizer, so that no ITP checked after the pin falls
-  // reaches clk_core and the toggle clears on the same edge as the handshake's request.
+  // Measure the interval in link cycles
+  // The measurement asserts with the synchronizer, so that no ITP checked after the pin falls
+  // is measured.
   always_ff @(posedge clk_link) begin
     if (!link_port_rst_n) begin
       measured_q <= 1'b0;
       cycle_count_q <= '0;
-      number_q <= '0;
-      length_q <= '0;
-      delta_q <= '0;
-      toggle_q <= 1'b0;
     end else if (good_q) begin
       measured_q <= 1'b1;
       cycle_count_q <= 16'd1;
-      number_q <= stamp_q[13:0];
-      length_q <= measured_q ? cycle_count_q : 16'd0;
-      delta_q <= stamp_q[26:14];
-      toggle_q <= !toggle_q;
     end else if (cycle_count_q != 16'hFFFF) begin
       cycle_count_q <= cycle_count_q + 16'd1;
     end
   end
 
-  // Cross the toggle with three stages, so that a toggle cleared by a link reset arrives no earlier than the handshake's request that raises link_down.
+  // Update the held values and the toggle on a good ITP
+  // A link reset keeps them, so a toggle change is always an ITP and clk_core never has to tell
+  // a cleared toggle from one. They clear only while the RX FIFO's write side sees the core's
+  // flush request, which holds link_down in clk_core until well after the cleared toggle arrives.
+  // No ITP checked after the link pin falls updates them.
+  always_ff @(posedge clk_link) begin
+    if (core_flush) begin
+      number_q <= '0;
+      length_q <= '0;
+      delta_q <= '0;
+      toggle_q <= 1'b0;
+    end else if (good_q && link_port_rst_n) begin
+      number_q <= stamp_q[13:0];
+      length_q <= measured_q ? cycle_count_q : 16'd0;
+      delta_q <= stamp_q[26:14];
+      toggle_q <= !toggle_q;
+    end
+  end
+
+  // Cross the toggle with three stages
   sync_bits #(.STAGES(3)) u_toggle_sync (
     .clk   (clk_core),
     .clear (!core_rst_n),
@@ -155,13 +167,13 @@ module itp_rx (
 
   property itp_update_delay;
     @(posedge clk_link) disable iff (!link_port_rst_n)
-      $past(link_port_rst_n) && $past(link_port_rst_n, 2) && $past(itp_last, 2)
+      $past(link_port_rst_n) && $past(link_port_rst_n, 2) && !$past(core_flush) && $past(itp_last, 2)
       |-> toggle_q != $past(toggle_q) && number_q == $past(stamp_q[13:0], 2) && delta_q == $past(stamp_q[26:14], 2);
   endproperty
 
   property itp_update_cause;
     @(posedge clk_link) disable iff (!link_port_rst_n)
-      $past(link_port_rst_n) && toggle_q != $past(toggle_q)
+      $past(link_port_rst_n) && !$past(core_flush) && toggle_q != $past(toggle_q)
       |-> $past(itp_last, 2);
   endproperty
 

@@ -7,6 +7,7 @@ module link_fifo (
   input  logic [34:0] wr_entry,
   output logic [6:0]  wr_free,
   output logic        wr_flush,
+  output logic        wr_peer_flush,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
@@ -95,7 +96,8 @@ module link_fifo (
     .peer_acknowledge (read_acknowledge),
     .request          (write_request),
     .acknowledge      (write_acknowledge),
-    .flush            (wr_flush)
+    .flush            (wr_flush),
+    .peer_flush       (wr_peer_flush)
   );
 
   reset_handshake u_read_handshake (
@@ -105,7 +107,8 @@ module link_fifo (
     .peer_acknowledge (write_acknowledge),
     .request          (read_request),
     .acknowledge      (read_acknowledge),
-    .flush            (rd_flush)
+    .flush            (rd_flush),
+    .peer_flush       ()
   );
 
   assign write_clear = !write_rst_n || wr_flush;

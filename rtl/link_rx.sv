@@ -11,6 +11,7 @@ module link_rx (
   input  logic        lnk_rx_bad,
   output logic        rxw_valid,
   output logic [34:0] rxw_entry,
+  output logic        core_flush,
 
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -119,6 +120,7 @@ module link_rx (
     .wr_entry    (write_entry),
     .wr_free     (free),
     .wr_flush    (link_flush),
+    .wr_peer_flush (core_flush),
     .rd_clk      (clk_core),
     .rd_rst_n    (rst_core_n),
     .rd_valid    (rxf_valid),

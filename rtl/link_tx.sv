@@ -84,6 +84,7 @@ module link_tx (
     .wr_entry    (txf_entry),
     .wr_free     (txf_free),
     .wr_flush    (txf_flush),
+    .wr_peer_flush (),
     .rd_clk      (clk_link),
     .rd_rst_n    (rst_link_n),
     .rd_valid    (head_valid),

@@ -6,7 +6,8 @@ module reset_handshake (
   input  logic peer_acknowledge,
   output logic request,
   output logic acknowledge,
-  output logic flush
+  output logic flush,
+  output logic peer_flush
 );
 
   logic peer_request_sync;
@@ -47,5 +48,6 @@ module reset_handshake (
   assign request = request_q;
   assign acknowledge = acknowledge_q;
   assign flush = request_q || release_q || acknowledge_q || peer_request_sync;
+  assign peer_flush = peer_request_sync;
 
 endmodule

@@ -335,6 +335,7 @@ module usb_ep_engine
   logic                    rxf_flush;
   logic                    rxw_valid;
   logic [LINK_ENTRY_W-1:0] rxw_entry;
+  logic                    core_flush;
 
   // register port
   cfg_port u_cfg_port (
@@ -834,6 +835,7 @@ module usb_ep_engine
     .lnk_rx_bad,
     .rxw_valid,
     .rxw_entry,
+    .core_flush,
     .clk_core   (core_clk),
     .rst_core_n (core_rst_n),
     .rxf_valid,
@@ -851,6 +853,7 @@ module usb_ep_engine
     .clk_core   (core_clk),
     .rst_core_n (core_rst_n),
     .link_down  (rxf_flush),
+    .core_flush,
     .bi_valid,
     .bi_number,
     .bi_length,

@@ -409,9 +409,9 @@ module usb_ep_engine_tb;
 
   // Sample between edges, where the port and the counter hold what the last edge left
   always @(negedge clk_link) begin
-    if (!rst_link_n) begin
+    if (!rst_link_n || dut.u_itp_rx.core_flush) begin
       itp_taken_edge = -1;
-      itp_toggle_seen = 0;
+      itp_toggle_seen = dut.u_itp_rx.toggle_q;
     end else begin
       if (dut.u_itp_rx.toggle_q != itp_toggle_seen) begin
         itp_toggle_seen = dut.u_itp_rx.toggle_q;
