@@ -964,9 +964,9 @@ or in another domain.
        ends, in its first order and ahead of new ones. You therefore see a cut
        one twice, first cut and then whole, and never one that was taken whole
        before the reset. The receive engine discards its open packet. The ITP
-       receiver clears its counter and length. INTERVAL and ITP_DELTA keep
-       their values, and no service interval boundary is passed until the next
-       good ITP.
+       receiver restarts its measurement of the interval length. INTERVAL and
+       ITP_DELTA keep their values, and no service interval boundary is passed
+       until the next good ITP.
    * - ``rst_cfg_n``
      - Resets the clk_cfg side of the register port. An access that clk_core
        has already started completes there, and its result is dropped.

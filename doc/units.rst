@@ -79,6 +79,13 @@ configuration.
    * - ``dev_addr[6:0]``
      - cfg_regs
      - the device address from REG_CTRL.
+   * - ``ep_clear``, ``ep_clear_ep[4:0]``
+     - top level, from the write bus
+     - pulse: a write of EP_CFG_LO with enable 0, in the cycle of
+       ``cfgw_valid``. ring_ctrl empties the ring one cycle later. pk_ingress,
+       rx_engine, tx_engine and pk_egress drop what they hold of that
+       endpoint's ring from this cycle on, and retry_queue discards its
+       records.
 
 ``ring_ctrl`` keeps flop copies of the fields of every endpoint's static
 context that the streaming units need in every cycle (enable, interrupt type,
@@ -485,7 +492,12 @@ Link side and crossings
 logic of both sides and the reset handshake. A FIFO entry is
 ``{bad, eop, sop, data[31:0]}`` (``usb_ep_pkg::LINK_SOP`` and so on).
 ``itp_rx`` detects ITPs in clk_link and delivers ``bi_valid``, ``bi_number``,
-``bi_length[15:0]`` and ``bi_delta[12:0]`` in clk_core. ``cfg_port`` carries
+``bi_length[15:0]`` and ``bi_delta[12:0]`` in clk_core. A link reset keeps
+``itp_rx``'s interval toggle and held values, so every toggle change that
+reaches clk_core is a good ITP. They clear only while ``core_flush`` from
+``link_rx`` is high, which is the RX FIFO write side's copy of the core's
+flush request, and ``link_down`` (``rxf_flush``) holds clk_core off until the
+cleared toggle has arrived. ``cfg_port`` carries
 register accesses into clk_core as ``acc_valid`` (pulse), ``acc_write``,
 ``acc_addr[11:0]``, ``acc_wdata[31:0]``, and takes back ``acc_done`` (pulse)
 with ``acc_rdata[31:0]`` and the interrupt level ``irq``.
