@@ -127,6 +127,12 @@ module ring_ctrl
 
   assign cfg_write_hit = cfgw_valid & (cfgw_addr[11:8] == REG_EP_CFG[11:8]) & !cfgw_addr[2];
 
+  // Drop an update raised in the cycle that a ring is emptied, which a unit's pipeline can
+  // still hold. An update raised a cycle earlier lands with the emptying, which wins.
+  logic [ENDPOINTS-1:0] emptying;
+
+  assign emptying = cfg_hit_q & {ENDPOINTS{!cfg_data_q[CTX_ENABLE]}};
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       ing_hit_q     <= '0;
@@ -138,12 +144,12 @@ module ring_ctrl
       cfg_hit_q     <= '0;
     end else begin
       for (int i = 0; i < RINGS; i++) begin
-        ing_hit_q[i]     <= ing_commit & ing_commit_ep[EP_DIR_BIT] & (ing_commit_ep[3:0] == i);
-        rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & rxr_select[i];
-        tx_hit_q[i]      <= tx_pkt_done & tx_pkt_ep[EP_DIR_BIT] & (tx_pkt_ep[3:0] == i);
-        eg_hit_q[i]      <= eg_pkt_done & !eg_pkt_ep[EP_DIR_BIT] & (eg_pkt_ep[3:0] == i);
-        release_hit_q[i] <= rq_release & rq_release_ep[EP_DIR_BIT] & (rq_release_ep[3:0] == i);
-        rewind_hit_q[i]  <= rq_rewind & rq_rewind_ep[EP_DIR_BIT] & (rq_rewind_ep[3:0] == i);
+        ing_hit_q[i]     <= ing_commit & ing_commit_ep[EP_DIR_BIT] & (ing_commit_ep[3:0] == i) & !emptying[RINGS+i];
+        rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & rxr_select[i] & !emptying[i];
+        tx_hit_q[i]      <= tx_pkt_done & tx_pkt_ep[EP_DIR_BIT] & (tx_pkt_ep[3:0] == i) & !emptying[RINGS+i];
+        eg_hit_q[i]      <= eg_pkt_done & !eg_pkt_ep[EP_DIR_BIT] & (eg_pkt_ep[3:0] == i) & !emptying[i];
+        release_hit_q[i] <= rq_release & rq_release_ep[EP_DIR_BIT] & (rq_release_ep[3:0] == i) & !emptying[RINGS+i];
+        rewind_hit_q[i]  <= rq_rewind & rq_rewind_ep[EP_DIR_BIT] & (rq_rewind_ep[3:0] == i) & !emptying[RINGS+i];
       end
       for (int e = 0; e < ENDPOINTS; e++) begin
         cfg_hit_q[e] <= cfg_write_hit & (cfgw_addr[7:3] == e);
@@ -378,7 +384,7 @@ module ring_ctrl
     end
 
     // reset and a context write with enable 0 empty the ring
-    assign zero = !ring_rst_n | (cfg_hit_q[e] & cfg_clear);
+    assign zero = !ring_rst_n | emptying[e];
 
     // write pointer
     always_ff @(posedge clk) begin
@@ -558,7 +564,8 @@ module ring_ctrl
       ing_rel        |= rel_q[RINGS + r] & {13{ing_select[r]}};
       ing_size_words |= size_q[RINGS + r] & {9{ing_context_select[r]}};
       ing_base_row   |= base_q[RINGS + r] & {8{ing_context_select[r]}};
-      ing_enable     |= enable_q[RINGS + r] & ing_select[r];
+      // show a ring being emptied as disabled to pk_ingress, whose lookup still carries its old pointers
+      ing_enable     |= enable_q[RINGS + r] & !emptying[RINGS + r] & ing_select[r];
       ing_maxp       |= maxp_q[r] & {LEN_W{ing_context_select[r]}};
       rxr_wr_ptr     |= wr_q[r] & {13{rxr_wr_select[r]}};
       rxr_rel        |= rel_q[r] & {13{rxr_select[r]}};
