@@ -81,6 +81,7 @@ module pk_ingress (
     logic [12:0] room;
     logic [10:0] length;
     logic        truncated;
+    logic        dead;
   } descriptor_t;
 
   // bytes of a last beat, whose lanes are contiguous from lane 0
@@ -211,12 +212,18 @@ module pk_ingress (
     end
   end
 
+  // A lookup taken in the cycle of a clear reads as disabled, so a packet that starts on it is
+  // dropped. ring_ctrl shows enable 0 for the ring from the next cycle.
+  logic lookup_cleared;
+
+  assign lookup_cleared = ep_clear && ep_clear_ep == ing_ep;
+
   always_ff @(posedge clk) begin
     lookup_ptr <= ing_wr_ptr;
     lookup_free <= ing_free;
     lookup_base <= ing_base[11:4];
     lookup_size <= ing_size;
-    lookup_enable <= ing_enable;
+    lookup_enable <= ing_enable && !lookup_cleared;
     lookup_maxp <= ing_maxp;
   end
 
@@ -295,8 +302,8 @@ module pk_ingress (
 
     // gather the candidates, newest first
     for (int index = 0; index < DESCRIPTORS; index++) begin
-      queue_match[index] = queue_valid[index] && queue[index].ep == lookup_ep;
-      start_pick[index] = queue_newest[index] && queue[index].ep == lookup_ep;
+      queue_match[index] = queue_valid[index] && !queue[index].dead && queue[index].ep == lookup_ep;
+      start_pick[index] = queue_newest[index] && !queue[index].dead && queue[index].ep == lookup_ep;
       start_ends[index] = queue[index].end_ptr;
       start_rooms[index] = queue[index].room;
     end
@@ -542,6 +549,10 @@ module pk_ingress (
     end
   end
 
+  logic clear_packet;
+
+  assign clear_packet = ep_clear && beat_ep == ep_clear_ep;
+
   always_ff @(posedge clk) begin
     if (p_advance) begin
       ctx_ep <= beat_ep;
@@ -572,6 +583,11 @@ module pk_ingress (
     end
     if (refresh_ctx) begin
       ctx_room <= refresh_room - ctx_used - 13'(p_advance && write);
+    end
+
+    // drop the rest of a packet to a cleared endpoint, including a beat waiting for room
+    if (clear_packet) begin
+      ctx_drop <= 1'b1;
     end
   end
 
@@ -626,6 +642,7 @@ module pk_ingress (
   assign inb_data = writes[0].data;
 
   // descriptor queue: an entry holds until its last payload write is granted
+  logic                   request_ready;
   logic                   queue_pop;
   logic                   queue_push;
   logic                   queue_release;
@@ -650,14 +667,17 @@ module pk_ingress (
   assign request_row[0] = queue[0].base + queue[0].offset[11:4];
   assign request_row[1] = queue[1].base + queue[1].offset[11:4];
   assign request_entry = queue_shift_q ? queue[1] : queue[0];
-  assign dsb_req = queue_shift_q ? queue_valid[1] && !queue_hold[1] : queue_valid[0] && !queue_hold[0];
+  assign request_ready = queue_shift_q ? queue_valid[1] && !queue_hold[1] : queue_valid[0] && !queue_hold[0];
+  assign dsb_req = request_ready && !request_entry.dead;
   assign dsb_addr = {request_row[queue_shift_q], request_entry.offset[3:0]};
   assign dsb_data = {52'd0, request_entry.truncated, request_entry.length};
-  assign queue_pop = dsb_req && dsb_gnt;
   assign queue_push = p_advance && !drop && p_beat.last;
   assign queue_release = write_retire && writes[0].mark;
 
-  assign ing_commit = queue_pop;
+  // A dead entry leaves in turn once its payload is written, with no descriptor and no commit
+  assign queue_pop = request_ready && (request_entry.dead || dsb_gnt);
+
+  assign ing_commit = dsb_req && dsb_gnt;
   assign ing_commit_ep = request_entry.ep;
   assign ing_commit_ptr = request_entry.end_ptr;
 
@@ -668,6 +688,7 @@ module pk_ingress (
   assign queue_entry.room = room_after;
   assign queue_entry.length = length_after;
   assign queue_entry.truncated = truncated_after;
+  assign queue_entry.dead = clear_packet;
 
   always_comb begin
     logic released;
@@ -689,6 +710,14 @@ module pk_ingress (
     for (int index = 0; index < DESCRIPTORS; index++) begin
       if (refresh_valid && queue[index].ep == refresh_ep && queue[index].end_ptr == refresh_ptr) begin
         queue_next[index].room = refresh_room;
+      end
+    end
+
+    // Kill the packets of a cleared endpoint. Each keeps its place, because the payload
+    // write marks release the held entries in order.
+    for (int index = 0; index < DESCRIPTORS; index++) begin
+      if (ep_clear && queue[index].ep == ep_clear_ep) begin
+        queue_next[index].dead = 1'b1;
       end
     end
 
@@ -736,7 +765,7 @@ module pk_ingress (
       recent_valid <= 1'b0;
       older_valid <= 1'b0;
     end else begin
-      recent_valid <= queue_pop;
+      recent_valid <= ing_commit;
       older_valid <= recent_valid;
     end
   end
