@@ -251,7 +251,7 @@ module rx_engine (
   logic [31:0] close_state;
 
   logic        framing_event;
-  logic        framing_ep_known;
+  logic [4:0]  framing_ep;
 
   logic        tpq_free;
   logic        tpq_valid_q;
@@ -495,7 +495,7 @@ module rx_engine (
     take_payload = 1'b0;
     take_crc = 1'b0;
     framing_event = 1'b0;
-    framing_ep_known = 1'b0;
+    framing_ep = '0;
     case (state_q)
       RX_INIT: begin
         if (init_index_q == 5'd31) begin
@@ -528,11 +528,12 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = 1'b1;
-            framing_ep_known = header_index_q > 2'd1;
+            framing_ep = header_index_q > 2'd1 ? packet_ep : 5'd0;
             take_dw0 = 1'b1;
           end else if (head_eop && header_index_q != 2'd3) begin
+            // A DW1 that carries eop names the endpoint itself
             framing_event = 1'b1;
-            framing_ep_known = header_index_q > 2'd1;
+            framing_ep = header_index_q > 2'd1 ? packet_ep : {head_word[7], head_word[11:8]};
             state_next = RX_IDLE;
           end else begin
             take_header = 1'b1;
@@ -552,11 +553,11 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             take_dw0 = 1'b1;
           end else if (head_eop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             state_next = RX_IDLE;
           end else begin
             take_payload = 1'b1;
@@ -571,15 +572,15 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             take_dw0 = 1'b1;
           end else if (!head_eop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             state_next = RX_DRAIN;
           end else if (head_bad) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             state_next = RX_IDLE;
           end else begin
             take_crc = 1'b1;
@@ -592,12 +593,12 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = answer_pending_q;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             take_dw0 = 1'b1;
           end else if (head_eop) begin
             if (answer_pending_q && head_bad) begin
               framing_event = 1'b1;
-              framing_ep_known = 1'b1;
+              framing_ep = packet_ep;
               state_next = RX_IDLE;
             end else if (answer_pending_q) begin
               state_next = RX_CLOSE;
@@ -639,10 +640,17 @@ module rx_engine (
       end
     endcase
 
-    // A single-word packet ends at its first word
+    // End a single-word packet at its first word
+    // A single word that cuts an open packet is left in the input buffer and taken again from
+    // RX_IDLE, so that the cut packet and the single word each post their own event.
     if (take_dw0) begin
-      if (head_eop) begin
+      if (head_eop && state_q != RX_IDLE && state_q != RX_SEEK) begin
+        consume = 1'b0;
+        take_dw0 = 1'b0;
+        state_next = RX_IDLE;
+      end else if (head_eop) begin
         framing_event = 1'b1;
+        framing_ep = '0;
         state_next = RX_IDLE;
       end else begin
         state_next = RX_HEADER;
@@ -1068,7 +1076,7 @@ module rx_engine (
       event_q <= 1'b0;
       if (framing_event && !rxf_flush) begin
         event_q <= 1'b1;
-        event_data_q <= {12'd0, DROP_FRAMING, 3'd0, framing_ep_known ? packet_ep : 5'd0, EV_DROPPED};
+        event_data_q <= {12'd0, DROP_FRAMING, 3'd0, framing_ep, EV_DROPPED};
       end else if (decide_fire && decide_event) begin
         event_q <= 1'b1;
         event_data_q <= {decide_event_info, 3'd0, decide_event_ep, decide_event_code};
