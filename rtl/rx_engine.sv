@@ -219,6 +219,8 @@ module rx_engine (
   logic        desc_request;
   logic        commit_ready_q;
   logic        commit_granted_q;
+  logic        clear_hit;
+  logic        clear_drop_q;
 
   logic [1:0]  outcome_q;
   logic        answer_pending_q;
@@ -622,6 +624,8 @@ module rx_engine (
           state_next = RX_IDLE;
         end else if (commit_granted_q) begin
           state_next = RX_CLOSE;
+        end else if (clear_drop_q) begin
+          state_next = RX_IDLE;
         end
       end
       RX_CLOSE: begin
@@ -922,7 +926,7 @@ module rx_engine (
     end
   end
 
-  assign write_push = take_payload && (payload_half_q || payload_last);
+  assign write_push = take_payload && (payload_half_q || payload_last) && !clear_drop_q;
   assign push_address = payload_address_q;
   assign push_data = payload_half_q ? {payload_word, payload_low_q} : {32'd0, payload_word};
 
@@ -968,7 +972,7 @@ module rx_engine (
     end
   end
 
-  assign desc_request = desc_req_q || (commit_ready_q && write_count_q == 2'd0);
+  assign desc_request = (desc_req_q || (commit_ready_q && write_count_q == 2'd0)) && !clear_drop_q;
 
   always_ff @(posedge clk) begin
     if (!write_rst_n) begin
@@ -976,17 +980,33 @@ module rx_engine (
       commit_granted_q <= 1'b0;
     end else begin
       desc_req_q <= desc_request && !rxb_gnt;
-      commit_granted_q <= desc_request && rxb_gnt;
+      commit_granted_q <= desc_request && rxb_gnt && !clear_hit;
+    end
+  end
+
+  // Drop on a disable
+  // A write of EP_CFG_LO with enable 0 empties the ring while an open packet still holds the
+  // pointers looked up at its second header word. A packet whose second word came by the cycle of
+  // the write stops writing and ends with no commit, state update, event or answer.
+  assign clear_hit = ep_clear && ep_clear_ep == packet_ep;
+
+  always_ff @(posedge clk) begin
+    if (!write_rst_n) begin
+      clear_drop_q <= 1'b0;
+    end else if (take_header && header_index_q == 2'd1) begin
+      clear_drop_q <= ep_clear && ep_clear_ep == {head_word[7], head_word[11:8]};
+    end else if (clear_hit) begin
+      clear_drop_q <= 1'b1;
     end
   end
 
   // The payload writes and the descriptor request never meet, so the address is selected by the
   // payload writes, which settle first, and the wide data by the descriptor request.
-  assign rxb_req = desc_req_q || commit_ready_q || write_count_q != 2'd0;
+  assign rxb_req = ((desc_req_q || commit_ready_q) && !clear_drop_q) || write_count_q != 2'd0;
   assign rxb_addr = write_count_q != 2'd0 ? write_address_q[write_out_q] : desc_address_q;
   assign rxb_data = desc_request ? {46'd0, dp_lpf, dp_seq, 1'b0, dp_len} : write_data_q[write_out_q];
 
-  assign rx_commit = desc_request && rxb_gnt;
+  assign rx_commit = desc_request && rxb_gnt && !clear_hit;
   assign rx_commit_ep = packet_ep;
   assign rx_commit_ptr = next_ptr_q;
 
