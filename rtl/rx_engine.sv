@@ -219,6 +219,8 @@ module rx_engine (
   logic        desc_request;
   logic        commit_ready_q;
   logic        commit_granted_q;
+  logic        clear_hit;
+  logic        clear_drop_q;
 
   logic [1:0]  outcome_q;
   logic        answer_pending_q;
@@ -251,7 +253,7 @@ module rx_engine (
   logic [31:0] close_state;
 
   logic        framing_event;
-  logic        framing_ep_known;
+  logic [4:0]  framing_ep;
 
   logic        tpq_free;
   logic        tpq_valid_q;
@@ -495,7 +497,7 @@ module rx_engine (
     take_payload = 1'b0;
     take_crc = 1'b0;
     framing_event = 1'b0;
-    framing_ep_known = 1'b0;
+    framing_ep = '0;
     case (state_q)
       RX_INIT: begin
         if (init_index_q == 5'd31) begin
@@ -528,11 +530,12 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = 1'b1;
-            framing_ep_known = header_index_q > 2'd1;
+            framing_ep = header_index_q > 2'd1 ? packet_ep : 5'd0;
             take_dw0 = 1'b1;
           end else if (head_eop && header_index_q != 2'd3) begin
+            // A DW1 that carries eop names the endpoint itself
             framing_event = 1'b1;
-            framing_ep_known = header_index_q > 2'd1;
+            framing_ep = header_index_q > 2'd1 ? packet_ep : {head_word[7], head_word[11:8]};
             state_next = RX_IDLE;
           end else begin
             take_header = 1'b1;
@@ -552,11 +555,11 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             take_dw0 = 1'b1;
           end else if (head_eop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             state_next = RX_IDLE;
           end else begin
             take_payload = 1'b1;
@@ -571,15 +574,15 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             take_dw0 = 1'b1;
           end else if (!head_eop) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             state_next = RX_DRAIN;
           end else if (head_bad) begin
             framing_event = 1'b1;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             state_next = RX_IDLE;
           end else begin
             take_crc = 1'b1;
@@ -592,12 +595,12 @@ module rx_engine (
           consume = 1'b1;
           if (head_sop) begin
             framing_event = answer_pending_q;
-            framing_ep_known = 1'b1;
+            framing_ep = packet_ep;
             take_dw0 = 1'b1;
           end else if (head_eop) begin
             if (answer_pending_q && head_bad) begin
               framing_event = 1'b1;
-              framing_ep_known = 1'b1;
+              framing_ep = packet_ep;
               state_next = RX_IDLE;
             end else if (answer_pending_q) begin
               state_next = RX_CLOSE;
@@ -621,6 +624,8 @@ module rx_engine (
           state_next = RX_IDLE;
         end else if (commit_granted_q) begin
           state_next = RX_CLOSE;
+        end else if (clear_drop_q) begin
+          state_next = RX_IDLE;
         end
       end
       RX_CLOSE: begin
@@ -639,10 +644,17 @@ module rx_engine (
       end
     endcase
 
-    // A single-word packet ends at its first word
+    // End a single-word packet at its first word
+    // A single word that cuts an open packet is left in the input buffer and taken again from
+    // RX_IDLE, so that the cut packet and the single word each post their own event.
     if (take_dw0) begin
-      if (head_eop) begin
+      if (head_eop && state_q != RX_IDLE && state_q != RX_SEEK) begin
+        consume = 1'b0;
+        take_dw0 = 1'b0;
+        state_next = RX_IDLE;
+      end else if (head_eop) begin
         framing_event = 1'b1;
+        framing_ep = '0;
         state_next = RX_IDLE;
       end else begin
         state_next = RX_HEADER;
@@ -914,7 +926,7 @@ module rx_engine (
     end
   end
 
-  assign write_push = take_payload && (payload_half_q || payload_last);
+  assign write_push = take_payload && (payload_half_q || payload_last) && !clear_drop_q;
   assign push_address = payload_address_q;
   assign push_data = payload_half_q ? {payload_word, payload_low_q} : {32'd0, payload_word};
 
@@ -960,7 +972,7 @@ module rx_engine (
     end
   end
 
-  assign desc_request = desc_req_q || (commit_ready_q && write_count_q == 2'd0);
+  assign desc_request = (desc_req_q || (commit_ready_q && write_count_q == 2'd0)) && !clear_drop_q;
 
   always_ff @(posedge clk) begin
     if (!write_rst_n) begin
@@ -968,17 +980,33 @@ module rx_engine (
       commit_granted_q <= 1'b0;
     end else begin
       desc_req_q <= desc_request && !rxb_gnt;
-      commit_granted_q <= desc_request && rxb_gnt;
+      commit_granted_q <= desc_request && rxb_gnt && !clear_hit;
+    end
+  end
+
+  // Drop on a disable
+  // A write of EP_CFG_LO with enable 0 empties the ring while an open packet still holds the
+  // pointers looked up at its second header word. A packet whose second word came by the cycle of
+  // the write stops writing and ends with no commit, state update, event or answer.
+  assign clear_hit = ep_clear && ep_clear_ep == packet_ep;
+
+  always_ff @(posedge clk) begin
+    if (!write_rst_n) begin
+      clear_drop_q <= 1'b0;
+    end else if (take_header && header_index_q == 2'd1) begin
+      clear_drop_q <= ep_clear && ep_clear_ep == {head_word[7], head_word[11:8]};
+    end else if (clear_hit) begin
+      clear_drop_q <= 1'b1;
     end
   end
 
   // The payload writes and the descriptor request never meet, so the address is selected by the
   // payload writes, which settle first, and the wide data by the descriptor request.
-  assign rxb_req = desc_req_q || commit_ready_q || write_count_q != 2'd0;
+  assign rxb_req = ((desc_req_q || commit_ready_q) && !clear_drop_q) || write_count_q != 2'd0;
   assign rxb_addr = write_count_q != 2'd0 ? write_address_q[write_out_q] : desc_address_q;
   assign rxb_data = desc_request ? {46'd0, dp_lpf, dp_seq, 1'b0, dp_len} : write_data_q[write_out_q];
 
-  assign rx_commit = desc_request && rxb_gnt;
+  assign rx_commit = desc_request && rxb_gnt && !clear_hit;
   assign rx_commit_ep = packet_ep;
   assign rx_commit_ptr = next_ptr_q;
 
@@ -1068,7 +1096,7 @@ module rx_engine (
       event_q <= 1'b0;
       if (framing_event && !rxf_flush) begin
         event_q <= 1'b1;
-        event_data_q <= {12'd0, DROP_FRAMING, 3'd0, framing_ep_known ? packet_ep : 5'd0, EV_DROPPED};
+        event_data_q <= {12'd0, DROP_FRAMING, 3'd0, framing_ep, EV_DROPPED};
       end else if (decide_fire && decide_event) begin
         event_q <= 1'b1;
         event_data_q <= {decide_event_info, 3'd0, decide_event_ep, decide_event_code};
