@@ -151,6 +151,9 @@ module tx_engine (
   logic       exec_load;
   logic       exec_finish;
   logic       credit_q;
+  logic       credit_owed_q;
+  logic       credit_return;
+  logic [2:0] burst_bits;
 
   logic       packet_push;
   logic       zlp_push;
@@ -166,6 +169,7 @@ module tx_engine (
   logic        entry_interrupt_q [PACKET_DEPTH];
   logic        entry_record_q [PACKET_DEPTH];
   logic        entry_zlp_q [PACKET_DEPTH];
+  logic        entry_end_q [PACKET_DEPTH];
   logic        entry_events_q [PACKET_DEPTH];
   logic        entry_valid_q [PACKET_DEPTH];
   logic        entry_write_q;
@@ -184,6 +188,7 @@ module tx_engine (
   logic        push_interrupt;
   logic        push_record;
   logic        push_zlp;
+  logic        push_end;
   logic        push_events;
   logic        entry_push;
 
@@ -299,6 +304,7 @@ module tx_engine (
   logic        stream_busy_q;
   logic        stream_data_q;
   logic        stream_zlp_q;
+  logic        stream_end_q;
   logic [4:0]  stream_ep_q;
   logic [4:0]  stream_slot_q;
   logic [4:0]  stream_seq_q;
@@ -375,7 +381,16 @@ module tx_engine (
   logic [31:0] active_next;
 
   // Burst commands
+  // A burst counts against the engine from its command until its last packet has left the
+  // streamer, so that the engine holds at most one executing and one waiting burst. The next
+  // burst's descriptor reads still start once the chain has queued the last packet of the one before.
   assign exec_load = wait_valid_q && !exec_valid_q;
+
+  // Count bursts held in the engine, at most two
+  assign burst_bits = {1'b0, wait_valid_q} + {1'b0, exec_valid_q}
+                      + {1'b0, entry_valid_q[0] && entry_end_q[0]} + {1'b0, entry_valid_q[1] && entry_end_q[1]}
+                      + {1'b0, stream_busy_q && stream_end_q};
+  assign credit_return = credit_owed_q && burst_bits < 3'd2;
 
   always_ff @(posedge clk) begin
     if (!command_rst_n) begin
@@ -389,6 +404,7 @@ module tx_engine (
       wait_last_q <= 1'b0;
       wait_zlp_q <= 1'b0;
       credit_q <= 1'b0;
+      credit_owed_q <= 1'b0;
     end else begin
       if (txc_valid) begin
         wait_valid_q <= 1'b1;
@@ -403,7 +419,8 @@ module tx_engine (
       end else if (exec_load) begin
         wait_valid_q <= 1'b0;
       end
-      credit_q <= exec_load;
+      credit_q <= credit_return;
+      credit_owed_q <= txc_valid || (credit_owed_q && !credit_return);
     end
   end
 
@@ -465,6 +482,7 @@ module tx_engine (
         entry_interrupt_q[index] <= 1'b0;
         entry_record_q[index] <= 1'b0;
         entry_zlp_q[index] <= 1'b0;
+        entry_end_q[index] <= 1'b0;
         entry_events_q[index] <= 1'b0;
       end
     end else begin
@@ -489,6 +507,7 @@ module tx_engine (
           entry_interrupt_q[index] <= push_interrupt;
           entry_record_q[index] <= push_record;
           entry_zlp_q[index] <= push_zlp;
+          entry_end_q[index] <= push_end;
           entry_events_q[index] <= push_events;
         end else if (entry_pop && entry_read_q == index[0]) begin
           entry_valid_q[index] <= 1'b0;
@@ -675,6 +694,7 @@ module tx_engine (
     push_interrupt = exec_interrupt_q;
     push_record = exec_interrupt_q && !exec_retry_q;
     push_zlp = 1'b0;
+    push_end = exec_left_q == 5'd1;
     push_events = exec_events_q;
     push_job_address = desc_address_q;
     push_job_words = ring_words_q;
@@ -683,6 +703,7 @@ module tx_engine (
       push_len = '0;
       push_words = '0;
       push_zlp = 1'b1;
+      push_end = 1'b1;
       push_record = 1'b0;
     end
   end
@@ -1097,6 +1118,7 @@ module tx_engine (
       stream_busy_q <= 1'b0;
       stream_data_q <= 1'b0;
       stream_zlp_q <= 1'b0;
+      stream_end_q <= 1'b0;
       stream_held_q <= '0;
       stream_ep_q <= '0;
       stream_slot_q <= '0;
@@ -1127,6 +1149,7 @@ module tx_engine (
             stream_busy_q <= 1'b1;
             stream_data_q <= 1'b1;
             stream_zlp_q <= entry_zlp_q[entry_read_q];
+            stream_end_q <= entry_end_q[entry_read_q];
             stream_ep_q <= entry_ep_q[entry_read_q];
             stream_slot_q <= entry_slot_q[entry_read_q];
             stream_seq_q <= entry_seq_q[entry_read_q];
@@ -1344,6 +1367,8 @@ module tx_engine (
   always_ff @(posedge clk) begin
     if (stream_rst_n) begin
       assert (!(txc_valid && wait_valid_q && !exec_load));
+      assert (!(txc_valid && credit_owed_q));
+      assert (burst_bits <= 3'd2);
       assert (!(txb_rvalid && txb_rtag != TAG_DESCRIPTOR && txb_rtag != TAG_PAYLOAD));
       assert (!(buffer_push && buffer_count_q == 3'(BUFFER_DEPTH)));
       assert (!(desc_ready_q && desc_len_q > 11'(MAX_PACKET_BYTES)));
