@@ -64,6 +64,30 @@ module pk_egress (
     return {pointer[12], pointer[11:0] + 12'd1};
   endfunction
 
+  // Endpoint clear
+  // Keep the clear for four more cycles, in which sched can still issue a burst that it picked
+  // while the endpoint was enabled. Every burst of the endpoint held or taken in that time is
+  // dropped, and a packet already landing is finished without its completion.
+  logic       clear_active;
+  logic [4:0] clear_ep;
+  logic [2:0] clear_left_q;
+  logic [4:0] clear_ep_q;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      clear_left_q <= '0;
+      clear_ep_q <= '0;
+    end else if (ep_clear) begin
+      clear_left_q <= 3'd4;
+      clear_ep_q <= ep_clear_ep;
+    end else if (clear_left_q != 3'd0) begin
+      clear_left_q <= clear_left_q - 3'd1;
+    end
+  end
+
+  assign clear_active = ep_clear || clear_left_q != 3'd0;
+  assign clear_ep = ep_clear ? ep_clear_ep : clear_ep_q;
+
   // waiting command, whose endpoint is looked up
   logic       wait_valid;
   logic [4:0] wait_slot;
@@ -106,6 +130,7 @@ module pk_egress (
 
   // A packet done in this or the last two cycles is not yet in the lookup: ring_ctrl registers
   // the completion, then moves the pointer, and the lookup register follows a cycle later.
+  logic       packet_done;
   logic       done_last;
   logic [4:0] done_last_ep;
   logic       done_older;
@@ -119,16 +144,19 @@ module pk_egress (
       done_older <= 1'b0;
       done_older_ep <= '0;
     end else begin
-      done_last <= eg_pkt_done;
+      done_last <= packet_done;
       done_last_ep <= eg_pkt_ep;
       done_older <= done_last;
       done_older_ep <= done_last_ep;
     end
   end
 
-  assign lookup_stale = (eg_pkt_done && eg_pkt_ep == egr_ep)
+  assign lookup_stale = (packet_done && eg_pkt_ep == egr_ep)
                       || (done_last && done_last_ep == egr_ep)
                       || (done_older && done_older_ep == egr_ep);
+
+  // Drop a completion already registered when the clear of its endpoint arrives
+  assign eg_pkt_done = packet_done && !(ep_clear && eg_pkt_ep == ep_clear_ep);
 
   // issue side
   logic        issue_active;
@@ -161,12 +189,14 @@ module pk_egress (
   logic [12:0] interp_ptr;
   logic [11:0] interp_last;
   logic        interp_payload;
+  logic        interp_cancel;
   logic [7:0]  words_left;
   logic [2:0]  tail_bytes;
 
   // Burst issued but not yet interpreted. Its endpoint, ring end and tag parity are
   // taken from the issue registers, which load with it at a start.
   logic        pending_valid;
+  logic        interp_load;
   logic [4:0]  pending_slot;
   logic [4:0]  pending_count;
   logic [12:0] pending_ptr;
@@ -179,7 +209,22 @@ module pk_egress (
   logic [7:0]  start_base;
   logic [11:0] start_last;
 
-  assign use_local = interp_active && interp_ep == egr_ep;
+  // drops at the clear
+  logic       clear_command;
+  logic       clear_wait;
+  logic       clear_issue;
+  logic       clear_interp;
+  logic       interp_stop;
+  logic       interp_finish;
+  logic       issue_trim;
+  logic [8:0] trim_remaining;
+
+  assign clear_command = clear_active && egc_valid && egc_ep == clear_ep;
+  assign clear_wait = clear_active && wait_valid && egr_ep == clear_ep;
+  assign clear_issue = clear_active && issue_active && issue_ep == clear_ep;
+  assign clear_interp = clear_active && interp_active && interp_ep == clear_ep;
+
+  assign use_local = interp_active && !interp_cancel && interp_ep == egr_ep;
   assign start_ok = use_local ? end_exact : (lookup_ep == egr_ep && !lookup_stale);
   assign start = wait_valid && !issue_active && start_ok;
   assign start_ptr = use_local ? issue_ptr : lookup_ptr;
@@ -191,10 +236,12 @@ module pk_egress (
       wait_valid <= 1'b0;
       egc_credit <= 1'b0;
     end else begin
-      egc_credit <= start;
+      // Return one credit for a command dropped here. A start in the cycle of the write is
+      // dropped a cycle later with the issue side.
+      egc_credit <= start || clear_command || clear_wait;
       if (egc_valid) begin
-        wait_valid <= 1'b1;
-      end else if (start) begin
+        wait_valid <= !clear_command;
+      end else if (start || clear_wait) begin
         wait_valid <= 1'b0;
       end
     end
@@ -221,6 +268,14 @@ module pk_egress (
   assign limit_set = descriptor && interp_left == 5'd1;
   assign limit_remaining = 9'(packet_words) + 9'd1 - 9'(in_flight) - 9'(issue);
 
+  // A packet whose payload is landing at the clear ends whole, and its burst ends with it
+  assign interp_stop = clear_interp && (!interp_payload || packet_end);
+  assign interp_finish = clear_interp && interp_payload && !packet_end;
+
+  // Issue only the rest of that packet's words, when the issue side is still on its burst
+  assign issue_trim = clear_issue && !pending_valid && interp_finish;
+  assign trim_remaining = 9'(words_left) - 9'(in_flight) - 9'(issue);
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       issue_active <= 1'b0;
@@ -232,6 +287,15 @@ module pk_egress (
         issue_active <= 1'b1;
         issue_parity <= !issue_parity;
         limit_known <= 1'b0;
+        end_exact <= 1'b0;
+      end else if (issue_trim) begin
+        limit_known <= 1'b1;
+        end_exact <= 1'b0;
+        if (trim_remaining[8] || trim_remaining == 9'd0) begin
+          issue_active <= 1'b0;
+        end
+      end else if (clear_issue) begin
+        issue_active <= 1'b0;
         end_exact <= 1'b0;
       end else if (limit_set) begin
         limit_known <= 1'b1;
@@ -255,7 +319,9 @@ module pk_egress (
     end else if (issue) begin
       issue_ptr <= ring_next(issue_ptr, issue_last);
     end
-    if (limit_set) begin
+    if (issue_trim) begin
+      remaining <= trim_remaining;
+    end else if (limit_set) begin
       remaining <= limit_remaining;
     end else if (issue) begin
       remaining <= remaining - 9'd1;
@@ -267,7 +333,7 @@ module pk_egress (
       pending_valid <= 1'b0;
     end else if (start) begin
       pending_valid <= 1'b1;
-    end else if (!interp_active || burst_end) begin
+    end else if (interp_load || (clear_issue && pending_valid)) begin
       pending_valid <= 1'b0;
     end
   end
@@ -281,25 +347,30 @@ module pk_egress (
   end
 
   // interpret descriptors and payload in ring order
-  logic interp_load;
-
-  assign interp_load = pending_valid && (!interp_active || burst_end);
+  assign interp_load = pending_valid && (!interp_active || burst_end || interp_stop) && !clear_issue;
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       interp_active <= 1'b0;
       interp_payload <= 1'b0;
-      eg_pkt_done <= 1'b0;
+      interp_cancel <= 1'b0;
+      packet_done <= 1'b0;
     end else begin
-      eg_pkt_done <= packet_end;
+      packet_done <= packet_end && !interp_cancel && !clear_interp;
       if (interp_load) begin
         interp_active <= 1'b1;
         interp_payload <= 1'b0;
-      end else if (burst_end) begin
+        interp_cancel <= 1'b0;
+      end else if (burst_end || interp_stop) begin
         interp_active <= 1'b0;
         interp_payload <= 1'b0;
-      end else if (accept) begin
-        interp_payload <= interp_payload ? words_left != 8'd1 : packet_words != 8'd0;
+      end else begin
+        if (interp_finish) begin
+          interp_cancel <= 1'b1;
+        end
+        if (accept) begin
+          interp_payload <= interp_payload ? words_left != 8'd1 : packet_words != 8'd0;
+        end
       end
     end
   end
@@ -312,9 +383,13 @@ module pk_egress (
       interp_parity <= issue_parity;
       interp_ptr <= pending_ptr;
       interp_last <= issue_last;
-    end else if (accept) begin
-      interp_ptr <= ring_next(interp_ptr, interp_last);
-      if (packet_end) begin
+    end else begin
+      if (accept) begin
+        interp_ptr <= ring_next(interp_ptr, interp_last);
+      end
+      if (interp_finish) begin
+        interp_left <= 5'd1;
+      end else if (packet_end) begin
         interp_left <= interp_left - 5'd1;
       end
     end

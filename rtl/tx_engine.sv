@@ -127,7 +127,18 @@ module tx_engine (
   localparam logic [1:0] STREAM_PAYLOAD = 2'd2;
   localparam logic [1:0] STREAM_CRC = 2'd3;
 
+  logic       clear_active;
+  logic [4:0] clear_ep;
+  logic [2:0] clear_left_q;
+  logic [4:0] clear_ep_q;
+  logic       clear_incoming;
+  logic       clear_wait;
+  logic       clear_exec;
+  logic       clear_stream;
+  logic       clear_done;
+
   logic       wait_valid_q;
+  logic       wait_cancel_q;
   logic [4:0] wait_slot_q;
   logic [4:0] wait_ep_q;
   logic [4:0] wait_count_q;
@@ -138,6 +149,7 @@ module tx_engine (
   logic       wait_zlp_q;
 
   logic       exec_valid_q;
+  logic       exec_cancel_q;
   logic [4:0] exec_slot_q;
   logic [4:0] exec_ep_q;
   logic [15:0] exec_ring_q;
@@ -170,6 +182,7 @@ module tx_engine (
   logic        entry_record_q [PACKET_DEPTH];
   logic        entry_zlp_q [PACKET_DEPTH];
   logic        entry_end_q [PACKET_DEPTH];
+  logic        entry_cancel_q [PACKET_DEPTH];
   logic        entry_events_q [PACKET_DEPTH];
   logic        entry_valid_q [PACKET_DEPTH];
   logic        entry_write_q;
@@ -305,6 +318,7 @@ module tx_engine (
   logic        stream_data_q;
   logic        stream_zlp_q;
   logic        stream_end_q;
+  logic        stream_cancel_q;
   logic [4:0]  stream_ep_q;
   logic [4:0]  stream_slot_q;
   logic [4:0]  stream_seq_q;
@@ -380,6 +394,29 @@ module tx_engine (
   logic [31:0] active_q;
   logic [31:0] active_next;
 
+  // Endpoint clear
+  // Keep the clear for four more cycles, in which sched can still issue a burst that it picked
+  // while the endpoint was enabled. Every burst and packet of the endpoint that the engine holds
+  // or takes in that time is dropped.
+  always_ff @(posedge clk) begin
+    if (!command_rst_n) begin
+      clear_left_q <= '0;
+      clear_ep_q <= '0;
+    end else if (ep_clear) begin
+      clear_left_q <= 3'd4;
+      clear_ep_q <= ep_clear_ep;
+    end else if (clear_left_q != 3'd0) begin
+      clear_left_q <= clear_left_q - 3'd1;
+    end
+  end
+
+  assign clear_active = ep_clear || clear_left_q != 3'd0;
+  assign clear_ep = ep_clear ? ep_clear_ep : clear_ep_q;
+  assign clear_incoming = clear_active && txc_ep == clear_ep;
+  assign clear_wait = clear_active && wait_ep_q == clear_ep;
+  assign clear_exec = clear_active && exec_valid_q && exec_ep_q == clear_ep;
+  assign clear_stream = clear_active && stream_ep_q == clear_ep;
+
   // Burst commands
   // A burst counts against the engine from its command until its last packet has left the
   // streamer, so that the engine holds at most one executing and one waiting burst. The next
@@ -395,6 +432,7 @@ module tx_engine (
   always_ff @(posedge clk) begin
     if (!command_rst_n) begin
       wait_valid_q <= 1'b0;
+      wait_cancel_q <= 1'b0;
       wait_slot_q <= '0;
       wait_ep_q <= '0;
       wait_count_q <= '0;
@@ -408,6 +446,7 @@ module tx_engine (
     end else begin
       if (txc_valid) begin
         wait_valid_q <= 1'b1;
+        wait_cancel_q <= clear_incoming;
         wait_slot_q <= txc_slot;
         wait_ep_q <= txc_ep;
         wait_count_q <= txc_count;
@@ -418,6 +457,8 @@ module tx_engine (
         wait_zlp_q <= txc_zlp;
       end else if (exec_load) begin
         wait_valid_q <= 1'b0;
+      end else if (clear_wait) begin
+        wait_cancel_q <= 1'b1;
       end
       credit_q <= credit_return;
       credit_owed_q <= txc_valid || (credit_owed_q && !credit_return);
@@ -429,6 +470,7 @@ module tx_engine (
   always_ff @(posedge clk) begin
     if (!command_rst_n) begin
       exec_valid_q <= 1'b0;
+      exec_cancel_q <= 1'b0;
       exec_slot_q <= '0;
       exec_ep_q <= '0;
       exec_ring_q <= 16'd1;
@@ -440,6 +482,7 @@ module tx_engine (
       exec_zlp_q <= 1'b0;
     end else if (exec_load) begin
       exec_valid_q <= 1'b1;
+      exec_cancel_q <= wait_cancel_q || clear_wait;
       exec_slot_q <= wait_slot_q;
       exec_ep_q <= wait_ep_q;
       exec_ring_q <= 16'd1 << wait_ep_q[3:0];
@@ -451,9 +494,15 @@ module tx_engine (
       exec_zlp_q <= wait_zlp_q;
     end else if (exec_finish) begin
       exec_valid_q <= 1'b0;
-    end else if (packet_push) begin
-      exec_left_q <= exec_left_q - 5'd1;
-      exec_seq_q <= exec_seq_q + 5'd1;
+      exec_cancel_q <= 1'b0;
+    end else begin
+      if (clear_exec) begin
+        exec_cancel_q <= 1'b1;
+      end
+      if (packet_push) begin
+        exec_left_q <= exec_left_q - 5'd1;
+        exec_seq_q <= exec_seq_q + 5'd1;
+      end
     end
   end
 
@@ -483,6 +532,7 @@ module tx_engine (
         entry_record_q[index] <= 1'b0;
         entry_zlp_q[index] <= 1'b0;
         entry_end_q[index] <= 1'b0;
+        entry_cancel_q[index] <= 1'b0;
         entry_events_q[index] <= 1'b0;
       end
     end else begin
@@ -508,9 +558,12 @@ module tx_engine (
           entry_record_q[index] <= push_record;
           entry_zlp_q[index] <= push_zlp;
           entry_end_q[index] <= push_end;
+          entry_cancel_q[index] <= clear_exec;
           entry_events_q[index] <= push_events;
         end else if (entry_pop && entry_read_q == index[0]) begin
           entry_valid_q[index] <= 1'b0;
+        end else if (clear_active && entry_ep_q[index] == clear_ep) begin
+          entry_cancel_q[index] <= 1'b1;
         end
       end
     end
@@ -553,10 +606,10 @@ module tx_engine (
   // Find packets of the executing endpoint that are not yet done. A packet stays in flight for
   // the cycle of its completion pulse, because ring_ctrl moves the read pointer a cycle later.
   always_comb begin
-    same_ep_inflight = (stream_busy_q && !stream_zlp_q && stream_ep_q == exec_ep_q)
+    same_ep_inflight = (stream_busy_q && !stream_zlp_q && !stream_cancel_q && stream_ep_q == exec_ep_q)
                        || (done_q && done_ep_q == exec_ep_q);
     for (int index = 0; index < PACKET_DEPTH; index++) begin
-      if (entry_valid_q[index] && !entry_zlp_q[index] && entry_ep_q[index] == exec_ep_q) begin
+      if (entry_valid_q[index] && !entry_zlp_q[index] && !entry_cancel_q[index] && entry_ep_q[index] == exec_ep_q) begin
         same_ep_inflight = 1'b1;
       end
     end
@@ -577,16 +630,18 @@ module tx_engine (
     if (!fetch_rst_n) begin
       descriptor_request_q <= 1'b0;
     end else begin
-      descriptor_request_q <= chain_issue_hold && entry_count_next != 2'd2 && job_count_next != 2'd2 && !descriptor_grant;
+      descriptor_request_q <= chain_issue_hold && entry_count_next != 2'd2 && job_count_next != 2'd2 && !descriptor_grant
+                              && !exec_cancel_q;
     end
   end
 
   assign descriptor_grant = descriptor_request_q && txb_gnt;
 
-  assign zlp_push = chain_state_q == CHAIN_IDLE && exec_valid_q && exec_zlp_q && entry_count_q != 2'd2;
-  assign packet_push = chain_state_q == CHAIN_NEXT;
+  assign zlp_push = chain_state_q == CHAIN_IDLE && exec_valid_q && !exec_cancel_q && exec_zlp_q && entry_count_q != 2'd2;
+  assign packet_push = chain_state_q == CHAIN_NEXT && !exec_cancel_q;
   assign exec_finish = zlp_push || (packet_push && exec_left_q == 5'd1)
-                       || (chain_state_q == CHAIN_IDLE && exec_valid_q && !exec_zlp_q && exec_left_q == 5'd0);
+                       || (chain_state_q == CHAIN_IDLE && exec_valid_q && !exec_zlp_q && exec_left_q == 5'd0)
+                       || (chain_state_q == CHAIN_IDLE && exec_cancel_q);
 
   // Add the ring words to both candidates and pick one by the sign of the wrapped sum
   assign wrapped_sum = wrap_offset_q + {6'd0, ring_words_q};
@@ -613,13 +668,15 @@ module tx_engine (
       case (chain_state_q)
         CHAIN_IDLE: begin
           chain_inflight_q <= same_ep_inflight;
-          if (exec_valid_q && !exec_zlp_q && exec_left_q != 5'd0) begin
+          if (exec_valid_q && !exec_cancel_q && !exec_zlp_q && exec_left_q != 5'd0) begin
             chain_state_q <= CHAIN_LOOKUP;
           end
         end
         CHAIN_LOOKUP: begin
           exec_events_q <= ep_events[exec_ep_q];
-          if (chain_hit) begin
+          if (exec_cancel_q) begin
+            chain_state_q <= CHAIN_IDLE;
+          end else if (chain_hit) begin
             chain_state_q <= CHAIN_ISSUE;
           end else if (chain_inflight_q) begin
             chain_state_q <= CHAIN_IDLE;
@@ -634,29 +691,39 @@ module tx_engine (
         CHAIN_ADDRESS: begin
           desc_address_q <= {base_row_q + desc_offset_q[11:4], desc_offset_q[3:0]};
           last_row_q <= base_row_q + size_q[11:4] - 8'd1;
-          chain_state_q <= CHAIN_ISSUE;
+          chain_state_q <= exec_cancel_q ? CHAIN_IDLE : CHAIN_ISSUE;
         end
         CHAIN_ISSUE: begin
           if (descriptor_grant) begin
             chain_state_q <= CHAIN_WAIT;
+          end else if (exec_cancel_q) begin
+            chain_state_q <= CHAIN_IDLE;
           end
         end
+
+        // Let a descriptor read already granted return before a dropped burst leaves the chain
         CHAIN_WAIT: begin
-          if (desc_ready_q) begin
+          if (desc_ready_q && exec_cancel_q) begin
+            chain_state_q <= CHAIN_IDLE;
+          end else if (desc_ready_q) begin
             ring_words_q <= desc_len_q[10:3] + {7'd0, |desc_len_q[2:0]};
             link_words_q <= desc_len_q[10:2] + {8'd0, |desc_len_q[1:0]};
             chain_state_q <= CHAIN_NEXT;
           end
         end
         CHAIN_NEXT: begin
-          last_ep_q <= exec_ep_q;
-          desc_offset_q <= next_offset;
-          desc_wrap_q <= desc_wrap_q ^ wrapped;
-          desc_address_q <= next_address;
-          if (exec_left_q == 5'd1) begin
+          if (exec_cancel_q) begin
             chain_state_q <= CHAIN_IDLE;
           end else begin
-            chain_state_q <= CHAIN_ISSUE;
+            last_ep_q <= exec_ep_q;
+            desc_offset_q <= next_offset;
+            desc_wrap_q <= desc_wrap_q ^ wrapped;
+            desc_address_q <= next_address;
+            if (exec_left_q == 5'd1) begin
+              chain_state_q <= CHAIN_IDLE;
+            end else begin
+              chain_state_q <= CHAIN_ISSUE;
+            end
           end
         end
         default: begin
@@ -1064,7 +1131,7 @@ module tx_engine (
   // A packet open when the flush rises, or started while it is high, is dropped to its end, so its words need no entry.
   assign fifo_room = txf_free > {5'd0, {1'b0, fifo_wr_q} + {1'b0, s_valid_q}};
   assign packet_start = stream_state_q == STREAM_HEADER && header_index_q == 2'd0;
-  assign emit_drop = flush_q || (drop_q && !packet_start);
+  assign emit_drop = flush_q || (drop_q && !packet_start) || (stream_cancel_q && packet_start);
 
   assign emit_ok = fifo_room || emit_drop;
   assign payload_last = stream_left_q == 9'd1;
@@ -1119,6 +1186,7 @@ module tx_engine (
       stream_data_q <= 1'b0;
       stream_zlp_q <= 1'b0;
       stream_end_q <= 1'b0;
+      stream_cancel_q <= 1'b0;
       stream_held_q <= '0;
       stream_ep_q <= '0;
       stream_slot_q <= '0;
@@ -1140,6 +1208,7 @@ module tx_engine (
           stream_half_q <= 1'b0;
           if (select_resend || select_tp || select_erdy) begin
             stream_data_q <= 1'b0;
+            stream_cancel_q <= 1'b0;
             stream_held_q <= held_send_q;
             stream_ep_q <= tp_ep;
             header_dw0_q <= {dev_addr, 20'd0, TYPE_TP};
@@ -1150,6 +1219,7 @@ module tx_engine (
             stream_data_q <= 1'b1;
             stream_zlp_q <= entry_zlp_q[entry_read_q];
             stream_end_q <= entry_end_q[entry_read_q];
+            stream_cancel_q <= entry_cancel_q[entry_read_q] || (clear_active && entry_ep_q[entry_read_q] == clear_ep);
             stream_ep_q <= entry_ep_q[entry_read_q];
             stream_slot_q <= entry_slot_q[entry_read_q];
             stream_seq_q <= entry_seq_q[entry_read_q];
@@ -1167,6 +1237,9 @@ module tx_engine (
           end
         end
         STREAM_HEADER: begin
+          if (clear_stream && stream_data_q) begin
+            stream_cancel_q <= 1'b1;
+          end
           if (emit) begin
             header_index_q <= header_index_q + 2'd1;
             if (header_index_q == 2'd3) begin
@@ -1181,6 +1254,9 @@ module tx_engine (
           end
         end
         STREAM_PAYLOAD: begin
+          if (clear_stream) begin
+            stream_cancel_q <= 1'b1;
+          end
           if (emit) begin
             stream_left_q <= stream_left_q - 9'd1;
             stream_half_q <= !stream_half_q;
@@ -1190,6 +1266,9 @@ module tx_engine (
           end
         end
         STREAM_CRC: begin
+          if (clear_stream) begin
+            stream_cancel_q <= 1'b1;
+          end
           if (emit) begin
             stream_busy_q <= 1'b0;
             stream_state_q <= STREAM_IDLE;
@@ -1256,7 +1335,7 @@ module tx_engine (
     if (!stream_rst_n) begin
       drop_q <= 1'b0;
     end else if (emit && packet_start) begin
-      drop_q <= flush_q;
+      drop_q <= flush_q || stream_cancel_q;
     end else if (flush_q) begin
       drop_q <= 1'b1;
     end
@@ -1294,9 +1373,10 @@ module tx_engine (
       event_q <= 1'b0;
       event_data_q <= '0;
     end else begin
-      done_q <= packet_end && !stream_zlp_q;
-      record_q <= packet_end && stream_record_q;
-      event_q <= packet_end && (stream_zlp_q || (!stream_interrupt_q && stream_events_q));
+      done_q <= packet_end && !stream_zlp_q && !stream_cancel_q && !clear_stream;
+      record_q <= packet_end && stream_record_q && !stream_cancel_q && !clear_stream;
+      event_q <= packet_end && (stream_zlp_q || (!stream_interrupt_q && stream_events_q)) && !stream_cancel_q
+                 && !clear_stream;
       if (packet_end) begin
         done_ep_q <= stream_ep_q;
         done_slot_q <= stream_slot_q;
@@ -1314,13 +1394,15 @@ module tx_engine (
     end
   end
 
-  assign tx_pkt_done = done_q;
+  // Drop a completion already registered when the clear of its endpoint arrives
+  assign clear_done = ep_clear && done_ep_q == ep_clear_ep;
+  assign tx_pkt_done = done_q && !clear_done;
   assign tx_pkt_ep = done_ep_q;
   assign tx_pkt_slot = done_slot_q;
   assign tx_pkt_next = done_next_q;
   assign tx_pkt_release = done_release_q;
 
-  assign tx_rec_wr = record_q;
+  assign tx_rec_wr = record_q && !clear_done;
   assign tx_rec_ep = done_ep_q;
   assign tx_rec_slot = done_slot_q;
   assign tx_rec_seq = record_seq_q;
