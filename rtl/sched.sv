@@ -451,18 +451,12 @@ module sched
     sched_ev_data <= {12'd0, DROP_NO_SLOT, 3'd0, request_ep_q[2], EV_DROPPED};
   end
 
-  // Credits wait two cycles and then land on the slot's endpoint, so that a reservation falls
-  // in the same cycle as the count it covers: ring_ctrl and retry_queue show a pulse in their
-  // registered outputs three cycles after it.
+  // Credits wait two cycles and then land on the endpoint of their burst, so that a reservation
+  // falls in the same cycle as the count it covers: ring_ctrl and retry_queue show a pulse in
+  // their registered outputs three cycles after it.
   logic       tx_done_q [2];
   logic       eg_done_q [2];
   logic       rec_done_q [2];
-  logic [4:0] tx_slot_q;
-  logic [4:0] eg_slot_q;
-  logic [4:0] rec_slot_q;
-  logic [3:0] tx_ep_q;
-  logic [3:0] eg_ep_q;
-  logic [3:0] rec_ep_q;
   logic [3:0] tx_credit_ep;
   logic [3:0] eg_credit_ep;
   logic [3:0] rec_credit_ep;
@@ -480,26 +474,6 @@ module sched
       rec_done_q[0] <= tx_rec_wr;
       rec_done_q[1] <= rec_done_q[0];
     end
-  end
-
-  always_comb begin
-    tx_credit_ep  = '0;
-    eg_credit_ep  = '0;
-    rec_credit_ep = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      tx_credit_ep  = tx_credit_ep | ({4{tx_slot_q == s}} & slot_ep[s][3:0]);
-      eg_credit_ep  = eg_credit_ep | ({4{eg_slot_q == s}} & slot_ep[s][3:0]);
-      rec_credit_ep = rec_credit_ep | ({4{rec_slot_q == s}} & slot_ep[s][3:0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tx_slot_q  <= tx_pkt_slot;
-    eg_slot_q  <= eg_pkt_slot;
-    rec_slot_q <= tx_rec_slot;
-    tx_ep_q    <= tx_credit_ep;
-    eg_ep_q    <= eg_credit_ep;
-    rec_ep_q   <= rec_credit_ep;
   end
 
   // issued command, applied to the endpoint at the end of cycle 2 of the next pick
@@ -550,16 +524,90 @@ module sched
   assign burst_reserves = command_apply & !command_zlp_q;
   assign burst_records  = command_apply & command_in_q & command_interrupt_q & !command_retry_q;
 
-  assign burst_credit        = command_in_q ? (tx_credit & (tx_ep_q == command_ep_q[3:0]))
-                                            : (eg_credit & (eg_ep_q == command_ep_q[3:0]));
-  assign burst_record_credit = rec_credit & (rec_ep_q == command_ep_q[3:0]);
+  // Keep the endpoint and the unfinished packets of each engine's bursts that reserved packets,
+  // oldest first, so that a credit lands on the endpoint that its burst was issued for even after
+  // a SLOT_CFG write has renamed the slot. An engine finishes packets in issue order.
+  logic [1:0] owed_push;
+  logic [1:0] owed_credit;
+  logic [1:0] owed_valid_q [2];
+  logic [3:0] owed_ep_q [2][2];
+  logic [4:0] owed_left_q [2][2];
+
+  assign owed_push   = {burst_reserves & !command_in_q, burst_reserves & command_in_q};
+  assign owed_credit = {eg_credit, tx_credit};
+
+  for (genvar k = 0; k < 2; k++) begin : g_owed
+    logic [1:0] valid;
+    logic [3:0] ep [2];
+    logic [4:0] left [2];
+
+    always_comb begin
+      valid = owed_valid_q[k];
+      ep    = owed_ep_q[k];
+      left  = owed_left_q[k];
+
+      // take the credit off the oldest burst
+      if (owed_credit[k]) begin
+        if (left[0] == 5'd1) begin
+          valid   = {1'b0, valid[1]};
+          ep[0]   = ep[1];
+          left[0] = left[1];
+        end else begin
+          left[0] = left[0] - 5'd1;
+        end
+      end
+
+      // add the applied burst behind it
+      if (owed_push[k]) begin
+        if (valid[0]) begin
+          valid[1] = 1'b1;
+          ep[1]    = command_ep_q[3:0];
+          left[1]  = command_count_q;
+        end else begin
+          valid[0] = 1'b1;
+          ep[0]    = command_ep_q[3:0];
+          left[0]  = command_count_q;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reserved_rst_n) begin
+        owed_valid_q[k] <= '0;
+      end else begin
+        owed_valid_q[k] <= valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      owed_ep_q[k]   <= ep;
+      owed_left_q[k] <= left;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reserved_rst_n) begin
+        assert (!(owed_credit[k] && !owed_valid_q[k][0]));
+        assert (!(k == 0 && rec_credit && !tx_credit));
+        assert (!(owed_push[k] && owed_valid_q[k][1] && !(owed_credit[k] && owed_left_q[k][0] == 5'd1)));
+      end
+    end
+  end
+
+  // A record is written with the completion of the same packet.
+  assign tx_credit_ep  = owed_ep_q[0][0];
+  assign eg_credit_ep  = owed_ep_q[1][0];
+  assign rec_credit_ep = owed_ep_q[0][0];
+
+  assign burst_credit        = command_in_q ? (tx_credit & (tx_credit_ep == command_ep_q[3:0]))
+                                            : (eg_credit & (eg_credit_ep == command_ep_q[3:0]));
+  assign burst_record_credit = rec_credit & (rec_credit_ep == command_ep_q[3:0]);
 
   assign burst_reserved         = reserved_q[command_ep_q] + command_count_q - {4'b0, burst_credit};
   assign burst_records_reserved = records_reserved_q[command_ep_q[3:0]] + command_count_q[3:0]
                                 - {3'b0, burst_record_credit};
-  assign tx_credit_reserved     = reserved_q[{1'b1, tx_ep_q}] - 5'd1;
-  assign eg_credit_reserved     = reserved_q[{1'b0, eg_ep_q}] - 5'd1;
-  assign rec_credit_reserved    = records_reserved_q[rec_ep_q] - 4'd1;
+  assign tx_credit_reserved     = reserved_q[{1'b1, tx_credit_ep}] - 5'd1;
+  assign eg_credit_reserved     = reserved_q[{1'b0, eg_credit_ep}] - 5'd1;
+  assign rec_credit_reserved    = records_reserved_q[rec_credit_ep] - 4'd1;
 
   for (genvar e = 0; e < ENDPOINTS; e++) begin : g_reserved
     logic burst_hit;
@@ -568,9 +616,9 @@ module sched
     assign burst_hit = burst_reserves && command_ep_q == e;
 
     if (e >= IN_EPS) begin : g_in
-      assign credit_hit = tx_credit && tx_ep_q == e % IN_EPS;
+      assign credit_hit = tx_credit && tx_credit_ep == e % IN_EPS;
     end else begin : g_out
-      assign credit_hit = eg_credit && eg_ep_q == e;
+      assign credit_hit = eg_credit && eg_credit_ep == e;
     end
 
     always_ff @(posedge clk) begin
@@ -595,7 +643,7 @@ module sched
     logic credit_hit;
 
     assign burst_hit  = burst_records && command_ep_q[3:0] == i;
-    assign credit_hit = rec_credit && rec_ep_q == i;
+    assign credit_hit = rec_credit && rec_credit_ep == i;
 
     always_ff @(posedge clk) begin
       if (!record_rst_n) begin
@@ -762,6 +810,14 @@ module sched
     end
   end
 
+  // Hold back an engine's next burst while two of its bursts still owe credits, so that every
+  // burst in the engine has its entry whatever the engine's credit timing.
+  logic tx_free;
+  logic eg_free;
+
+  assign tx_free = tx_free_q & !owed_valid_q[0][1];
+  assign eg_free = eg_free_q & !owed_valid_q[1][1];
+
   // pick cycle 1: groups of four
   logic [SLOTS-1:0]   issued_q;
   logic [GROUPS*4-1:0] candidate;
@@ -778,7 +834,7 @@ module sched
     candidate_key   = '0;
     candidate_reach = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      candidate[s] = eligible_q[s] & !issued_q[s] & (direction_in[s] ? tx_free_q : eg_free_q);
+      candidate[s] = eligible_q[s] & !issued_q[s] & (direction_in[s] ? tx_free : eg_free);
       candidate_key[s*4 +: 4]   = slot_key[s*4 +: 4];
       candidate_reach[s*4 +: 4] = slot_reach[s*4 +: 4];
     end
@@ -949,7 +1005,7 @@ module sched
   assign winner_event    = |(winner_hot & boundary_applied)
                          | (request_applied_q & (request_applied_ep_q == winner_ep_q))
                          | request_coming;
-  assign issue           = phase_c & winner_eligible & !winner_event & (winner_in ? tx_free_q : eg_free_q);
+  assign issue           = phase_c & winner_eligible & !winner_event & (winner_in ? tx_free : eg_free);
   assign issue_tx        = issue & winner_in;
   assign issue_eg        = issue & !winner_in;
   assign issue_slot      = {SLOTS{issue}} & winner_hot;
