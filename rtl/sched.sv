@@ -1231,7 +1231,9 @@ module sched
     end
   end
 
-  // A slot that does not serve its endpoint shows none of the endpoint's state.
+  // An enabled slot that does not serve its endpoint shows none of the endpoint's state. A
+  // disabled slot shows the reserved packets of the endpoint it names, so that software can
+  // wait for the engine to finish the slot's last burst.
   assign read_ep        = read_cfg[SLOT_EP_LSB +: EP_W];
   assign read_index     = read_ep[3:0];
   assign read_in        = read_serving & read_ep[EP_DIR_BIT];
@@ -1239,7 +1241,7 @@ module sched
   assign read_nump      = (read_in && (read_interrupt || read_live)) ? nump_left_q[read_index] : '0;
   assign read_next      = read_in ? next_seq_q[read_index] : '0;
   assign read_retry     = read_in & retry_q[read_index];
-  assign read_reserved  = read_serving ? reserved_q[read_ep] : '0;
+  assign read_reserved  = (read_serving || !read_cfg[SLOT_ENABLE]) ? reserved_q[read_ep] : '0;
 
   always_comb begin
     if (cfgr_addr[11:8] != REG_SLOT_CFG[11:8]) begin
