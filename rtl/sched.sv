@@ -282,6 +282,37 @@ module sched
   assign cfg_apply = phase_c & cfg_pending_q;
   assign cfg_ep    = cfg_data_q[SLOT_EP_LSB +: EP_W];
 
+  // An EP_CFG_LO write with enable 0 empties the endpoint's ring in the next cycle, and ep_enable
+  // falls a cycle after that. Picks of the endpoint are held back until then. Its reservations
+  // are dropped two cycles after the write, once the credits of packets finished before it have
+  // landed, because the engines finish no packet of the endpoint after the write.
+  logic            clear_hit;
+  logic [EP_W-1:0] clear_ep;
+  logic [1:0]      clear_stage_q;
+  logic [EP_W-1:0] clear_ep_q [2];
+  logic            drop;
+  logic [EP_W-1:0] drop_ep;
+
+  assign clear_hit = cfgw_valid & (cfgw_addr[11:8] == REG_EP_CFG[11:8]) & !cfgw_addr[2]
+                   & !cfgw_data[CTX_ENABLE];
+  assign clear_ep  = cfgw_addr[7:3];
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      clear_stage_q <= '0;
+    end else begin
+      clear_stage_q <= {clear_stage_q[0], clear_hit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_ep_q[0] <= clear_ep;
+    clear_ep_q[1] <= clear_ep_q[0];
+  end
+
+  assign drop    = clear_stage_q[1];
+  assign drop_ep = clear_ep_q[1];
+
   // burst count of the written configuration
   logic [1:0] cfg_bursts;
   logic [1:0] cfg_mult;
@@ -557,6 +588,18 @@ module sched
         end
       end
 
+      // remove the bursts of a disabled endpoint
+      if (drop && drop_ep[EP_DIR_BIT] == (k == 0)) begin
+        if (valid[1] && ep[1] == drop_ep[3:0]) begin
+          valid[1] = 1'b0;
+        end
+        if (valid[0] && ep[0] == drop_ep[3:0]) begin
+          valid   = {1'b0, valid[1]};
+          ep[0]   = ep[1];
+          left[0] = left[1];
+        end
+      end
+
       // add the applied burst behind it
       if (owed_push[k]) begin
         if (valid[0]) begin
@@ -624,6 +667,8 @@ module sched
     always_ff @(posedge clk) begin
       if (!reserved_rst_n) begin
         reserved_q[e] <= '0;
+      end else if (drop && drop_ep == e) begin
+        reserved_q[e] <= '0;
       end else if (burst_hit) begin
         reserved_q[e] <= burst_reserved;
       end else if (credit_hit) begin
@@ -647,6 +692,8 @@ module sched
 
     always_ff @(posedge clk) begin
       if (!record_rst_n) begin
+        records_reserved_q[i] <= '0;
+      end else if (drop && drop_ep == {1'b1, 4'(i)}) begin
         records_reserved_q[i] <= '0;
       end else if (burst_hit) begin
         records_reserved_q[i] <= burst_records_reserved;
@@ -1000,11 +1047,19 @@ module sched
                         | (request_stage2_q & (request_ep_q[1] == winner_ep_q))
                         | (request_pending_q & (request_ep_q[2] == winner_ep_q));
 
+  // the winner's endpoint is being disabled
+  logic winner_clearing;
+
+  assign winner_clearing = (clear_hit & (clear_ep == winner_ep_q))
+                         | (clear_stage_q[0] & (clear_ep_q[0] == winner_ep_q))
+                         | (clear_stage_q[1] & (clear_ep_q[1] == winner_ep_q));
+
   assign winner_in       = winner_ep_q[EP_DIR_BIT];
   assign winner_eligible = |(winner_hot & eligible_q);
   assign winner_event    = |(winner_hot & boundary_applied)
                          | (request_applied_q & (request_applied_ep_q == winner_ep_q))
-                         | request_coming;
+                         | request_coming
+                         | winner_clearing;
   assign issue           = phase_c & winner_eligible & !winner_event & (winner_in ? tx_free : eg_free);
   assign issue_tx        = issue & winner_in;
   assign issue_eg        = issue & !winner_in;
