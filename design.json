@@ -85,18 +85,18 @@
     "seconds": 35,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=reset_core,reset_cfg +seed=1",
-      "+test=reset_link +seed=1",
-      "+test=crc +seed=1",
+      "+test=workload,clear_stream,clear_full_ring +seed=1",
+      "+test=reset_core,reset_cfg,retry_ahead +seed=1",
+      "+test=reset_link,itp_link_reset +seed=1",
+      "+test=crc,framing_endpoint,framing_cut +seed=1",
       "+test=retry,nrdy_erdy +seed=1",
       "+test=rings,intervals +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls,clear_drain +seed=2",
       "+test=regs +seed=1",
-      "+test=random +seed=3",
+      "+test=random,clear_receive,transmit_depth +seed=3",
       "+test=flush_select +seed=1",
       "+test=reset_once +seed=1",
-      "+test=reset_first_access +seed=1"
+      "+test=reset_first_access,slot_credit,slot_stat +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

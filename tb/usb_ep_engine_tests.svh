@@ -3644,6 +3644,746 @@
     cfg_first_access();
   endtask
 
+  // Fault tests: framing events, retry, transmit depth, slot credits, link reset at an ITP, EP_CFG disable
+
+  function automatic string word_list(logic [31:0] words[$]);
+    string text;
+    if (words.size() == 0) return "none";
+    text = "";
+    foreach (words[index]) text = {text, index > 0 ? " " : "", $sformatf("%08hh", words[index])};
+    return text;
+  endfunction
+
+  // Pop every held event and compare the low words, in order
+  task automatic expect_event_words(string what, logic [31:0] expected[$]);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] seen[$];
+    bit same;
+    forever begin
+      reg_read(REG_EVENT_LO, low);
+      if (low == 0) break;
+      reg_read(REG_EVENT_HI, high);
+      seen.push_back(low);
+    end
+    same = seen.size() == expected.size();
+    foreach (seen[index]) if (same && seen[index] != expected[index]) same = 0;
+    check_count++;
+    if (!same) fail($sformatf("%s: events %s, expected %s", what, word_list(seen), word_list(expected)));
+  endtask
+
+  // Words between the release and the write pointer of a RING_PTR value
+  function automatic int ring_words_held(logic [31:0] pointers, int size_words);
+    int held;
+    held = int'(pointers[11:0]) - int'(pointers[27:16]);
+    if (pointers[12] != pointers[28]) held += size_words;
+    return held;
+  endfunction
+
+  function automatic logic [31:0] one_word_packet();
+    return {7'(DEVICE), 20'h0, TYPE_TP};
+  endfunction
+
+  // Send a fragment and a one-word packet back to back, kept from the model
+  task automatic send_cut_pair(word_queue_t words, bit ended);
+    link_packet packet;
+    packet = raw_packet(words);
+    packet.open_end = !ended;
+    host_send(packet);
+    host_send(raw_packet('{one_word_packet()}));
+    wait_host_idle();
+    wait_link(100);
+  endtask
+
+  task automatic test_framing_endpoint();
+    word_queue_t words;
+    link_packet packet;
+    setup_device();
+    host_discard = 1;
+
+    phase("6a: PING to endpoint 5 with eop on DW1, then on DW2");
+    words = make_tp(DEVICE, TP_PING, 1'b0, 4'd5, 5'd0, 5'd0, 1'b0);
+    send_raw(words[0:1]);
+    send_raw(words[0:2]);
+    expect_event_words("6a: PING to endpoint 5 ended on DW1, then on DW2", '{32'h0005_0506, 32'h0005_0506});
+
+    phase("6a: ACK to endpoint 23 with eop on DW1");
+    words = make_tp(DEVICE, TP_ACK, 1'b1, 4'd7, 5'd0, 5'd1, 1'b0);
+    send_raw(words[0:1]);
+    expect_event_words("6a: ACK to endpoint 23 ended on DW1", '{32'h0005_1706});
+    host_discard = 0;
+  endtask
+
+  task automatic test_framing_cut();
+    word_queue_t words;
+    setup_device();
+    configure_endpoint(1, 0, 1024, 0, 1024, 0);
+    host_discard = 1;
+
+    phase("6b: DP with D=1 to endpoint 1, refused on its header, cut by a one-word packet");
+    words = make_dp(DEVICE, 1'b1, 4'd1, 5'd0, 1'b0, random_bytes(40));
+    send_cut_pair(words[0:7], 0);
+    expect_event_words("6b: DP to endpoint 17 refused with reason 3, then a one-word packet", '{32'h0003_1106, 32'h0005_0006});
+
+    phase("6b: DPs to OUT endpoint 1 cut after 2, 6 and 9 words by a one-word packet");
+    for (int length = 2; length <= 9; length += length == 2 ? 4 : 3) begin
+      words = make_dp(DEVICE, 1'b0, 4'd1, 5'(length), 1'b0, random_bytes(40));
+      send_cut_pair(words[0:length - 1], 0);
+      expect_event_words($sformatf("6b: DP to endpoint 1 cut after %0d words by a one-word packet", length),
+                         '{32'h0005_0106, 32'h0005_0006});
+    end
+
+    phase("6b: a word with sop and no eop, then a one-word packet");
+    send_cut_pair('{one_word_packet()}, 0);
+    expect_event_words("6b: an unended word, then a one-word packet", '{32'h0005_0006, 32'h0005_0006});
+
+    phase("6b: one-word packets alone stay one event each");
+    send_raw('{one_word_packet()});
+    expect_event_words("6b: a one-word packet", '{32'h0005_0006});
+    host_discard = 0;
+    expect_ep_stat(1, 32'h0, 32'hFFFF_FF00);
+  endtask
+
+  // Interrupt IN: an ACK beyond the packet that a retry rewound to
+  task automatic test_retry_ahead();
+    int seen;
+    int waited;
+    setup_device();
+    configure_endpoint(26, 1, 32, 0, 512, 1);
+    configure_slot(0, 26, 0, 7, 0);
+    send_itp();
+    for (int index = 0; index < 12; index++) send_packer(26, random_bytes(20 + index));
+    wait_packer_idle();
+    wait_core(100);
+
+    phase("4: ACK Seq 0 NumP 6 sends packets 0 to 5");
+    host_ack(26, 0, 6);
+    wait_interrupt_packets(26, 6, 4000);
+
+    phase("4: retry from Seq 1 with NumP 1 resends packet 1");
+    host_ack(26, 1, 1, 1);
+    wait_interrupt_packets(26, 1, 4000);
+    send_itp();
+
+    phase("4: ACK Seq 3 NumP 6 resends 3 to 5 and sends 6 to 8");
+    seen = data_packets_seen[26];
+    host_ack(26, 3, 6);
+    waited = 0;
+    while (data_packets_seen[26] < seen + 6 && waited < 3000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    check_count++;
+    if (data_packets_seen[26] < seen + 6)
+      fail($sformatf("4: endpoint 26 sent %0d of the 6 data packets due after ACK Seq 3 NumP 6 (3 to 5 again, then 6 to 8)",
+                     data_packets_seen[26] - seen));
+    wait_drained(3000, "4: packets after the ACK past the rewind point");
+    host_ack(26, 9, 0);
+    wait_host_idle();
+    wait_link(200);
+    check_events_done();
+  endtask
+
+  // Eight isochronous IN bursts requested while lnk_tx is held
+  task automatic test_transmit_depth();
+    logic [31:0] status;
+    int busy;
+    int seen[8];
+    int order[$];
+    int waited;
+    string reserved;
+    setup_device();
+    for (int index = 0; index < 8; index++) begin
+      configure_endpoint(17 + index, 0, 1024, 272 * index, 272, 0);
+      configure_slot(index, 17 + index, 0, 0, 0);
+    end
+    for (int index = 0; index < 8; index++) send_packer(17 + index, random_bytes(1024));
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+
+    phase("3: lnk_tx_ready held low, ACK Seq 0 NumP 1 to endpoints 17 to 24, 100 link cycles apart");
+    link_hold = 1;
+    for (int index = 0; index < 8; index++) begin
+      host_ack(17 + index, 0, 1);
+      wait_host_idle();
+      wait_link(100);
+    end
+    busy = 0;
+    reserved = "";
+    for (int index = 0; index < 8; index++) begin
+      reg_read(REG_SLOT_STAT + 12'(4 * index), status);
+      reserved = {reserved, $sformatf(" %0d", status[9:5])};
+      if (status[9:5] != 0) busy++;
+    end
+    check_count++;
+    if (busy > 2)
+      fail($sformatf("3: %0d slots hold reserved packets while lnk_tx_ready is low (slots 0 to 7:%s), at most 2 expected", busy,
+                     reserved));
+
+    phase("3: lnk_tx released, the bursts leave in the order of the requests");
+    foreach (seen[index]) seen[index] = data_packets_seen[17 + index];
+    link_hold = 0;
+    waited = 0;
+    while (order.size() < 8 && waited < 6000) begin
+      @(posedge clk_link);
+      waited++;
+      foreach (seen[index]) begin
+        if (data_packets_seen[17 + index] != seen[index]) begin
+          seen[index] = data_packets_seen[17 + index];
+          order.push_back(17 + index);
+        end
+      end
+    end
+    check_count++;
+    foreach (order[index]) if (order[index] != 17 + index) begin
+      fail($sformatf("3: data packet %0d came from endpoint %0d, expected %0d", index, order[index], 17 + index));
+      break;
+    end
+    wait_drained(4000, "3: eight bursts");
+  endtask
+
+  // Wait until pk_out has been idle for a number of link cycles
+  task automatic wait_pk_out_quiet(int quiet_cycles, int limit);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < quiet_cycles && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+      quiet = pk_out_tvalid ? 0 : quiet + 1;
+    end
+  endtask
+
+  task automatic wait_out_beats(longint target, int limit = 8000);
+    int waited;
+    waited = 0;
+    while (packer_out_beats < target && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // Isochronous OUT endpoint 2 loses its slot while a burst leaves
+  task automatic test_slot_credit();
+    logic [31:0] status;
+    longint beats;
+    setup_device();
+    configure_endpoint(2, 0, 256, 0, 2048, 0);
+    configure_slot(3, 2, 0, 15, 2);
+    send_itp();
+
+    phase("2a: six packets to endpoint 2, pk_out ready in 10% of cycles, SLOT_CFG[3] written 0 after the first beat");
+    packer_stall_percent = 90;
+    beats = packer_out_beats;
+    for (int index = 0; index < 6; index++) host_out(2, index, random_bytes(200 + 10 * index));
+    wait_out_beats(beats + 1);
+    reg_write(REG_SLOT_CFG + 12'd12, 32'h0);
+    wait_host_idle();
+    wait_pk_out_quiet(400, 20000);
+    packer_stall_percent = 0;
+
+    phase("2a: slot 3 enabled again, the packets left and four more leave");
+    configure_slot(3, 2, 0, 15, 2);
+    for (int index = 6; index < 10; index++) host_out(2, index, random_bytes(100));
+    wait_host_idle();
+    wait_drained(4000, "2a: endpoint 2 after slot 3 is enabled again");
+    wait_link(100);
+    reg_read(REG_SLOT_STAT + 12'd12, status);
+    check_count++;
+    if (status[9:5] != 0)
+      fail($sformatf("2a: SLOT_STAT[3] reads %08h with every packet of endpoint 2 delivered, %0d packets still reserved", status,
+                     status[9:5]));
+  endtask
+
+  // SLOT_STAT of a slot whose enable is cleared during its burst
+  task automatic test_slot_stat();
+    logic [31:0] status;
+    logic [31:0] pointers_then;
+    logic [31:0] pointers_later;
+    longint beats;
+    setup_device();
+    configure_endpoint(2, 0, 256, 0, 2048, 0);
+    for (int index = 0; index < 6; index++) host_out(2, index, random_bytes(256));
+    wait_host_idle();
+    wait_link(100);
+    send_itp();
+
+    phase("2b: one burst of six packets, pk_out ready in 10% of cycles, SLOT_CFG[3] enable cleared after the first beat");
+    packer_stall_percent = 90;
+    beats = packer_out_beats;
+    configure_slot(3, 2, 0, 15, 2);
+    wait_out_beats(beats + 1);
+    reg_write(REG_SLOT_CFG + 12'd12, slot_word(0, 2, 0, 15, 2));
+    reg_read(REG_SLOT_STAT + 12'd12, status);
+    reg_read(REG_RING_PTR + 12'd8, pointers_then);
+    wait_pk_out_quiet(400, 30000);
+    reg_read(REG_RING_PTR + 12'd8, pointers_later);
+    check_count++;
+    if (status[9:5] == 0 && pointers_later[28:16] != pointers_then[28:16])
+      fail($sformatf("2b: SLOT_STAT[3] read %08h (no packets reserved) after its enable was cleared, yet the release pointer of endpoint 2 then moved on by %0d words",
+                     status, ring_words_held({3'h0, pointers_then[28:16], 3'h0, pointers_later[28:16]}, 2048)));
+    reg_expect(REG_SLOT_STAT + 12'd12, 32'h0, 32'h0000_03E0);
+    packer_stall_percent = 0;
+    wait_drained(4000, "2b: burst of endpoint 2");
+  endtask
+
+  // Send an ITP and assert rst_link_n between the clk_link edges offset and offset + 1 after the edge that takes its last word
+  task automatic itp_then_link_reset(logic [13:0] number, logic [12:0] delta, int offset, int hold);
+    link_packet packet;
+    longint previous_end;
+    int waited;
+    previous_end = itp_last_end;
+    packet = new("ITP");
+    packet.words = make_itp(number, delta);
+    bus_interval = number;
+    host_control.push_front(packet);
+    while (itp_last_end == previous_end) @(negedge clk_link);
+    while (link_cycle < itp_last_end + 1 + offset) @(negedge clk_link);
+    #0.2;
+    rst_link_n = 0;
+    model.reset_link();
+    void'(cut_open_packet());
+    itp_count_at_link_reset = itp_count;
+    wait_link(hold);
+    #(LINK_PERIOD * 0.3);
+    rst_link_n = 1;
+    waited = 0;
+    while (!lnk_rx_ready && waited < 200) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    wait_link(40);
+  endtask
+
+  task automatic expect_out_packets_of_3(string what, int expected);
+    check_count++;
+    if (packer_out_packets[3] != expected)
+      fail($sformatf("5a: %s: endpoint 3 delivered %0d packets, expected %0d", what, packer_out_packets[3], expected));
+  endtask
+
+  // Link reset a few link cycles after a good ITP, with an OUT slot of one packet a bus interval
+  task automatic test_itp_link_reset();
+    logic [31:0] interval;
+    logic [31:0] delta;
+    logic [12:0] old_delta;
+    logic [12:0] new_delta;
+    logic [13:0] number;
+    int base;
+    setup_device();
+    configure_endpoint(3, 0, 64, 0, 512, 0);
+    for (int index = 0; index < 16; index++) host_out(3, index, random_bytes(8));
+    wait_host_idle();
+    number = 14'd5;
+    send_itp_number(number);
+    wait_link(60);
+    base = packer_out_packets[3];
+    configure_slot(5, 3, 0, 0, 0);
+    wait_link(300);
+    expect_out_packets_of_3("slot write", base + 1);
+
+    phase("5a: ITPs repeating bus interval 5, rst_link_n asserted after edge E+3 for 1 to 4 link cycles");
+    for (int hold = 1; hold <= 4; hold++) begin
+      old_delta = itp_delta_good;
+      new_delta = 13'($urandom);
+      base = packer_out_packets[3];
+      itp_then_link_reset(number, new_delta, 3, hold);
+      reg_read(REG_INTERVAL, interval);
+      reg_read(REG_ITP_DELTA, delta);
+      check_count++;
+      if (interval[13:0] != number || (delta[12:0] != old_delta && delta[12:0] != new_delta))
+        fail($sformatf("5a: INTERVAL %08h and ITP_DELTA %08h after a link reset %0d link cycles long after an ITP repeating bus interval %0d, expected %0d and %0d or %0d",
+                       interval, delta, hold, number, number, old_delta, new_delta));
+      wait_link(300);
+      expect_out_packets_of_3($sformatf("link reset %0d link cycles long after an ITP repeating the number", hold), base);
+      send_itp_number(number);
+      wait_link(300);
+      expect_out_packets_of_3("an ITP repeating the number after the link reset", base);
+    end
+
+    phase("5a: ITPs of a new bus interval, rst_link_n asserted after edge E to E+6");
+    for (int offset = 0; offset <= 6; offset++) begin
+      old_delta = itp_delta_good;
+      new_delta = 13'($urandom);
+      base = packer_out_packets[3];
+      itp_then_link_reset(number + 14'd1, new_delta, offset, 1 + offset % 4);
+      reg_read(REG_INTERVAL, interval);
+      reg_read(REG_ITP_DELTA, delta);
+      check_count++;
+      if (!((interval[13:0] == number && delta[12:0] == old_delta) || (interval[13:0] == number + 14'd1 && delta[12:0] == new_delta)))
+        fail($sformatf("5a: INTERVAL %08h and ITP_DELTA %08h after a link reset asserted after edge E+%0d of the ITP of bus interval %0d, expected %0d with %0d, or %0d with %0d",
+                       interval, delta, offset, number + 14'd1, number, old_delta, number + 14'd1, new_delta));
+      number = number + 14'd1;
+      wait_link(300);
+      send_itp_number(number);
+      wait_link(300);
+      reg_expect(REG_INTERVAL, 32'(number), 32'h0000_3FFF);
+      expect_out_packets_of_3($sformatf("ITP of bus interval %0d cut by a link reset after edge E+%0d, and its repeat", number, offset),
+                              base + 1);
+    end
+
+    configure_slot(5, 3, 0, 15, 2);
+    wait_drained(4000, "5a: endpoint 3");
+  endtask
+
+  // Put the model back in step with an endpoint whose outcome a test judged itself
+  task automatic forget_endpoint(int endpoint);
+    drain_events();
+    model.events.delete();
+    model.events_unjudged = 0;
+    model.capture_endpoint = -1;
+    model.captured.delete();
+    model.forget_link_expectations(endpoint);
+    model.ring_packets[endpoint].delete();
+    model.in_ring_used[endpoint] = 0;
+    model.sent_sequences[endpoint].delete();
+    model.delivery[endpoint].delete();
+    model.ring_words_used[endpoint] = 0;
+    foreach (model.space_waits[index]) if (model.space_waits[index].endpoint == endpoint) model.space_waits.delete(index);
+  endtask
+
+  function automatic int packet_index(byte_queue_t packets[$], byte_queue_t data);
+    foreach (packets[index]) if (packets[index] == data) return index;
+    return -1;
+  endfunction
+
+  // Packer stream to isochronous IN endpoint 19 disabled after five packets
+  task automatic test_clear_stream();
+    byte_queue_t packets[$];
+    byte_queue_t payload;
+    byte_queue_t empty;
+    logic [31:0] setting;
+    logic [31:0] pointers;
+    longint beats;
+    int held;
+    int index;
+    setup_device();
+    setting = context_word(1, 0, 64, 0, 1024, 1);
+    reg_write(REG_EP_CFG + 12'd156, 32'h0);
+    reg_write(REG_EP_CFG + 12'd152, setting);
+    configure_slot(0, 19, 0, 15, 2);
+    send_itp();
+    model.capture_endpoint = 19;
+    model.events_unjudged = 1;
+
+    phase("1a: 30 packets of 64 bytes to endpoint 19, EP_CFG_LO[19] enable 0 once 40 beats are taken");
+    beats = packer_in_beats;
+    for (int packet = 0; packet < 30; packet++) begin
+      packets.push_back(random_bytes(64));
+      send_packer(19, packets[packet]);
+    end
+    while (packer_in_beats < beats + 40) @(posedge clk_core);
+    reg_write(REG_EP_CFG + 12'd152, setting & ~32'h1);
+    wait_packer_idle(4000);
+    wait_core(100);
+    reg_read(REG_RING_PTR + 12'd76, pointers);
+    held = ring_words_held(pointers, 1024);
+    check_count++;
+    if (held != 0 && held != 9)
+      fail($sformatf("1a: RING_PTR[19] reads %08h after the stream, %0d words held, expected an empty ring or the packet in progress at the write (9 words)",
+                     pointers, held));
+
+    phase("1a: endpoint 19 enabled again, ITP, ACK Seq 0 NumP 31");
+    reg_write(REG_EP_CFG + 12'd152, setting);
+    send_itp();
+    host_ack(19, 0, 31);
+    wait_host_idle();
+    wait_link(600);
+    check_count++;
+    foreach (model.captured[packet]) begin
+      payload = words_to_bytes(model.captured[packet], 4, int'(model.captured[packet][1][31:16]));
+      index = packet_index(packets, payload);
+      if (model.captured[packet][0][4:0] == TYPE_DP && index >= 0 && index < 5)
+        fail($sformatf("1a: endpoint 19 sent packet %0d of the stream (%s), complete before the disable", index,
+                       describe(model.captured[packet])));
+    end
+    if (model.captured.size() != 1) begin
+      fail($sformatf("1a: endpoint 19 sent %0d packets for ACK Seq 0 NumP 31, expected one", model.captured.size()));
+    end else if (held == 0) begin
+      if (model.captured[0] != make_dp(DEVICE, 1'b1, 4'd3, 5'd0, 1'b1, empty))
+        fail($sformatf("1a: endpoint 19 sent %s from an empty ring, expected the zero-length answer", describe(model.captured[0])));
+    end else if (index < 5 || model.captured[0] != make_dp(DEVICE, 1'b1, 4'd3, 5'd0, 1'b1, packets[index])) begin
+      fail($sformatf("1a: endpoint 19 sent %s, expected one whole packet of the stream after the fifth, Seq 0 with LPF",
+                     describe(model.captured[0])));
+    end
+    forget_endpoint(19);
+  endtask
+
+  // Isochronous OUT endpoint 1 disabled while DPs arrive back to back
+  task automatic test_clear_receive();
+    byte_queue_t packets[$];
+    logic [31:0] setting;
+    logic [31:0] pointers;
+    int delays[3] = '{40, 150, 270};
+    int held;
+    int index;
+    setup_device();
+    setting = context_word(1, 0, 256, 0, 2048, 0);
+    reg_write(REG_EP_CFG + 12'd12, 32'h0);
+    reg_write(REG_EP_CFG + 12'd8, setting);
+    packer_out_capture = 1;
+    model.events_unjudged = 1;
+    foreach (delays[variant]) begin
+      phase($sformatf("1b: 12 DPs to endpoint 1, EP_CFG_LO[1] enable 0 %0d link cycles after the first", delays[variant]));
+      packets.delete();
+      for (int packet = 0; packet < 12; packet++) begin
+        packets.push_back(random_bytes($urandom_range(100, 256)));
+        host_out(1, packet, packets[packet]);
+      end
+      while (!(host_current != null && host_current.label == "data")) @(posedge clk_link);
+      wait_link(delays[variant]);
+      reg_write(REG_EP_CFG + 12'd8, setting & ~32'h1);
+      wait_host_idle();
+      wait_link(200);
+      reg_read(REG_RING_PTR + 12'd4, pointers);
+      held = ring_words_held(pointers, 2048);
+
+      // Deliver what the ring holds
+      packer_out_captured.delete();
+      reg_write(REG_EP_CFG + 12'd8, setting);
+      configure_slot(0, 1, 0, 15, 2);
+      wait_pk_out_quiet(300, 4000);
+      reg_write(REG_SLOT_CFG, 32'h0);
+      check_count++;
+      if (packer_out_captured.size() > 1) begin
+        fail($sformatf("1b: %0d packets delivered after the disable at %0d link cycles (RING_PTR[1] %08h), expected at most one",
+                       packer_out_captured.size(), delays[variant], pointers));
+      end else if (packer_out_captured.size() == 1) begin
+        index = packet_index(packets, packer_out_captured[0]);
+        if (index < 0)
+          fail($sformatf("1b: the packet delivered after the disable at %0d link cycles (%0d bytes, RING_PTR[1] %08h) is none of the 12 sent",
+                         delays[variant], packer_out_captured[0].size(), pointers));
+        else if (held != 1 + (packets[index].size() + 7) / 8)
+          fail($sformatf("1b: RING_PTR[1] read %08h (%0d words) for the packet of %0d bytes kept", pointers, held,
+                         packets[index].size()));
+      end else if (held != 0) begin
+        fail($sformatf("1b: RING_PTR[1] read %08h (%0d words) after the disable at %0d link cycles, yet nothing was delivered",
+                       pointers, held, delays[variant]));
+      end
+    end
+    packer_out_capture = -1;
+    packer_out_captured.delete();
+    forget_endpoint(1);
+  endtask
+
+  function automatic bit packets_as_sent(byte_queue_t sent[$], byte_queue_t seen[$]);
+    if (seen.size() > sent.size()) return 0;
+    foreach (seen[index]) if (seen[index] != sent[index]) return 0;
+    return 1;
+  endfunction
+
+  // Bursts of isochronous OUT endpoint 3 and IN endpoint 21 cut by EP_CFG_LO enable 0
+  task automatic test_clear_drain();
+    byte_queue_t packets[$];
+    byte_queue_t later[$];
+    bit sent_whole;
+    logic [31:0] setting;
+    logic [31:0] pointers;
+    longint beats;
+    int waited;
+    setup_device();
+
+    phase("1c: six packets of endpoint 3 leave to a packer ready in 10% of cycles, EP_CFG_LO[3] enable 0 in the burst");
+    setting = context_word(1, 0, 256, 0, 512, 0);
+    reg_write(REG_EP_CFG + 12'd28, 32'h0);
+    reg_write(REG_EP_CFG + 12'd24, setting);
+    packer_out_capture = 3;
+    model.events_unjudged = 1;
+    for (int packet = 0; packet < 6; packet++) begin
+      packets.push_back(random_bytes(256));
+      host_out(3, packet, packets[packet]);
+    end
+    wait_host_idle();
+    wait_link(100);
+    packer_stall_percent = 90;
+    beats = packer_out_beats;
+    configure_slot(5, 3, 0, 15, 2);
+    wait_out_beats(beats + 40);
+    reg_write(REG_EP_CFG + 12'd24, setting & ~32'h1);
+    wait_pk_out_quiet(400, 30000);
+    packer_stall_percent = 0;
+    reg_read(REG_RING_PTR + 12'd12, pointers);
+    check_count++;
+    if (ring_words_held(pointers, 512) != 0)
+      fail($sformatf("1c: RING_PTR[3] reads %08h after the burst cut by the disable, expected an empty ring", pointers));
+    if (!packets_as_sent(packets, packer_out_captured))
+      fail($sformatf("1c: the %0d packets delivered during the disable are not the first of the ring, whole and in order",
+                     packer_out_captured.size()));
+
+    phase("1c: endpoint 3 enabled again, three new packets leave");
+    packer_out_captured.delete();
+    reg_write(REG_EP_CFG + 12'd24, setting);
+    for (int packet = 0; packet < 3; packet++) begin
+      later.push_back(random_bytes(64 + packet));
+      host_out(3, packet, later[packet]);
+    end
+    wait_host_idle();
+    send_itp();
+    wait_pk_out_quiet(300, 4000);
+    reg_read(REG_RING_PTR + 12'd12, pointers);
+    check_count++;
+    if (packer_out_captured.size() != 3 || !packets_as_sent(later, packer_out_captured))
+      fail($sformatf("1c: %0d packets delivered for the three sent after the endpoint was enabled again (RING_PTR[3] %08h)",
+                     packer_out_captured.size(), pointers));
+    if (ring_words_held(pointers, 512) != 0)
+      fail($sformatf("1c: RING_PTR[3] reads %08h once the three new packets have left, expected an empty ring", pointers));
+    reg_write(REG_SLOT_CFG + 12'd20, 32'h0);
+    packer_out_capture = -1;
+    packer_out_captured.delete();
+    forget_endpoint(3);
+
+    phase("1c: eight packets of endpoint 21 leave on lnk_tx ready in 10% of cycles, EP_CFG_LO[21] enable 0 in the burst");
+    packets.delete();
+    later.delete();
+    setting = context_word(1, 0, 64, 512, 256, 0);
+    reg_write(REG_EP_CFG + 12'd172, 32'h0);
+    reg_write(REG_EP_CFG + 12'd168, setting);
+    configure_slot(6, 21, 0, 15, 0);
+    model.capture_endpoint = 21;
+    model.events_unjudged = 1;
+    for (int packet = 0; packet < 8; packet++) begin
+      packets.push_back(random_bytes(64));
+      send_packer(21, packets[packet]);
+    end
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    link_stall_percent = 90;
+    host_ack(21, 0, 8);
+    waited = 0;
+    while (model.captured.size() == 0 && waited < 8000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    reg_write(REG_EP_CFG + 12'd168, setting & ~32'h1);
+    waited = 0;
+    while (waited < 400) begin
+      @(posedge clk_link);
+      waited = lnk_tx_valid ? 0 : waited + 1;
+    end
+    link_stall_percent = 0;
+    reg_read(REG_RING_PTR + 12'd84, pointers);
+    check_count++;
+    if (ring_words_held(pointers, 256) != 0)
+      fail($sformatf("1c: RING_PTR[21] reads %08h after the burst cut by the disable, expected an empty ring", pointers));
+    sent_whole = model.captured.size() > 0 && model.captured.size() <= 8;
+    foreach (model.captured[packet])
+      if (sent_whole && model.captured[packet] != make_dp(DEVICE, 1'b1, 4'd5, 5'(packet), model.captured[packet][1][6], packets[packet]))
+        sent_whole = 0;
+    if (!sent_whole)
+      fail($sformatf("1c: the %0d packets sent during the disable are not the first of the ring, whole, in order and numbered from 0",
+                     model.captured.size()));
+
+    phase("1c: endpoint 21 enabled again, three new packets leave for ACK Seq 20 NumP 3");
+    model.captured.delete();
+    reg_write(REG_EP_CFG + 12'd168, setting);
+    for (int packet = 0; packet < 3; packet++) begin
+      later.push_back(random_bytes(16 + packet));
+      send_packer(21, later[packet]);
+    end
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    host_ack(21, 20, 3);
+    wait_host_idle();
+    wait_link(400);
+    reg_read(REG_RING_PTR + 12'd84, pointers);
+    check_count++;
+    if (model.captured.size() != 3) begin
+      fail($sformatf("1c: endpoint 21 sent %0d packets for ACK Seq 20 NumP 3 after it was enabled again (RING_PTR[21] %08h), expected 3",
+                     model.captured.size(), pointers));
+    end else begin
+      foreach (model.captured[packet])
+        if (model.captured[packet] != make_dp(DEVICE, 1'b1, 4'd5, 5'(20 + packet), packet == 2, later[packet]))
+          fail($sformatf("1c: endpoint 21 sent %s as packet %0d after it was enabled again, expected Seq %0d of %0d bytes",
+                         describe(model.captured[packet]), packet, 20 + packet, later[packet].size()));
+    end
+    if (ring_words_held(pointers, 256) != 0)
+      fail($sformatf("1c: RING_PTR[21] reads %08h once the three new packets have left, expected an empty ring", pointers));
+    forget_endpoint(21);
+  endtask
+
+  // A full ring of IN endpoint 20 holds pk_in until the endpoint is disabled
+  task automatic test_clear_full_ring();
+    int lengths[4] = '{64, 40, 64, 40};
+    int delays[4] = '{60, 120, 180, 240};
+    logic [31:0] pointers;
+    longint beats;
+    int stalled;
+    int waited;
+    int held;
+    foreach (lengths[variant]) begin
+      if (variant == 0) setup_device();
+      else fresh_engine();
+      configure_endpoint(20, 0, 64, 0, 32, 0);
+      configure_endpoint(21, 0, 64, 512, 256, 0);
+      configure_slot(6, 21, 0, 15, 0);
+      model.events_unjudged = 1;
+
+      phase($sformatf("1d: three packets of 64 bytes and one of %0d to endpoint 20, whose ring holds three, then six to endpoint 21",
+                      lengths[variant]));
+      for (int packet = 0; packet < 3; packet++) send_packer(20, random_bytes(64));
+      send_packer(20, random_bytes(lengths[variant]));
+      for (int packet = 0; packet < 6; packet++) send_packer(21, random_bytes(1 + packet));
+
+      // Wait for pk_in_tready to stay low
+      stalled = 0;
+      waited = 0;
+      beats = packer_in_beats;
+      while (stalled < 30 && waited < 1000) begin
+        @(posedge clk_core);
+        waited++;
+        stalled = pk_in_tvalid && !pk_in_tready && packer_in_beats == beats ? stalled + 1 : 0;
+        beats = packer_in_beats;
+      end
+      check_count++;
+      if (stalled < 30) begin
+        fail("1d: pk_in did not stop at the fourth packet to endpoint 20");
+        packer_queue.delete();
+        packer_restart = 1;
+        continue;
+      end
+
+      phase($sformatf("1d: EP_CFG_LO[20] enable 0 %0d core cycles after pk_in_tready fell", delays[variant]));
+      wait_core(delays[variant] - 30);
+      disable_endpoint(20);
+      waited = 0;
+      while (packer_busy() && waited < 3000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      reg_read(REG_RING_PTR + 12'd80, pointers);
+      check_count++;
+      if (packer_busy()) begin
+        fail($sformatf("1d: pk_in_tready stayed low for 3000 core cycles after EP_CFG_LO[20] was written with enable 0 (RING_PTR[20] %08h)",
+                       pointers));
+
+        // Drop the waiting packets, as only a core reset frees pk_in
+        packer_queue.delete();
+        packer_restart = 1;
+        model.events_unjudged = 0;
+        continue;
+      end
+      held = ring_words_held(pointers, 32);
+      if (held != 0 && held != 1 + lengths[variant] / 8)
+        fail($sformatf("1d: RING_PTR[20] reads %08h (%0d words) after the disable, expected an empty ring or the waiting packet (%0d words)",
+                       pointers, held, 1 + lengths[variant] / 8));
+      reg_read(REG_RING_PTR + 12'd84, pointers);
+      check_count++;
+      if (ring_words_held(pointers, 256) != 12)
+        fail($sformatf("1d: RING_PTR[21] reads %08h after the disable of endpoint 20, expected the six short packets (12 words)", pointers));
+      forget_endpoint(20);
+
+      phase("1d: the six packets of endpoint 21 leave whole");
+      model.commit_waiting_packets(0);
+      send_itp();
+      host_ack(21, 0, 6);
+      wait_host_idle();
+      wait_drained(3000, "1d: endpoint 21");
+    end
+  endtask
+
   // Restart between the tests of one run
   task automatic restart();
     traffic_on = 0;
@@ -3694,8 +4434,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -3821,6 +4561,72 @@
   initial begin
     wait (test_turn == TEST_RESET_FIRST_ACCESS);
     test_reset_first_access();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_FRAMING_ENDPOINT);
+    test_framing_endpoint();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_FRAMING_CUT);
+    test_framing_cut();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_RETRY_AHEAD);
+    test_retry_ahead();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_TRANSMIT_DEPTH);
+    test_transmit_depth();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_SLOT_CREDIT);
+    test_slot_credit();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_SLOT_STAT);
+    test_slot_stat();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_ITP_LINK_RESET);
+    test_itp_link_reset();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_STREAM);
+    test_clear_stream();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_RECEIVE);
+    test_clear_receive();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_DRAIN);
+    test_clear_drain();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_FULL_RING);
+    test_clear_full_ring();
     tests_finished++;
   end
 
