@@ -3980,7 +3980,7 @@
     wait_link(60);
     base = packer_out_packets[3];
     configure_slot(5, 3, 0, 0, 0);
-    wait_link(300);
+    wait_link(200);
     expect_out_packets_of_3("slot write", base + 1);
 
     phase("5a: ITPs repeating bus interval 5, rst_link_n asserted after edge E+3 for 1 to 4 link cycles");
@@ -3995,10 +3995,10 @@
       if (interval[13:0] != number || (delta[12:0] != old_delta && delta[12:0] != new_delta))
         fail($sformatf("5a: INTERVAL %08h and ITP_DELTA %08h after a link reset %0d link cycles long after an ITP repeating bus interval %0d, expected %0d and %0d or %0d",
                        interval, delta, hold, number, number, old_delta, new_delta));
-      wait_link(300);
+      wait_link(200);
       expect_out_packets_of_3($sformatf("link reset %0d link cycles long after an ITP repeating the number", hold), base);
       send_itp_number(number);
-      wait_link(300);
+      wait_link(200);
       expect_out_packets_of_3("an ITP repeating the number after the link reset", base);
     end
 
@@ -4015,9 +4015,9 @@
         fail($sformatf("5a: INTERVAL %08h and ITP_DELTA %08h after a link reset asserted after edge E+%0d of the ITP of bus interval %0d, expected %0d with %0d, or %0d with %0d",
                        interval, delta, offset, number + 14'd1, number, old_delta, number + 14'd1, new_delta));
       number = number + 14'd1;
-      wait_link(300);
+      wait_link(200);
       send_itp_number(number);
-      wait_link(300);
+      wait_link(200);
       reg_expect(REG_INTERVAL, 32'(number), 32'h0000_3FFF);
       expect_out_packets_of_3($sformatf("ITP of bus interval %0d cut by a link reset after edge E+%0d, and its repeat", number, offset),
                               base + 1);
@@ -4347,7 +4347,7 @@
 
       phase($sformatf("1d: EP_CFG_LO[20] enable 0 %0d core cycles after pk_in_tready fell", delays[variant]));
       wait_core(delays[variant] - 30);
-      disable_endpoint(20);
+      reg_write(REG_EP_CFG + 12'd160, context_word(0, 0, 64, 0, 32, 0));
       waited = 0;
       while (packer_busy() && waited < 3000) begin
         @(posedge clk_core);

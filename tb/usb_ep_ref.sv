@@ -891,8 +891,10 @@ package usb_ep_ref;
       byte_queue_t payload;
       words = packet.words;
       if (packet.headless) return;
+
+      // A header cut or ended before DW3 names the endpoint of DW1 once DW1 has arrived
       if (words.size() < 4) begin
-        post_event(EV_DROPPED, ANY_ENDPOINT, 16'(DROP_FRAMING), 16'h000F);
+        post_event(EV_DROPPED, words.size() > 1 ? int'({words[1][7], words[1][11:8]}) : 0, 16'(DROP_FRAMING), 16'h000F);
         return;
       end
       endpoint = {words[1][7], words[1][11:8]};
