@@ -3697,7 +3697,6 @@
 
   task automatic test_framing_endpoint();
     word_queue_t words;
-    link_packet packet;
     setup_device();
     host_discard = 1;
 
