@@ -46,7 +46,7 @@ module retry_queue
   output logic                   rq_rewind,
   output logic [EP_W-1:0]        rq_rewind_ep,
   output logic [12:0]            rq_rewind_ptr,
-  output logic [3:0]             rq_rewind_count,
+  output logic [4:0]             rq_rewind_count,
 
   // sched
   output logic                   rq_retry,
@@ -127,6 +127,7 @@ module retry_queue
   logic [SEQ_W-1:0]  head_seq_q [QUEUES];
   logic [3:0]        unread_q [QUEUES];
   logic [QUEUES-1:0] park_q;
+  logic [QUEUES-1:0] quiet_q;
   logic [3:0]        guard_q [QUEUES];
   logic [QUEUES-1:0] active_before_q;
 
@@ -145,6 +146,7 @@ module retry_queue
   logic [SEQ_W-1:0] ack_seq_q;
   logic             ack_retry_q;
   logic [3:0]       distance_q;
+  logic             skip_q;
 
   logic [SEQ_W-1:0] distance;
   logic             ack_held;
@@ -152,6 +154,13 @@ module retry_queue
 
   assign distance = ack_seq_q - head_seq_q[ack_queue_q];
   assign ack_held = distance <= {1'b0, count_q[ack_queue_q]};
+
+  // An ACK past the packets resent since the last rewind acknowledges held packets that the ring
+  // still has to read. The ring's read pointer is then behind the released space, so the
+  // endpoint is rewound to its new head as for a retry.
+  logic ack_skips;
+
+  assign ack_skips = {1'b0, distance[3:0]} > {1'b0, count_q[ack_queue_q]} - {1'b0, unread_q[ack_queue_q]};
 
   // An ACK of an endpoint whose retry waits for its rewind is held back at rx_engine. Every
   // other ACK is taken, in the cycle after rx_engine sees ready. The park bit of the presented
@@ -225,6 +234,10 @@ module retry_queue
       read_addr   = {ack_queue_q, head_q[ack_queue_q] + distance[2:0] - 3'd1};
     end else if (state_q == ACK_WAIT && !ack_valid && rewind_ready[ack_queue_q] && count_q[ack_queue_q] != '0) begin
       read_enable = 1'b1;
+    end else if (state_q == ACK_WAIT && !ack_valid && rewind_ready[ack_queue_q] && unread_q[ack_queue_q] != '0) begin
+      // with no packet held, rewind to the end of the last released one
+      read_enable = 1'b1;
+      read_addr   = {ack_queue_q, head_q[ack_queue_q] - 3'd1};
     end
   end
 
@@ -248,9 +261,10 @@ module retry_queue
 
   assign release_now  = state_q == ACK_RELEASE;
   assign park_now     = (state_q == ACK_CHECK && ack_held && distance == '0 && ack_retry_q)
-                      || (state_q == ACK_RELEASE && ack_retry_q);
+                      || (state_q == ACK_RELEASE && (ack_retry_q || skip_q));
   assign rewind_now   = state_q == ACK_REWIND;
-  assign rewind_empty = state_q == ACK_WAIT && !ack_valid && rewind_ready[ack_queue_q] && count_q[ack_queue_q] == '0;
+  assign rewind_empty = state_q == ACK_WAIT && !ack_valid && rewind_ready[ack_queue_q] && count_q[ack_queue_q] == '0
+                      && unread_q[ack_queue_q] == '0;
   assign abandon      = clear_hit && clear_queue == ack_queue_q && state_q != ACK_IDLE
                       && !(state_q == ACK_WAIT && ack_valid);
 
@@ -292,7 +306,7 @@ module retry_queue
           end else if (!rewind_ready[ack_queue_q]) begin
             ready_q <= 1'b1;
             state_q <= ACK_IDLE;
-          end else if (count_q[ack_queue_q] != '0) begin
+          end else if (count_q[ack_queue_q] != '0 || unread_q[ack_queue_q] != '0) begin
             state_q <= ACK_REWIND;
           end else begin
             ready_q <= 1'b1;
@@ -320,6 +334,7 @@ module retry_queue
     end
     if (state_q == ACK_CHECK) begin
       distance_q <= distance[3:0];
+      skip_q     <= ack_skips;
     end
   end
 
@@ -369,9 +384,6 @@ module retry_queue
       end else if (resend_hit && unread_q[q] != '0) begin
         unread_next = unread_q[q] - 4'd1;
       end
-      if (unread_next > count_next) begin
-        unread_next = count_next;
-      end
     end
 
     always_ff @(posedge clk) begin
@@ -382,6 +394,7 @@ module retry_queue
         head_seq_q[q] <= '0;
         unread_q[q]   <= '0;
         park_q[q]     <= 1'b0;
+        quiet_q[q]    <= 1'b0;
         guard_q[q]    <= '0;
       end else begin
         count_q[q]  <= count_next;
@@ -397,6 +410,7 @@ module retry_queue
         end
         park_q[q] <= park_next[q];
         if (park_now && ack_queue_q == q) begin
+          quiet_q[q] <= !ack_retry_q;
           guard_q[q] <= '0;
         end else if (guard_q[q] != 4'hF) begin
           guard_q[q] <= guard_q[q] + 4'd1;
@@ -424,7 +438,7 @@ module retry_queue
       if (queue_rst_n) begin
         assert (!(write_hit && count_q[q] == 4'd8 && !release_hit));
         assert (count_q[q] <= 4'd8);
-        assert (unread_q[q] <= count_q[q]);
+        assert (unread_q[q] <= count_q[q] || park_q[q]);
       end
     end
   end
@@ -448,13 +462,14 @@ module retry_queue
     end
   end
 
-  // The ring's count rises only by the held packets that have been read since the last rewind.
+  // The ring's count changes by the held packets that have been read since the last rewind, less
+  // the acknowledged packets that it has not read yet, which can make the change negative.
   always_ff @(posedge clk) begin
     rq_release_ep   <= ack_ep_full;
     rq_release_ptr  <= read_data[REC_NEXT_LSB +: 13];
     rq_rewind_ep    <= ack_ep_full;
-    rq_rewind_ptr   <= read_data[REC_PTR_LSB +: 13];
-    rq_rewind_count <= count_q[ack_queue_q] - unread_q[ack_queue_q];
+    rq_rewind_ptr   <= (count_q[ack_queue_q] == '0) ? read_data[REC_NEXT_LSB +: 13] : read_data[REC_PTR_LSB +: 13];
+    rq_rewind_count <= {1'b0, count_q[ack_queue_q]} - {1'b0, unread_q[ack_queue_q]};
     rq_retry_ep     <= ack_ep_full;
     rq_retry_seq    <= head_seq_q[ack_queue_q];
     rq_retry_count  <= rewind_now ? count_q[ack_queue_q] : 4'd0;
@@ -479,7 +494,7 @@ module retry_queue
         event_valid = ep_events[ack_ep_full];
       end
       ACK_REWIND: begin
-        event_valid = 1'b1;
+        event_valid = !quiet_q[ack_queue_q];
         event_code  = EV_RETRY;
         event_info  = {7'b0, count_q[ack_queue_q], head_seq_q[ack_queue_q]};
       end

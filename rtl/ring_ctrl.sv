@@ -57,7 +57,7 @@ module ring_ctrl
   input  logic                   rq_rewind,
   input  logic [EP_W-1:0]        rq_rewind_ep,
   input  logic [12:0]            rq_rewind_ptr,
-  input  logic [3:0]             rq_rewind_count,
+  input  logic [4:0]             rq_rewind_count,
 
   // endpoint state
   output logic [ENDPOINTS*5-1:0] ep_ready_pkts,
@@ -120,7 +120,7 @@ module ring_ctrl
   logic [12:0]      eg_next_q;
   logic [12:0]      release_ptr_q;
   logic [12:0]      rewind_ptr_q;
-  logic [3:0]       rewind_count_q;
+  logic [4:0]       rewind_count_q;
   logic [31:0]      cfg_data_q;
 
   logic cfg_write_hit;
@@ -231,7 +231,7 @@ module ring_ctrl
 
   assign rewind_commit    = |(rewind_hit_q & ing_hit_q);
   assign rewind_done      = |(rewind_hit_q & tx_hit_q);
-  assign rewind_count_sum = pick(count_q[ENDPOINTS-1:RINGS], rewind_hit_q) + {9'b0, rewind_count_q}
+  assign rewind_count_sum = pick(count_q[ENDPOINTS-1:RINGS], rewind_hit_q) + {{8{rewind_count_q[4]}}, rewind_count_q}
                           + {12'b0, rewind_commit} - {12'b0, rewind_done};
 
   // context fields

@@ -714,6 +714,7 @@ module sched
   logic [SEQ_W-1:0] lookup_in_flight_q;
   logic [SEQ_W-1:0] lookup_span_q;
   logic [SEQ_W-1:0] lookup_offset_q;
+  logic [SEQ_W-1:0] lookup_held_span_q;
   logic             lookup_interrupt_q;
 
   assign request_index = request_ep_q[2][3:0];
@@ -723,6 +724,8 @@ module sched
       lookup_in_flight_q <= next_seq_q[request_index] - request_seq_q[2];
       lookup_span_q      <= next_seq_q[request_index] - window_seq_q[request_index];
       lookup_offset_q    <= request_seq_q[2] - window_seq_q[request_index];
+      lookup_held_span_q <= next_seq_q[request_index] - window_seq_q[request_index]
+                          + (retry_q[request_index] ? {1'b0, retry_count_ep_q[request_index]} : '0);
       lookup_interrupt_q <= ep_interrupt[{1'b1, request_index}];
     end
   end
@@ -736,10 +739,19 @@ module sched
   logic              request_in_window;
   logic [NUMP_W-1:0] request_left;
 
+  // While a retry resends held packets, the host may acknowledge packets that have not been
+  // resent yet. Such a request is taken, and the endpoint waits for the rewind that retry_queue
+  // then makes to the new oldest held packet. A retry burst in the same cycle leaves the span
+  // of held packets as it is.
+  logic [SEQ_W-1:0] held_span;
+  logic             request_skips;
+
   assign request_burst       = request_after_burst_q ? command_count_q : 5'd0;
   assign in_flight           = lookup_in_flight_q + request_burst;
   assign window_span         = lookup_span_q + request_burst;
-  assign request_in_window   = lookup_offset_q <= window_span;
+  assign held_span           = lookup_held_span_q + ((request_after_burst_q && !command_retry_q) ? command_count_q : 5'd0);
+  assign request_in_window   = lookup_offset_q <= held_span;
+  assign request_skips       = lookup_offset_q > window_span;
   assign request_left        = (request_nump_q[2] > in_flight) ? request_nump_q[2] - in_flight : '0;
 
   // sequence state after the burst
@@ -757,6 +769,12 @@ module sched
   assign retry_index     = retry_ep_q[3:0];
   assign retry_offset    = retry_seq_q - window_seq_q[retry_index];
   assign retry_nump_left = (window_nump_q[retry_index] > retry_offset) ? window_nump_q[retry_index] - retry_offset : '0;
+
+  // A rewind with nothing held to the first packet never sent ends a retry whose packets left
+  // to resend have all been acknowledged.
+  logic retry_ends;
+
+  assign retry_ends = retry_seq_q == next_seq_q[retry_index] + {1'b0, retry_count_ep_q[retry_index]};
 
   // IN endpoint state: the issued burst first, then the rewind report, then the host request.
   // Held packets are resent from the rewound ring as retry bursts, which write no records and
@@ -805,6 +823,11 @@ module sched
             retry_count_ep_q[i] <= retry_count_q;
             next_seq_q[i]       <= retry_seq_q;
             nump_left_q[i]      <= retry_nump_left;
+          end else if (retry_q[i] && retry_ends) begin
+            retry_q[i]          <= 1'b0;
+            retry_count_ep_q[i] <= '0;
+            next_seq_q[i]       <= retry_seq_q;
+            nump_left_q[i]      <= retry_nump_left;
           end
         end
         if (request_hit_ep) begin
@@ -815,7 +838,7 @@ module sched
             window_seq_q[i]  <= request_seq_q[2];
             window_nump_q[i] <= request_nump_q[2];
             nump_left_q[i]   <= request_left;
-            if (request_retry_q[2]) begin
+            if (request_retry_q[2] || request_skips) begin
               hold_q[i] <= 1'b1;
             end
           end

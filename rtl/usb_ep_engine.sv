@@ -207,7 +207,7 @@ module usb_ep_engine
   logic        rq_rewind;
   logic [4:0]  rq_rewind_ep;
   logic [12:0] rq_rewind_ptr;
-  logic [3:0]  rq_rewind_count;
+  logic [4:0]  rq_rewind_count;
   logic        rq_retry;
   logic [4:0]  rq_retry_ep;
   logic [4:0]  rq_retry_seq;
