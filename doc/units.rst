@@ -82,10 +82,15 @@ configuration.
    * - ``ep_clear``, ``ep_clear_ep[4:0]``
      - top level, from the write bus
      - pulse: a write of EP_CFG_LO with enable 0, in the cycle of
-       ``cfgw_valid``. ring_ctrl empties the ring one cycle later. pk_ingress,
-       rx_engine, tx_engine and pk_egress drop what they hold of that
-       endpoint's ring from this cycle on, and retry_queue discards its
-       records.
+       ``cfgw_valid``. ring_ctrl empties the ring one cycle later and drops
+       any update of it registered in that cycle. From the pulse on,
+       pk_ingress, rx_engine, tx_engine and pk_egress raise no commit,
+       completion or record write for a packet of that endpoint that started
+       before it, and drop what they hold of its ring. A packet already
+       leaving at a port ends whole. sched and retry_queue decode the same
+       write themselves: sched clears the endpoint's reservations two cycles
+       later and picks none of its bursts until its enable has fallen, and
+       retry_queue discards its records.
 
 ``ring_ctrl`` keeps flop copies of the fields of every endpoint's static
 context that the streaming units need in every cycle (enable, interrupt type,
@@ -193,10 +198,11 @@ fields of every ring and a decode inside ring_ctrl would lengthen the lookup.
      - pulse: acknowledged interrupt IN packets free their ring space up to
        ``rq_release_ptr``
    * - ``rq_rewind``, ``rq_rewind_ep``, ``rq_rewind_ptr[12:0]``,
-       ``rq_rewind_count[3:0]``
+       ``rq_rewind_count[4:0]``
      - in, from retry_queue
-     - pulse: a retry moves the read pointer back to ``rq_rewind_ptr`` and
-       raises the packet count by ``rq_rewind_count``
+     - pulse: a rewind moves the read pointer back to ``rq_rewind_ptr`` and
+       changes the packet count by ``rq_rewind_count``, a two's complement
+       value from -8 to 8
    * - ``ep_ready_pkts[32*5-1:0]``
      - out, registered
      - per endpoint, complete packets not yet read, saturating at 31
@@ -228,10 +234,13 @@ Scheduler
    * - ``ep_ready_pkts``, ``ep_enable``
      - in, from ring_ctrl
      - packet counts and enables
-   * - ``tx_pkt_done``, ``tx_pkt_slot``, ``eg_pkt_done``, ``eg_pkt_slot``
+   * - ``tx_pkt_done``, ``eg_pkt_done``
      - in
-     - packet credits: the slot's packet reservation falls by one in the same
-       cycle as the ring's packet count
+     - packet credits: the reservation of the endpoint that the engine's
+       oldest unfinished burst was issued for falls by one in the same cycle
+       as the ring's packet count. The scheduler keeps that endpoint for each
+       of the two bursts that an engine can hold, so a SLOT_CFG write during
+       a burst does not move its credits.
    * - ``hreq_valid``, ``hreq_ep[4:0]``, ``hreq_seq[4:0]``,
        ``hreq_nump[4:0]``, ``hreq_retry``
      - in, from rx_engine
@@ -242,9 +251,10 @@ Scheduler
    * - ``rec_free[16*4-1:0]``
      - in, from retry_queue
      - free sent-header records of each IN endpoint (index ``ep[3:0]``)
-   * - ``tx_rec_wr``, ``tx_rec_slot``
+   * - ``tx_rec_wr``
      - in, from tx_engine
-     - record credit: the slot's record reservation falls by one
+     - record credit: the record reservation of the transmit engine's oldest
+       unfinished burst's endpoint falls by one
    * - ``rq_retry``, ``rq_retry_ep``, ``rq_retry_seq[4:0]``,
        ``rq_retry_count[3:0]``
      - in, from retry_queue
@@ -261,7 +271,9 @@ Scheduler
        writing records.
    * - ``txc_credit``
      - in, from tx_engine
-     - pulse: tx_engine's one-entry command buffer has become free
+     - pulse: tx_engine holds one burst fewer. A burst counts from its command
+       until its last packet has left the streamer, so tx_engine holds at most
+       one executing and one waiting burst.
    * - ``egc_valid``, ``egc_slot``, ``egc_ep``, ``egc_count``
      - out, to pk_egress
      - pulse: an OUT burst of ``egc_count`` packets
@@ -338,10 +350,12 @@ An ACK with Rty=1 releases the packets before its sequence number and parks
 its endpoint, and the state machine goes on with ACKs of other endpoints. A
 parked endpoint is rewound once eight cycles have passed since its ACK and
 tx_engine has held no packet of it for two cycles. The rewind reports all
-held packets to the scheduler (``rq_retry_count``) but raises the ring's
+held packets to the scheduler (``rq_retry_count``) but changes the ring's
 packet count (``rq_rewind_count``) only by the held packets that have been
-read again since the last rewind, because the others are still unread in the
-ring.
+read again since the last rewind, less the acknowledged packets that the
+ring has not read yet. An ACK that acknowledges held packets not yet resent
+makes the same rewind, to the new oldest held packet and without EV_RETRY,
+and the scheduler holds the endpoint until it.
 
 Transmit engine
 ---------------
