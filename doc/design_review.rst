@@ -164,9 +164,12 @@ whose models have not changed since.
        other direction's due slot or queues picks behind a long packet.
      - medium
      - Eligibility includes that the slot's own engine can take a burst, with
-       one waiting burst at each engine and picks in flight counted.
-     - pipeline model, passed in run freeze-bench; bench run
-       ``test=intervals``, passed in run closure-7
+       one executing and one waiting burst at each engine and picks in flight
+       counted. A burst counts as executing until its last packet has left
+       the engine.
+     - pipeline model, passed in run freeze-bench; bench runs
+       ``test=intervals``, passed in run closure-7, and
+       ``test=transmit_depth``, passed in run fault-bench
    * - S5
      - After a link-only reset the transmit engine continued its packet from
        the middle, so the link sent payload with no header.
@@ -178,9 +181,13 @@ whose models have not changed since.
      - A link-only reset after an odd number of ITPs flips the interval toggle,
        which clk_core takes for a new bus interval.
      - medium
-     - clk_core ignores the toggle while the link side is in reset or
-       flushing, and reloads its copy of the toggle before accepting events.
-     - bench run ``test=reset_link``, passed in run closure-7
+     - A link reset keeps the toggle and the held ITP values and clears only
+       the interval measurement, so every toggle change is a good ITP. Only
+       the core's flush request clears them, while clk_core ignores the
+       toggle until the cleared value has arrived.
+     - bench runs ``test=reset_link``, passed in run closure-7, and
+       ``test=itp_link_reset``, passed in run fault-bench. The reset skew
+       case has no bench test, because RTL simulation has no skew
    * - S7
      - With the reset pipeline, the logic behind a port takes reset some
        edges after the pin falls. ``rst_link_n`` falls while the link holds
