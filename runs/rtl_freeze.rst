@@ -103,6 +103,48 @@ Each change after commit 44b5c7d names its reason in its commit message.
        clk_core one link cycle later; the bench passed on the change (18 of
        18 items, 59 s, ``test=flush_select`` among them), and synthesis
        keeps all eight Gray flops.
+   * - 6188eae, 6d9db1e, e0f72d3, fa46f6b, 92783ed, d2d16f4
+     - a write of EP_CFG_LO with enable 0 reaches every unit that holds ring
+       state of the endpoint (``ep_clear``). pk_ingress drops its chained
+       write pointers, its queued descriptors and the open packet of the
+       endpoint, rx_engine drops the open OUT packet, tx_engine and
+       pk_egress drop their bursts and packets (one already leaving at a
+       port ends whole), ring_ctrl drops updates that land in the cycle of
+       the emptying or the one after, and sched clears the endpoint's
+       reservations
+     - the release 1.2 fault report: stale pointers written back into the
+       emptied ring, packets sent that were complete before the disable,
+       ring counts below 0 and ``pk_in_tready`` held low for good. Bench
+       tests ``clear_stream``, ``clear_receive``, ``clear_drain`` and
+       ``clear_full_ring``
+   * - b36290a, 6c3e36b
+     - each packet and record credit returns to the endpoint that its burst
+       was issued for, and SLOT_STAT of a disabled slot shows the reserved
+       count of the endpoint it names
+     - the same report: a SLOT_CFG write during a burst moved its credits to
+       another endpoint, and SLOT_STAT read 0 while the burst still ran.
+       Bench tests ``slot_credit`` and ``slot_stat``
+   * - beb8423
+     - a transmit burst counts against the engine until its last packet has
+       left the streamer
+     - the same report: five bursts issued while ``lnk_tx_ready`` was low,
+       against one executing and one waiting. Bench test
+       ``transmit_depth``
+   * - faefaf9
+     - an interrupt IN ACK past the packets resent since a retry's rewind
+       rewinds the endpoint to its new oldest held packet
+     - the same report: the endpoint stopped for good. Bench test
+       ``retry_ahead``
+   * - 02ad3d1
+     - a link reset keeps the ITP receiver's toggle and held values; only the
+       core's flush request clears them
+     - the same report: a link reset alone set INTERVAL and ITP_DELTA to 0.
+       Bench test ``itp_link_reset``
+   * - a8f9b20
+     - a framing error takes the endpoint from a DW1 that carries ``eop``,
+       and a one-word packet that cuts an open packet posts its own event
+     - the same report: the wrong endpoint, and one event for two errors.
+       Bench tests ``framing_endpoint`` and ``framing_cut``
 
 Reset distribution after route-screen
 -------------------------------------
