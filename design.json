@@ -91,7 +91,7 @@
       "+test=crc,framing_endpoint,framing_cut +seed=1",
       "+test=retry,nrdy_erdy +seed=1",
       "+test=rings,intervals +seed=1",
-      "+test=stalls,clear_drain +seed=2",
+      "+test=stalls,clear_drain,clear_other_pages +seed=2",
       "+test=regs +seed=1",
       "+test=random,clear_receive,transmit_depth +seed=3",
       "+test=flush_select +seed=1",

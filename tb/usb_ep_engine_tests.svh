@@ -4383,6 +4383,86 @@
     end
   endtask
 
+  // Writes outside EP_CFG whose address bits [7:3] name an endpoint in flight
+  task automatic test_clear_other_pages();
+    logic [11:0] out_addresses[3] = '{REG_IRQ_STATUS, REG_SLOT_CFG + 12'h010, REG_EP_STAT + 12'h010};
+    logic [11:0] in_addresses[3] = '{12'h0A8, REG_RING_PTR + 12'h028, REG_SLOT_STAT + 12'h028};
+    logic [31:0] pointers;
+    longint beats;
+    int delivered;
+    int seen;
+    int waited;
+    setup_device();
+
+    phase("eight DPs to endpoint 2 and its burst to a packer ready in 10% of cycles, 010h, 310h and 210h written with 0");
+    configure_endpoint(2, 0, 256, 0, 512, 0);
+    configure_slot(5, 2, 0, 15, 2);
+    send_itp();
+    packer_stall_percent = 90;
+    beats = packer_out_beats;
+    delivered = packer_out_packets[2];
+    for (int packet = 0; packet < 8; packet++) host_out(2, packet, random_bytes(200 + packet));
+    wait_out_beats(beats + 1);
+    foreach (out_addresses[index]) reg_write(out_addresses[index], 32'h0);
+    wait_link(100);
+    packer_stall_percent = 0;
+    wait_host_idle();
+    wait_drained(6000, "endpoint 2");
+    wait_link(100);
+    reg_read(REG_RING_PTR + 12'd8, pointers);
+    check_count++;
+    if (packer_out_packets[2] - delivered != 8)
+      fail($sformatf("endpoint 2 delivered %0d packets after writes to 010h, 310h and 210h, expected 8",
+                     packer_out_packets[2] - delivered));
+    if (ring_words_held(pointers, 512) != 0)
+      fail($sformatf("RING_PTR[2] reads %08h once every packet has left, expected an empty ring", pointers));
+
+    phase("eight packets of endpoint 21 on lnk_tx ready in 10% of cycles, four more from a slow packer, 0A8h, 2A8h and 3A8h written with 0");
+    configure_endpoint(21, 0, 64, 512, 256, 0);
+    configure_slot(6, 21, 0, 15, 0);
+    for (int packet = 0; packet < 8; packet++) send_packer(21, random_bytes(32));
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    seen = data_packets_seen[21];
+    link_stall_percent = 90;
+    host_ack(21, 0, 8);
+    packer_gap_percent = 80;
+    for (int packet = 0; packet < 4; packet++) send_packer(21, random_bytes(40 + packet));
+    waited = 0;
+    while (data_packets_seen[21] == seen && waited < 4000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    foreach (in_addresses[index]) reg_write(in_addresses[index], 32'h0);
+    waited = 0;
+    while (waited < 400) begin
+      @(posedge clk_link);
+      waited = lnk_tx_valid ? 0 : waited + 1;
+    end
+    link_stall_percent = 0;
+    wait_packer_idle();
+    packer_gap_percent = 0;
+    check_count++;
+    if (data_packets_seen[21] - seen != 8)
+      fail($sformatf("endpoint 21 sent %0d packets for ACK Seq 0 NumP 8 during writes to 0A8h, 2A8h and 3A8h, expected 8",
+                     data_packets_seen[21] - seen));
+
+    // Ask for the packets that came in during the writes
+    wait_core(100);
+    send_itp();
+    host_ack(21, 8, 4);
+    wait_host_idle();
+    wait_drained(3000, "endpoint 21");
+    wait_link(100);
+    reg_read(REG_RING_PTR + 12'd84, pointers);
+    check_count++;
+    if (data_packets_seen[21] - seen != 12)
+      fail($sformatf("endpoint 21 sent %0d packets in all, expected the 12 that the packer gave", data_packets_seen[21] - seen));
+    if (ring_words_held(pointers, 256) != 0)
+      fail($sformatf("RING_PTR[21] reads %08h once every packet has been sent, expected an empty ring", pointers));
+  endtask
+
   // Restart between the tests of one run
   task automatic restart();
     traffic_on = 0;
@@ -4433,8 +4513,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -4626,6 +4706,12 @@
   initial begin
     wait (test_turn == TEST_CLEAR_FULL_RING);
     test_clear_full_ring();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_OTHER_PAGES);
+    test_clear_other_pages();
     tests_finished++;
   end
 
