@@ -4463,6 +4463,68 @@
       fail($sformatf("RING_PTR[21] reads %08h once every packet has been sent, expected an empty ring", pointers));
   endtask
 
+  // Interrupt IN endpoints 17 to 31 reconfigured after two acknowledged packets each. Every IN endpoint keeps
+  // its own sequence state, so all of them take part.
+  task automatic test_slot_sequence();
+    logic [31:0] setting[32];
+    logic [31:0] status;
+    int seen[32];
+    int waited;
+    setup_device();
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      setting[endpoint] = context_word(1, 1, 8, 16 * (endpoint - 17), 16, 0);
+      reg_write(REG_EP_CFG + 12'(8 * endpoint), setting[endpoint]);
+      configure_slot(endpoint - 17, endpoint, 0, 3, 0);
+    end
+
+    phase("endpoints 17 to 31 send packets 0 and 1, which the host acknowledges");
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      for (int packet = 0; packet < 2; packet++) send_packer(endpoint, random_bytes(4 + packet));
+    end
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 0, 2);
+    wait_host_idle();
+    wait_drained(3000, "first two packets of endpoints 17 to 31");
+    for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 2, 0);
+    wait_host_idle();
+    wait_link(100);
+
+    // Reconfigure in the documented order
+    phase("slots 0 to 14 off, nothing reserved, EP_CFG_LO enable 0 and then 1, SLOT_CFG naming each endpoint again");
+    for (int endpoint = 17; endpoint < 32; endpoint++)
+      reg_write(REG_SLOT_CFG + 12'(4 * (endpoint - 17)), slot_word(0, endpoint, 0, 3, 0));
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      waited = 0;
+      do begin
+        reg_read(REG_SLOT_STAT + 12'(4 * (endpoint - 17)), status);
+        waited++;
+      end while (status[9:5] != 0 && waited < 10);
+      check_register(REG_SLOT_STAT + 12'(4 * (endpoint - 17)), status, 32'h0, 32'h0000_03E0);
+    end
+    for (int endpoint = 17; endpoint < 32; endpoint++) reg_write(REG_EP_CFG + 12'(8 * endpoint), 32'h0);
+    for (int endpoint = 17; endpoint < 32; endpoint++) reg_write(REG_EP_CFG + 12'(8 * endpoint), setting[endpoint]);
+    for (int endpoint = 17; endpoint < 32; endpoint++) configure_slot(endpoint - 17, endpoint, 0, 3, 0);
+
+    phase("two new packets each, ACK Seq 0 NumP 2 to every endpoint");
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      seen[endpoint] = data_packets_seen[endpoint];
+      for (int packet = 0; packet < 2; packet++) send_packer(endpoint, random_bytes(6 + packet));
+    end
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 0, 2);
+    wait_host_idle();
+    wait_drained(3000, "packets 0 and 1 after the reconfiguration");
+    check_count++;
+    for (int endpoint = 17; endpoint < 32; endpoint++)
+      if (data_packets_seen[endpoint] - seen[endpoint] != 2)
+        fail($sformatf("endpoint %0d sent %0d data packets for ACK Seq 0 NumP 2 after SLOT_CFG[%0d] named it again, expected Seq 0 and 1",
+                       endpoint, data_packets_seen[endpoint] - seen[endpoint], endpoint - 17));
+  endtask
+
   // Restart between the tests of one run
   task automatic restart();
     traffic_on = 0;
@@ -4513,8 +4575,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -4712,6 +4774,12 @@
   initial begin
     wait (test_turn == TEST_CLEAR_OTHER_PAGES);
     test_clear_other_pages();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_SLOT_SEQUENCE);
+    test_slot_sequence();
     tests_finished++;
   end
 
