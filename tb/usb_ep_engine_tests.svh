@@ -4487,7 +4487,25 @@
     for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 0, 2);
     wait_host_idle();
     wait_drained(3000, "first two packets of endpoints 17 to 31");
-    for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 2, 0);
+
+    // A second burst carries the sequence number that the first one left
+    phase("packet 2 of each endpoint in the next interval, for ACK Seq 2 NumP 1");
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      seen[endpoint] = data_packets_seen[endpoint];
+      send_packer(endpoint, random_bytes(5));
+    end
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 2, 1);
+    wait_host_idle();
+    wait_drained(3000, "packet 2 of endpoints 17 to 31");
+    check_count++;
+    for (int endpoint = 17; endpoint < 32; endpoint++)
+      if (data_packets_seen[endpoint] - seen[endpoint] != 1)
+        fail($sformatf("endpoint %0d sent %0d data packets for ACK Seq 2 NumP 1 after its first burst of two, expected Seq 2",
+                       endpoint, data_packets_seen[endpoint] - seen[endpoint]));
+    for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, 3, 0);
     wait_host_idle();
     wait_link(100);
 
