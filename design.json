@@ -96,7 +96,7 @@
       "+test=random,clear_receive,transmit_depth +seed=3",
       "+test=flush_select +seed=1",
       "+test=reset_once +seed=1",
-      "+test=reset_first_access,slot_credit,slot_stat,slot_sequence +seed=1"
+      "+test=reset_first_access,slot_credit,slot_stat,slot_sequence,request_sequence +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

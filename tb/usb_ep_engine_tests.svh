@@ -4543,6 +4543,35 @@
                        endpoint, data_packets_seen[endpoint] - seen[endpoint], endpoint - 17));
   endtask
 
+  // Isochronous requests set the next sequence number of every IN endpoint
+  task automatic test_request_sequence();
+    int seen[32];
+    setup_device();
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      reg_write(REG_EP_CFG + 12'(8 * endpoint), context_word(1, 0, 8, 16 * (endpoint - 17), 16, 0));
+      configure_slot(endpoint - 17, endpoint, 0, 0, 0);
+    end
+
+    phase("isochronous IN endpoints 17 to 31: ACK Seq 5 NumP 1, then ACK Seq 20 NumP 1 in the next interval");
+    for (int endpoint = 17; endpoint < 32; endpoint++) begin
+      seen[endpoint] = data_packets_seen[endpoint];
+      for (int packet = 0; packet < 2; packet++) send_packer(endpoint, random_bytes(3 + packet));
+    end
+    wait_packer_idle();
+    wait_core(100);
+    for (int round = 0; round < 2; round++) begin
+      send_itp();
+      for (int endpoint = 17; endpoint < 32; endpoint++) host_ack(endpoint, round == 0 ? 5 : 20, 1);
+      wait_host_idle();
+      wait_drained(3000, round == 0 ? "packets for ACK Seq 5" : "packets for ACK Seq 20");
+    end
+    check_count++;
+    for (int endpoint = 17; endpoint < 32; endpoint++)
+      if (data_packets_seen[endpoint] - seen[endpoint] != 2)
+        fail($sformatf("endpoint %0d sent %0d data packets for ACK Seq 5 NumP 1 and ACK Seq 20 NumP 1, expected 2",
+                       endpoint, data_packets_seen[endpoint] - seen[endpoint]));
+  endtask
+
   // Restart between the tests of one run
   task automatic restart();
     traffic_on = 0;
@@ -4593,8 +4622,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -4798,6 +4827,12 @@
   initial begin
     wait (test_turn == TEST_SLOT_SEQUENCE);
     test_slot_sequence();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_REQUEST_SEQUENCE);
+    test_request_sequence();
     tests_finished++;
   end
 
