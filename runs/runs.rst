@@ -560,6 +560,20 @@ instances with taps, without macros.
      - 25,986
      - 105,582
      - spare_trial.rst
+   * - fault-bench
+     -
+     - bench, coverage and mutants on the RTL mends after release 1.2
+       (commit 2484bc3): 18 of 18 bench items, 98.44% of lines and 97.85%
+       of branches, 93.3% and 95% of mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - fault_bench.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
