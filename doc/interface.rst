@@ -812,7 +812,13 @@ descriptors, must end at or below word 4,096 (base plus size), and must not
 overlap the ring of another enabled endpoint. A write of EP_CFG_LO with enable
 0 empties the ring and discards the endpoint's packets, including the
 unacknowledged packets of an interrupt IN endpoint, whose records become free.
-A write of EP_CFG_LO with enable 1 keeps the ring's pointers.
+It also discards a packet of the endpoint that is in progress at the write.
+One arriving at ``pk_in`` gets EV_DROPPED with reason 2. A good packet
+arriving at ``lnk_rx`` is not kept and posts no event, and one waiting to
+leave is dropped without an event. A packet whose words have started to go
+out at ``lnk_tx``, or into the output buffer towards ``pk_out``, ends whole
+without an event and leaves nothing in the emptied ring. A write of EP_CFG_LO with enable 1 keeps
+the ring's pointers.
 
 .. list-table:: Protocol state (EP_STAT)
    :header-rows: 1
