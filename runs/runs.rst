@@ -574,6 +574,21 @@ instances with taps, without macros.
      -
      -
      - fault_bench.rst
+   * - mend-1
+     - 86,492
+     - the RTL mends after release 1.2 (faefaf9, then 2484bc3 with the same
+       RTL and flow) from an empty build: detailed routing, then the ECO
+       func stage stopped by its guide check (one pin of a changed net
+       without a guide)
+     - +15.5 (detailed route, extracted)
+     - met
+     - 0
+     - +3.6 (detailed route, extracted); +8.2 (global route, FF)
+     - 0
+     - 27 after passes 0 to 16 of detailed routing, in one cluster
+     - 26,302 (global route)
+     - 106,693 (global route)
+     - mend_1.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

@@ -24,7 +24,9 @@ M2 blue, M3 green and M4 orange wires, M5 to M7 pale, macros grey), drawn by
 | 1.1 | 36c6f5b | closure-7 (runs/closure_7.rst) | SIGNOFF PASS in func, shift and capture; the release bars passed |
 | 1.0 | 1bef2dd | release-1.0 (runs/release_1_0.rst) | not signed off: SIGNOFF FAIL, with routing (26 violations), LVS (4 shorts), slew (219 pins at SS) and hold (-6.0 ps at FF) open |
 
-Release 1.2 is the signed-off build, and the hand-off. It adds spare cells
+Release 1.2 is the signed-off build, and the hand-off. Main has moved on
+since: it holds the RTL mends that follow release 1.2, which are not yet
+signed off as a layout (see Status). It adds spare cells
 to the base layers of release 1.1 so that a late fix can be made in metal
 only (doc/plan.rst, section Spare cells; the list is the view
 `usb_ep_engine_spare_cells.txt`). Run release-1.2 built commit 375a0c0 with
@@ -65,8 +67,31 @@ and capture at SS, TT and FF, and its figures stand for the design as handed
 off. To rebuild release 1.1, the base without spares, check out commit
 36c6f5b.
 
+Main's RTL is release 1.2's with the mends listed in
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst): an EP_CFG_LO write with enable 0
+now reaches every unit that holds the endpoint's ring, each packet credit
+returns to the endpoint that its burst was issued for, SLOT_STAT of a
+disabled slot shows its endpoint's reserved packets, the transmit engine
+holds at most one executing and one waiting burst, an interrupt IN ACK past
+a retry's resent packets keeps the endpoint sending, a link reset keeps the
+ITP receiver's toggle, and framing errors post one event for each packet
+with its own endpoint. Run fault-bench (runs/fault_bench.rst) passed the
+bench with a test for each fault, the coverage and mutant checks, the ITP
+latency check and the four-state reset simulation of the synthesized
+netlist. Run mend-1 (runs/mend_1.rst) laid the mended RTL out from an empty
+build. It placed, built the trees and routed globally with no overflow and
+with timing met, and detailed routing left setup +15.5 ps and hold +3.6 ps
+on the extracted wires, but it ended with 27 violations in one dense cluster
+of ring control's ring selects, and the ECO stage's guide check stopped the
+run on one pin that its incremental global route left without a guide. The
+mended RTL therefore has no signed-off layout yet, and the table above is
+release 1.2's.
+
 What stays open or unchecked:
 
+- The RTL mends after release 1.2 are not laid out to sign-off: run mend-1
+  stopped at the ECO stage (runs/mend_1.rst), so neither func, shift and
+  capture sign-off nor the project's own layout checks have run on them.
 - No spare has been used yet. The rule for an ECO flop's clock, reset and
   chain link (doc/plan.rst, section Spare cells; design review row T3) is
   checked only when an ECO uses a spare flop.
@@ -140,9 +165,11 @@ Changes after the freeze, each with its reason, are listed in
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst): commit 7a9115b (`pk_out_tlast`
 loaded only with a word, from the four-state reset simulation), commit
 5856713 (the reset copies in every unit, the ports and FIFOs acting on a
-reset at once, from route-screen's slack report), and commit dffd17f (TPs
+reset at once, from route-screen's slack report), commit dffd17f (TPs
 and ERDYs held until taken at `lnk_tx` and sent again after a TX FIFO flush,
-from `test=flush_select`).
+from `test=flush_select`), and the mends after release 1.2 (commits 6188eae
+to faefaf9, from the fault report against release 1.2, each with its bench
+test).
 
 The outline is frozen at the figures that the 56% starting utilization gave
 at the freeze: core 216.70 x 144.45 um, die 218.86 x 146.61 um, 32,087 um2
