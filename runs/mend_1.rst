@@ -83,8 +83,17 @@ same miss. The net joins bank 13's ``rd_out[48]`` on the macro's west edge
 at x = 182.8 um to two AO22 read selects at (176.3, 113.4) and (175.7,
 114.2) um. Its guides run on M1 to M4 in the gcell row from y = 114.0 um and
 cover the second select, but no guide reaches the first, whose cell lies
-wholly below y = 114.0 um. The router left that pin out of the net's route,
-and the ECO route would have left it open. The check did what it is for.
+wholly below y = 114.0 um. That select is the one cell on the net that the
+stage changed: the slew repair upsized it from AO22x1 to AO22x2, and the
+legalization moved it from (176.2, 113.9) um one row down to (176.3, 113.4)
+um. The guides follow its old row. The ECO route would have left the pin
+open, so the check did what it is for.
+
+A trial of a fix on the same copy, which connected the pin again inside a
+second incremental session to make the router take the net up again, gave
+the same guides and the same miss, and is not in the flow. The next fix to
+try is in the legalization: keep a resized cell in its row, or route its
+nets again from its new site after the session.
 
 What this run settles and leaves open:
 
@@ -97,7 +106,7 @@ What this run settles and leaves open:
   cluster), where release 1.2 did. The cluster of ring control's ring
   selects and the bank array's wire buffers near (45.5, 87.0) um needs
   more room at placement.
-- The ECO stage's incremental global route must give every pin of a
-  changed net a guide under congestion. Neither of these two fixes has
-  been tried.
+- The ECO stage must guide the nets of a cell that its repair resizes and
+  its legalization moves from the cell's new site. Neither this nor the
+  placement fix has been run in the flow.
 - The release 1.2 figures in the README stand for release 1.2's RTL only.
