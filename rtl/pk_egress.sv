@@ -24,6 +24,14 @@ module pk_egress (
   output logic [4:0]  eg_pkt_slot,
   output logic [12:0] eg_pkt_next,
 
+  // the packet whose payload is landing, which reads its ring words up to its end
+  output logic        eg_open,
+  output logic [4:0]  eg_open_ep,
+  output logic [12:0] eg_open_ptr,
+  output logic [7:0]  eg_open_left,
+  output logic [11:0] eg_open_last,
+  output logic        eg_end,
+
   output logic        egb_req,
   output logic [11:0] egb_addr,
   output logic [7:0]  egb_tag,
@@ -128,9 +136,11 @@ module pk_egress (
     lookup_last <= 12'(egr_size - 13'd1);
   end
 
-  // A packet done in this or the last two cycles is not yet in the lookup: ring_ctrl registers
-  // the completion, then moves the pointer, and the lookup register follows a cycle later.
+  // A packet ended in this or the last two cycles is not yet in the lookup: ring_ctrl registers
+  // the completion, or the release of a packet cancelled by a clear, then moves the pointer, and
+  // the lookup register follows a cycle later.
   logic       packet_done;
+  logic       packet_ended;
   logic       done_last;
   logic [4:0] done_last_ep;
   logic       done_older;
@@ -144,14 +154,14 @@ module pk_egress (
       done_older <= 1'b0;
       done_older_ep <= '0;
     end else begin
-      done_last <= packet_done;
+      done_last <= packet_ended;
       done_last_ep <= eg_pkt_ep;
       done_older <= done_last;
       done_older_ep <= done_last_ep;
     end
   end
 
-  assign lookup_stale = (packet_done && eg_pkt_ep == egr_ep)
+  assign lookup_stale = (packet_ended && eg_pkt_ep == egr_ep)
                       || (done_last && done_last_ep == egr_ep)
                       || (done_older && done_older_ep == egr_ep);
 
@@ -224,8 +234,13 @@ module pk_egress (
   assign clear_issue = clear_active && issue_active && issue_ep == clear_ep;
   assign clear_interp = clear_active && interp_active && interp_ep == clear_ep;
 
+  // A packet cancelled by a clear still reads the words before the release pointer, so the
+  // endpoint's next burst waits for its end.
+  logic cancel_landing;
+
+  assign cancel_landing = interp_active && interp_cancel && interp_ep == egr_ep;
   assign use_local = interp_active && !interp_cancel && interp_ep == egr_ep;
-  assign start_ok = use_local ? end_exact : (lookup_ep == egr_ep && !lookup_stale);
+  assign start_ok = use_local ? end_exact : (lookup_ep == egr_ep && !lookup_stale && !cancel_landing);
   assign start = wait_valid && !issue_active && start_ok;
   assign start_ptr = use_local ? issue_ptr : lookup_ptr;
   assign start_base = use_local ? issue_base : lookup_base;
@@ -355,8 +370,10 @@ module pk_egress (
       interp_payload <= 1'b0;
       interp_cancel <= 1'b0;
       packet_done <= 1'b0;
+      packet_ended <= 1'b0;
     end else begin
       packet_done <= packet_end && !interp_cancel && !clear_interp;
+      packet_ended <= packet_end;
       if (interp_load) begin
         interp_active <= 1'b1;
         interp_payload <= 1'b0;
@@ -405,6 +422,13 @@ module pk_egress (
       eg_pkt_next <= ring_next(interp_ptr, interp_last);
     end
   end
+
+  assign eg_open = interp_active && interp_payload;
+  assign eg_open_ep = interp_ep;
+  assign eg_open_ptr = interp_ptr;
+  assign eg_open_left = words_left;
+  assign eg_open_last = interp_last;
+  assign eg_end = packet_ended;
 
   // landing FIFO
   logic [63:0] fifo_data [DEPTH];

@@ -39,6 +39,11 @@ module ring_ctrl
   input  logic [4:0]             tx_pkt_slot,
   input  logic [12:0]            tx_pkt_next,
   input  logic                   tx_pkt_release,
+  input  logic                   tx_open,
+  input  logic [EP_W-1:0]        tx_open_ep,
+  input  logic [12:0]            tx_open_ptr,
+  input  logic [12:0]            tx_open_next,
+  input  logic                   tx_end,
 
   // pk_egress
   input  logic [EP_W-1:0]        egr_ep,
@@ -49,6 +54,12 @@ module ring_ctrl
   input  logic [EP_W-1:0]        eg_pkt_ep,
   input  logic [4:0]             eg_pkt_slot,
   input  logic [12:0]            eg_pkt_next,
+  input  logic                   eg_open,
+  input  logic [EP_W-1:0]        eg_open_ep,
+  input  logic [12:0]            eg_open_ptr,
+  input  logic [7:0]             eg_open_left,
+  input  logic [11:0]            eg_open_last,
+  input  logic                   eg_end,
 
   // retry_queue
   input  logic                   rq_release,
@@ -117,7 +128,9 @@ module ring_ctrl
   logic [12:0]      rx_ptr_q;
   logic [12:0]      tx_next_q;
   logic             tx_release_q;
+  logic             tx_held_q;
   logic [12:0]      eg_next_q;
+  logic             eg_held_q;
   logic [12:0]      release_ptr_q;
   logic [12:0]      rewind_ptr_q;
   logic [4:0]       rewind_count_q;
@@ -133,6 +146,101 @@ module ring_ctrl
 
   assign emptying = cfg_hit_q & {ENDPOINTS{!cfg_data_q[CTX_ENABLE]}};
 
+  logic [ENDPOINTS-1:0][7:0] base_q;
+  logic [ENDPOINTS-1:0][8:0] size_q;
+
+  // Packets that end whole across an emptying
+  // The streamer and the egress go on reading a packet of the endpoint that they have started,
+  // so the emptying keeps that packet's words out of the free space: the release pointer stays at
+  // its first unread word and the write pointer moves to its end. The packet's end then releases
+  // its words without counting a completion. The reader's state is registered here first, so the
+  // emptying sees it as it was in the cycle of the write.
+  logic            tx_open_q;
+  logic [EP_W-1:0] tx_open_ep_q;
+  logic [12:0]     tx_open_ptr_q;
+  logic [12:0]     tx_open_next_q;
+  logic            eg_open_q;
+  logic [EP_W-1:0] eg_open_ep_q;
+  logic [12:0]     eg_open_ptr_q;
+  logic [12:0]     eg_open_end_q;
+  logic [12:0]     eg_open_sum;
+
+  assign eg_open_sum = {1'b0, eg_open_ptr[11:0]} + {5'b0, eg_open_left};
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      tx_open_q <= 1'b0;
+      eg_open_q <= 1'b0;
+    end else begin
+      tx_open_q <= tx_open;
+      eg_open_q <= eg_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tx_open_ep_q   <= tx_open_ep;
+    tx_open_ptr_q  <= tx_open_ptr;
+    tx_open_next_q <= tx_open_next;
+    eg_open_ep_q   <= eg_open_ep;
+    eg_open_ptr_q  <= eg_open_ptr;
+    // wrap the end of the landing packet at the ring's end
+    if (eg_open_sum > {1'b0, eg_open_last}) begin
+      eg_open_end_q <= {~eg_open_ptr[12], 12'(eg_open_sum - {1'b0, eg_open_last} - 13'd1)};
+    end else begin
+      eg_open_end_q <= {eg_open_ptr[12], eg_open_sum[11:0]};
+    end
+  end
+
+  // The write may also move or resize the ring, and then the old pointers mean nothing in it.
+  logic [ENDPOINTS-1:0] same_ring;
+  logic [ENDPOINTS-1:0] tx_holds;
+  logic [ENDPOINTS-1:0] eg_holds;
+
+  for (genvar e = 0; e < ENDPOINTS; e++) begin : g_holds
+    assign same_ring[e] = base_q[e] == cfg_data_q[CTX_BASE_LSB +: 8] && size_q[e] == {1'b0, cfg_data_q[CTX_SIZE_LSB +: 8]} + 9'd1;
+    if (e >= RINGS) begin : g_in
+      assign tx_holds[e] = emptying[e] & same_ring[e] & tx_open_q & (tx_open_ep_q == e) & !tx_end;
+      assign eg_holds[e] = 1'b0;
+    end else begin : g_out
+      assign tx_holds[e] = 1'b0;
+      assign eg_holds[e] = emptying[e] & same_ring[e] & eg_open_q & (eg_open_ep_q == e) & !eg_end;
+    end
+  end
+
+  // one held packet at a time on each side, released at the next packet end
+  logic             tx_hold_q;
+  logic [RINGS-1:0] tx_hold_ring_q;
+  logic [12:0]      tx_hold_next_q;
+  logic             eg_hold_q;
+  logic [RINGS-1:0] eg_hold_ring_q;
+  logic [12:0]      eg_hold_next_q;
+  logic             tx_hold_release;
+  logic             eg_hold_release;
+
+  assign tx_hold_release = tx_hold_q & tx_end;
+  assign eg_hold_release = eg_hold_q & eg_end;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      tx_hold_q <= 1'b0;
+      eg_hold_q <= 1'b0;
+    end else begin
+      tx_hold_q <= |tx_holds | (tx_hold_q & !tx_end);
+      eg_hold_q <= |eg_holds | (eg_hold_q & !eg_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|tx_holds) begin
+      tx_hold_ring_q <= tx_holds[ENDPOINTS-1:RINGS];
+      tx_hold_next_q <= tx_open_next_q;
+    end
+    if (|eg_holds) begin
+      eg_hold_ring_q <= eg_holds[RINGS-1:0];
+      eg_hold_next_q <= eg_open_end_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
       ing_hit_q     <= '0;
@@ -146,8 +254,10 @@ module ring_ctrl
       for (int i = 0; i < RINGS; i++) begin
         ing_hit_q[i]     <= ing_commit & ing_commit_ep[EP_DIR_BIT] & (ing_commit_ep[3:0] == i) & !emptying[RINGS+i];
         rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & rxr_select[i] & !emptying[i];
-        tx_hit_q[i]      <= tx_pkt_done & tx_pkt_ep[EP_DIR_BIT] & (tx_pkt_ep[3:0] == i) & !emptying[RINGS+i];
-        eg_hit_q[i]      <= eg_pkt_done & !eg_pkt_ep[EP_DIR_BIT] & (eg_pkt_ep[3:0] == i) & !emptying[i];
+        tx_hit_q[i]      <= ((tx_pkt_done & tx_pkt_ep[EP_DIR_BIT] & (tx_pkt_ep[3:0] == i)) | (tx_hold_release & tx_hold_ring_q[i]))
+                            & !emptying[RINGS+i];
+        eg_hit_q[i]      <= ((eg_pkt_done & !eg_pkt_ep[EP_DIR_BIT] & (eg_pkt_ep[3:0] == i)) | (eg_hold_release & eg_hold_ring_q[i]))
+                            & !emptying[i];
         release_hit_q[i] <= rq_release & rq_release_ep[EP_DIR_BIT] & (rq_release_ep[3:0] == i) & !emptying[RINGS+i];
         rewind_hit_q[i]  <= rq_rewind & rq_rewind_ep[EP_DIR_BIT] & (rq_rewind_ep[3:0] == i) & !emptying[RINGS+i];
       end
@@ -160,9 +270,11 @@ module ring_ctrl
   always_ff @(posedge clk) begin
     ing_ptr_q      <= ing_commit_ptr;
     rx_ptr_q       <= rx_commit_ptr;
-    tx_next_q      <= tx_pkt_next;
-    tx_release_q   <= tx_pkt_release;
-    eg_next_q      <= eg_pkt_next;
+    tx_next_q      <= tx_hold_release ? tx_hold_next_q : tx_pkt_next;
+    tx_release_q   <= tx_hold_release | tx_pkt_release;
+    tx_held_q      <= tx_hold_release;
+    eg_next_q      <= eg_hold_release ? eg_hold_next_q : eg_pkt_next;
+    eg_held_q      <= eg_hold_release;
     release_ptr_q  <= rq_release_ptr;
     rewind_ptr_q   <= rq_rewind_ptr;
     rewind_count_q <= rq_rewind_count;
@@ -200,8 +312,6 @@ module ring_ctrl
   logic [ENDPOINTS-1:0][12:0] rel_q;
   logic [RINGS-1:0][12:0]     rd_in_q;
   logic [ENDPOINTS-1:0][12:0] count_q;
-  logic [ENDPOINTS-1:0][7:0]  base_q;
-  logic [ENDPOINTS-1:0][8:0]  size_q;
   logic [RINGS-1:0][LEN_W-1:0] maxp_q;
   logic [RINGS-1:0][7:0]      need_q;
   logic [ENDPOINTS-1:0]       enable_q;
@@ -230,7 +340,7 @@ module ring_ctrl
   logic [12:0] rewind_count_sum;
 
   assign rewind_commit    = |(rewind_hit_q & ing_hit_q);
-  assign rewind_done      = |(rewind_hit_q & tx_hit_q);
+  assign rewind_done      = |(rewind_hit_q & tx_hit_q) & !tx_held_q;
   assign rewind_count_sum = pick(count_q[ENDPOINTS-1:RINGS], rewind_hit_q) + {{8{rewind_count_q[4]}}, rewind_count_q}
                           + {12'b0, rewind_commit} - {12'b0, rewind_done};
 
@@ -320,8 +430,8 @@ module ring_ctrl
     room_size_q[ROOM_DONE] <= done_size;
     room_need_q[ROOM_DONE] <= done_need;
 
-    room_wr_q[ROOM_CFG]   <= cfg_clear ? '0 : (cfg_and_commit ? rx_ptr_q : cfg_wr);
-    room_rel_q[ROOM_CFG]  <= cfg_clear ? '0 : (cfg_and_done ? eg_next_q : cfg_rel);
+    room_wr_q[ROOM_CFG]   <= cfg_clear ? (|eg_holds ? eg_open_end_q : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
+    room_rel_q[ROOM_CFG]  <= cfg_clear ? (|eg_holds ? eg_open_ptr_q : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
     room_size_q[ROOM_CFG] <= cfg_size;
     room_need_q[ROOM_CFG] <= cfg_need_words;
   end
@@ -352,6 +462,10 @@ module ring_ctrl
     logic        commit;
     logic [12:0] commit_ptr;
     logic        done;
+    logic        counted;
+    logic        holds;
+    logic [12:0] hold_start;
+    logic [12:0] hold_next;
     logic [12:0] done_next;
     logic        release_done;
     logic        release_retry;
@@ -365,6 +479,10 @@ module ring_ctrl
       assign commit        = ing_hit_q[RING];
       assign commit_ptr    = ing_ptr_q;
       assign done          = tx_hit_q[RING];
+      assign counted       = tx_hit_q[RING] & !tx_held_q;
+      assign holds         = ring_rst_n & tx_holds[e];
+      assign hold_start    = tx_open_ptr_q;
+      assign hold_next     = tx_open_next_q;
       assign done_next     = tx_next_q;
       assign release_done  = tx_hit_q[RING] & tx_release_q;
       assign release_retry = release_hit_q[RING];
@@ -375,6 +493,10 @@ module ring_ctrl
       assign commit        = rx_hit_q[RING];
       assign commit_ptr    = rx_ptr_q;
       assign done          = eg_hit_q[RING];
+      assign counted       = eg_hit_q[RING] & !eg_held_q;
+      assign holds         = ring_rst_n & eg_holds[e];
+      assign hold_start    = eg_open_ptr_q;
+      assign hold_next     = eg_open_end_q;
       assign done_next     = eg_next_q;
       assign release_done  = eg_hit_q[RING];
       assign release_retry = 1'b0;
@@ -383,20 +505,22 @@ module ring_ctrl
       assign down_count    = out_down_count;
     end
 
-    // reset and a context write with enable 0 empty the ring
+    // reset and a context write with enable 0 empty the ring, except for a packet that ends whole
     assign zero = !ring_rst_n | emptying[e];
 
     // write pointer
     always_ff @(posedge clk) begin
       if (zero) begin
-        wr_zero_q[e] <= 1'b1;
+        wr_zero_q[e] <= !ring_rst_n | !holds;
       end else if (commit) begin
         wr_zero_q[e] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (commit) begin
+      if (holds) begin
+        wr_q[e] <= hold_next;
+      end else if (commit) begin
         wr_q[e] <= commit_ptr;
       end
     end
@@ -411,7 +535,8 @@ module ring_ctrl
     assign rel_hold  = !zero & !release_retry & !release_done;
 
     always_ff @(posedge clk) begin
-      rel_q[e] <= ({13{rel_retry}} & release_ptr_q) | ({13{rel_done}} & done_next) | ({13{rel_hold}} & rel_q[e]);
+      rel_q[e] <= ({13{rel_retry}} & release_ptr_q) | ({13{rel_done}} & done_next) | ({13{rel_hold}} & rel_q[e])
+                | ({13{holds}} & hold_start);
     end
 
     // a rewind is later than any packet completion of the same cycle
@@ -425,7 +550,8 @@ module ring_ctrl
       assign rd_hold   = !zero & !rewind & !done;
 
       always_ff @(posedge clk) begin
-        rd_in_q[RING] <= ({13{rd_rewind}} & rewind_ptr_q) | ({13{rd_done}} & tx_next_q) | ({13{rd_hold}} & rd_in_q[RING]);
+        rd_in_q[RING] <= ({13{rd_rewind}} & rewind_ptr_q) | ({13{rd_done}} & tx_next_q) | ({13{rd_hold}} & rd_in_q[RING])
+                       | ({13{holds}} & hold_next);
       end
     end
 
@@ -436,9 +562,9 @@ module ring_ctrl
     logic count_hold;
 
     assign count_rewind = !zero & rewind;
-    assign count_up     = !zero & !rewind & commit & !done;
-    assign count_down   = !zero & !rewind & done & !commit;
-    assign count_hold   = !zero & !rewind & (commit == done);
+    assign count_up     = !zero & !rewind & commit & !counted;
+    assign count_down   = !zero & !rewind & counted & !commit;
+    assign count_hold   = !zero & !rewind & (commit == counted);
 
     always_ff @(posedge clk) begin
       count_q[e] <= ({13{count_rewind}} & rewind_count_sum) | ({13{count_up}} & up_count)
@@ -497,7 +623,7 @@ module ring_ctrl
 
     always_ff @(posedge clk) begin
       if (ring_rst_n) begin
-        assert (!(done && !commit && !rewind && count_q[e] == '0));
+        assert (!(counted && !commit && !rewind && count_q[e] == '0));
         assert (!(release_done && release_retry));
       end
     end
@@ -624,6 +750,8 @@ module ring_ctrl
   always_ff @(posedge clk) begin
     if (unit_rst_n) begin
       assert (!(rx_commit && rxr_select != 16'd1 << rx_commit_ep[3:0]));
+      assert (!(tx_pkt_done && tx_hold_release));
+      assert (!(eg_pkt_done && eg_hold_release));
     end
   end
 

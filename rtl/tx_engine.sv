@@ -30,6 +30,13 @@ module tx_engine (
   output logic [12:0]  tx_pkt_next,
   output logic         tx_pkt_release,
 
+  // the data packet in the streamer, which reads its ring words up to its end
+  output logic         tx_open,
+  output logic [4:0]   tx_open_ep,
+  output logic [12:0]  tx_open_ptr,
+  output logic [12:0]  tx_open_next,
+  output logic         tx_end,
+
   output logic         txb_req,
   output logic [11:0]  txb_addr,
   output logic [7:0]   txb_tag,
@@ -315,6 +322,7 @@ module tx_engine (
   logic [1:0]  stream_state_q;
   logic [1:0]  header_index_q;
   logic        stream_busy_q;
+  logic        packet_ended_q;
   logic        stream_data_q;
   logic        stream_zlp_q;
   logic        stream_end_q;
@@ -1393,6 +1401,21 @@ module tx_engine (
       end
     end
   end
+
+  // Note the end of every data packet, sent or cancelled
+  always_ff @(posedge clk) begin
+    if (!stream_rst_n) begin
+      packet_ended_q <= 1'b0;
+    end else begin
+      packet_ended_q <= packet_end && !stream_zlp_q;
+    end
+  end
+
+  assign tx_open = stream_busy_q && !stream_zlp_q;
+  assign tx_open_ep = stream_ep_q;
+  assign tx_open_ptr = stream_ptr_q;
+  assign tx_open_next = stream_next_q;
+  assign tx_end = packet_ended_q;
 
   // Drop a completion already registered when the clear of its endpoint arrives
   assign clear_done = ep_clear && done_ep_q == ep_clear_ep;

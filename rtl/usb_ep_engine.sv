@@ -189,6 +189,11 @@ module usb_ep_engine
   logic [4:0]  tx_pkt_slot;
   logic [12:0] tx_pkt_next;
   logic        tx_pkt_release;
+  logic        tx_open;
+  logic [4:0]  tx_open_ep;
+  logic [12:0] tx_open_ptr;
+  logic [12:0] tx_open_next;
+  logic        tx_end;
 
   // egress ring lookups
   logic [4:0]  egr_ep;
@@ -199,6 +204,12 @@ module usb_ep_engine
   logic [4:0]  eg_pkt_ep;
   logic [4:0]  eg_pkt_slot;
   logic [12:0] eg_pkt_next;
+  logic        eg_open;
+  logic [4:0]  eg_open_ep;
+  logic [12:0] eg_open_ptr;
+  logic [7:0]  eg_open_left;
+  logic [11:0] eg_open_last;
+  logic        eg_end;
 
   // retry queue to ring control and scheduler
   logic        rq_release;
@@ -492,6 +503,11 @@ module usb_ep_engine
     .tx_pkt_slot,
     .tx_pkt_next,
     .tx_pkt_release,
+    .tx_open,
+    .tx_open_ep,
+    .tx_open_ptr,
+    .tx_open_next,
+    .tx_end,
     .egr_ep,
     .egr_rd_ptr,
     .egr_base,
@@ -500,6 +516,12 @@ module usb_ep_engine
     .eg_pkt_ep,
     .eg_pkt_slot,
     .eg_pkt_next,
+    .eg_open,
+    .eg_open_ep,
+    .eg_open_ptr,
+    .eg_open_left,
+    .eg_open_last,
+    .eg_end,
     .rq_release,
     .rq_release_ep,
     .rq_release_ptr,
@@ -582,6 +604,11 @@ module usb_ep_engine
     .tx_pkt_slot,
     .tx_pkt_next,
     .tx_pkt_release,
+    .tx_open,
+    .tx_open_ep,
+    .tx_open_ptr,
+    .tx_open_next,
+    .tx_end,
     .txb_req,
     .txb_addr,
     .txb_tag,
@@ -765,6 +792,12 @@ module usb_ep_engine
     .eg_pkt_ep,
     .eg_pkt_slot,
     .eg_pkt_next,
+    .eg_open,
+    .eg_open_ep,
+    .eg_open_ptr,
+    .eg_open_left,
+    .eg_open_last,
+    .eg_end,
     .egb_req,
     .egb_addr,
     .egb_tag,
