@@ -7,14 +7,14 @@ if {![grt::have_routes]} {
 }
 
 log_step "detailed routing"
-# Bounded at sixteen passes. Route-82k left 318 violations after thirteen
-# passes in 2 hours 52 minutes, its late passes taking 9 to 18 minutes on
-# about one thread. Release-1.0 was still falling at its twelfth and last pass
-# (201, 163, 62, 42, 26 violations in passes 8 to 12), so four more passes
-# are allowed; the router stops early at 0. A run that has not converged keeps
-# its violations, which sign-off's drc then lists.
+# Bounded at 24 passes; the router stops early at 0. Route-82k left 318
+# violations after thirteen passes, its late passes taking 9 to 18 minutes on
+# about one thread. Mend-1 was still falling at its last pass, pass 16
+# (81, 71, 71, 31, 28, 27 in passes 11 to 16, one cluster), its last passes
+# taking 1 to 7 minutes, so eight more passes cost at most about an hour. A run
+# that has not converged keeps its violations, which sign-off's drc lists.
 set_routing_layers -signal M2-M7 -clock $clock_layers
 detailed_route -output_drc $build/reports/13_route_drc.rpt \
-  -droute_end_iter 16 -drc_report_iter_step 4 -verbose 1
+  -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1
 
 save_stage 13_detail_route

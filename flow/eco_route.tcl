@@ -43,14 +43,15 @@ if {$eco_route_mode eq "all"} {
 }
 set_routing_layers -signal M2-M7 -clock $clock_layers
 set drc_report $build/reports/17_eco_route_drc.rpt
-# Bounded at sixteen passes, as detailed routing is. At twelve, closure-4's
-# ECO route ended at 21 violations (43, 21, 21 in its last reports), where
-# its detailed route of the same block had gone on from 21 to 0.
+# Bounded at 24 passes, as detailed routing is. At twelve, closure-4's ECO
+# route ended at 21 violations (43, 21, 21 in its last reports), where its
+# detailed route of the same block had gone on from 21 to 0, and at sixteen
+# mend-2's ended at 8.
 # A routed block's ECO route can stop with a pin that has no access point on
 # a net that the ECO did not touch. That net's wires are taken off too and
 # the route runs again, three times at most.
 set attempt 1
-while {[catch {detailed_route -output_drc $drc_report -droute_end_iter 16 -drc_report_iter_step 4 -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $drc_report -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1} message]} {
   set nets {}
   foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
     set iterm [$block findITerm $token]
