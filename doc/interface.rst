@@ -497,10 +497,11 @@ Protocol
 Isochronous IN
    The host's ACK TP with D=1 is a request for NumP packets from Sequence
    Number. It replaces any earlier request of the endpoint: the next packet of
-   a burst issued after it carries the request's Sequence Number, and bursts
-   already issued (at most the executing and the waiting one) keep their
-   numbers. The engine sends up to NumP data packets in this service interval,
-   in bursts of at most MaxBurst+1 packets and at most Mult+1 bursts. A
+   a burst issued after it carries the request's Sequence Number, and packets
+   of bursts already issued keep their numbers: those in the transmit FIFO,
+   the executing burst and the waiting one. The engine sends up to NumP data
+   packets in this service interval, in bursts of at most MaxBurst+1 packets
+   and at most Mult+1 bursts. A
    packet's ring space is released once its last word is in the transmit FIFO:
    there is no handshake, no record and no retry. The last packet that the
    endpoint sends in a service interval carries the last-packet flag (EOB/LPF).
@@ -815,10 +816,16 @@ unacknowledged packets of an interrupt IN endpoint, whose records become free.
 It also discards a packet of the endpoint that is in progress at the write.
 One arriving at ``pk_in`` gets EV_DROPPED with reason 2. A good packet
 arriving at ``lnk_rx`` is not kept and posts no event, and one waiting to
-leave is dropped without an event. A packet whose words have started to go
-out at ``lnk_tx``, or into the output buffer towards ``pk_out``, ends whole
-without an event and leaves nothing in the emptied ring. A write of EP_CFG_LO with enable 1 keeps
-the ring's pointers.
+leave is dropped without an event. A packet whose words have started into the
+transmit FIFO towards ``lnk_tx``, or into the output buffer towards
+``pk_out``, ends whole without an event. The emptied ring keeps the words of
+a packet that the transmit side or the egress is still reading out of its
+free space until their last read. RING_PTR shows them between the release
+and the write pointer, packets written after the next enable follow them,
+and the packet's end leaves the ring empty. A write with enable 0 that also
+changes the ring's base or size sets both pointers to the ring's start, so
+the new ring must not overlap the words of such a packet. A write of
+EP_CFG_LO with enable 1 keeps the ring's pointers.
 
 .. list-table:: Protocol state (EP_STAT)
    :header-rows: 1
@@ -1062,10 +1069,12 @@ Where requests meet
      - outcome
    * - register write to EP_CFG, and the engines on that endpoint
      - Packets that start after ``cfg_ack`` use the new value. A packet in
-       progress at the write may use either. The packer ingress decides
-       enable and maximum packet size at a packet's first beat, and the
-       receive side at the header's second word. Change the ring or the type
-       of an enabled endpoint and the result is undefined: disable it first.
+       progress at the write may use either, except that one in progress at
+       a write with enable 0 is discarded (see Static context). The packer
+       ingress decides enable and maximum packet size at a packet's first
+       beat, and the receive side at the header's second word. Change the
+       ring or the type of an enabled endpoint and the result is undefined:
+       disable it first.
    * - register write to CTRL, and packets
      - Packets that start after ``cfg_ack`` use the new address. One in
        progress, or waiting in either two-clock FIFO, may use either.
