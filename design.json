@@ -91,9 +91,9 @@
       "+test=crc,framing_endpoint,framing_cut +seed=1",
       "+test=retry,nrdy_erdy +seed=1",
       "+test=rings,intervals +seed=1",
-      "+test=stalls,clear_drain,clear_other_pages +seed=2",
+      "+test=stalls,clear_drain,clear_other_pages,clear_transmit_whole +seed=2",
       "+test=regs +seed=1",
-      "+test=random,clear_receive,transmit_depth +seed=3",
+      "+test=random,clear_receive,transmit_depth,clear_egress_whole +seed=3",
       "+test=flush_select +seed=1",
       "+test=reset_once +seed=1",
       "+test=reset_first_access,slot_credit,slot_stat,slot_sequence,request_sequence +seed=1"

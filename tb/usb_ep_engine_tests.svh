@@ -4463,6 +4463,186 @@
       fail($sformatf("RING_PTR[21] reads %08h once every packet has been sent, expected an empty ring", pointers));
   endtask
 
+  // Where a payload parts from the packet that it should carry
+  function automatic string payload_mix(byte_queue_t seen, byte_queue_t expected, byte_queue_t later);
+    int first;
+    bit later_rest;
+    first = -1;
+    foreach (seen[index]) if (first < 0 && (index >= expected.size() || seen[index] != expected[index])) first = index;
+    if (first < 0) return $sformatf("%0d bytes, the first %0d of P0", seen.size(), seen.size());
+    later_rest = 1;
+    for (int index = first; index < seen.size(); index++)
+      if (index >= later.size() || seen[index] != later[index]) later_rest = 0;
+    if (first == 0) return $sformatf("%0d bytes that differ from P0 at byte 0%s", seen.size(), later_rest ? " and are P1's" : "");
+    return $sformatf("%0d bytes, P0's up to byte %0d and %s from byte %0d", seen.size(), first - 1,
+                     later_rest ? "P1's at the same offsets" : "bytes of neither packet", first);
+  endfunction
+
+  // Isochronous IN endpoint 26 disabled and enabled again while its DP goes out
+  task automatic test_clear_transmit_whole();
+    int words_before[3] = '{1, 1, 100};
+    int cycles_after[3] = '{0, 40, 0};
+    byte_queue_t first;
+    byte_queue_t second;
+    byte_queue_t payload;
+    logic [31:0] pointers;
+    string what;
+    int waited;
+    foreach (words_before[variant]) begin
+      if (variant == 0) setup_device();
+      else fresh_engine();
+      reg_write(REG_EP_CFG + 12'd212, 32'h0);
+      reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+      reg_write(REG_SLOT_CFG, 32'h0000_0035);
+      model.capture_endpoint = 26;
+      model.events_unjudged = 1;
+      what = $sformatf("2a/%0d", variant + 1);
+      send_itp();
+
+      phase($sformatf("%s: P0 of 1,024 bytes to endpoint 26, ACK Seq 0 NumP 1, lnk_tx ready in 5%% of cycles", what));
+      first = random_bytes(1024);
+      second = random_bytes(1024);
+      send_packer(26, first);
+      wait_packer_idle();
+      wait_core(100);
+      link_stall_percent = 95;
+      host_ack(26, 0, 1);
+
+      // Wait for the DP's words at lnk_tx
+      waited = 0;
+      while (!(link_tx_open && link_tx_packet.size() >= words_before[variant] && link_tx_packet[0][4:0] == TYPE_DP) &&
+             waited < 20000) begin
+        @(posedge clk_link);
+        waited++;
+      end
+      check_count++;
+      if (waited >= 20000) begin
+        fail($sformatf("%s: %0d words of the DP for ACK Seq 0 NumP 1 were not taken at lnk_tx within 20000 link cycles",
+                       what, words_before[variant]));
+        link_stall_percent = 0;
+        forget_endpoint(26);
+        continue;
+      end
+      wait_link(cycles_after[variant]);
+
+      phase($sformatf("%s: EP_CFG_LO[26] 23F41000h then 23F41001h, %0d link cycles after DP word %0d was taken, then P1",
+                      what, cycles_after[variant], words_before[variant]));
+      reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1000);
+      reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+      send_packer(26, second);
+      wait_packer_idle();
+      wait_core(20);
+      link_stall_percent = 0;
+      waited = 0;
+      while (waited < 200) begin
+        @(posedge clk_link);
+        waited = lnk_tx_valid ? 0 : waited + 1;
+      end
+
+      phase($sformatf("%s: ITP, ACK Seq 1 NumP 1", what));
+      send_itp();
+      host_ack(26, 1, 1);
+      wait_host_idle();
+      waited = 0;
+      while (waited < 300) begin
+        @(posedge clk_link);
+        waited = lnk_tx_valid ? 0 : waited + 1;
+      end
+      reg_read(REG_RING_PTR + 12'd104, pointers);
+
+      // Judge what endpoint 26 sent
+      check_count++;
+      if (model.captured.size() != 2)
+        fail($sformatf("%s: endpoint 26 sent %0d packets for ACK Seq 0 NumP 1 and ACK Seq 1 NumP 1, expected 2 DPs",
+                       what, model.captured.size()));
+      foreach (model.captured[packet]) begin
+        if (packet > 1) break;
+        if (model.captured[packet] == make_dp(DEVICE, 1'b1, 4'd10, 5'(packet), 1'b1, packet == 0 ? first : second)) continue;
+        payload = words_to_bytes(model.captured[packet], 4, int'(model.captured[packet][1][31:16]));
+        if (packet == 0)
+          fail($sformatf("%s: the DP sent for ACK Seq 0 NumP 1 is %s and carries %s, expected P0 whole as stored", what,
+                         describe(model.captured[packet]), payload_mix(payload, first, second)));
+        else
+          fail($sformatf("%s: the DP sent for ACK Seq 1 NumP 1 is %s, expected P1 whole, Seq 1 with LPF", what,
+                         describe(model.captured[packet])));
+      end
+      check_count++;
+      if (ring_words_held(pointers, 512) != 0)
+        fail($sformatf("%s: RING_PTR[26] reads %08h once both DPs have been sent, expected an empty ring", what, pointers));
+      forget_endpoint(26);
+    end
+    model.capture_endpoint = -1;
+  endtask
+
+  // Isochronous OUT endpoint 10 disabled and enabled again while its burst leaves
+  task automatic test_clear_egress_whole();
+    int beats_before[3] = '{1, 32, 64};
+    byte_queue_t first;
+    byte_queue_t second;
+    logic [31:0] pointers;
+    longint beats;
+    string what;
+    packer_out_capture = 10;
+    foreach (beats_before[variant]) begin
+      if (variant == 0) setup_device();
+      else fresh_engine();
+      reg_write(REG_EP_CFG + 12'd84, 32'h0);
+      reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1001);
+      reg_write(REG_SLOT_CFG, 32'h0000_0015);
+      model.events_unjudged = 1;
+      what = $sformatf("2b/%0d", variant + 1);
+      packer_out_captured.delete();
+      send_itp();
+
+      phase($sformatf("%s: DP P0 of 1,024 bytes to endpoint 10, pk_out ready in 5%% of cycles", what));
+      first = random_bytes(1024);
+      second = random_bytes(1024);
+      packer_stall_percent = 95;
+      beats = packer_out_beats;
+      host_out(10, 0, first);
+      wait_out_beats(beats + beats_before[variant]);
+      check_count++;
+      if (packer_out_beats < beats + beats_before[variant]) begin
+        fail($sformatf("%s: %0d beats of P0 did not leave at pk_out within 8000 core cycles", what, beats_before[variant]));
+        packer_stall_percent = 0;
+        forget_endpoint(10);
+        continue;
+      end
+
+      phase($sformatf("%s: EP_CFG_LO[10] 23F81000h then 23F81001h once beat %0d of P0 has been taken, then DP P1 with Seq 1",
+                      what, beats_before[variant]));
+      reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1000);
+      reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1001);
+      host_out(10, 1, second);
+      wait_host_idle();
+      wait_link(100);
+      packer_stall_percent = 0;
+      wait_pk_out_quiet(200, 8000);
+
+      phase($sformatf("%s: ITP for the next burst", what));
+      send_itp();
+      wait_pk_out_quiet(300, 4000);
+      reg_read(REG_RING_PTR + 12'd40, pointers);
+
+      // Judge what endpoint 10 delivered
+      check_count++;
+      if (packer_out_captured.size() != 2)
+        fail($sformatf("%s: endpoint 10 delivered %0d packets at pk_out, expected P0 and P1", what, packer_out_captured.size()));
+      if (packer_out_captured.size() > 0 && packer_out_captured[0] != first)
+        fail($sformatf("%s: the first packet at pk_out has %s, expected P0 whole as kept", what,
+                       payload_mix(packer_out_captured[0], first, second)));
+      if (packer_out_captured.size() > 1 && packer_out_captured[1] != second)
+        fail($sformatf("%s: the second packet at pk_out has %0d bytes and is not P1 whole", what,
+                       packer_out_captured[1].size()));
+      check_count++;
+      if (ring_words_held(pointers, 512) != 0)
+        fail($sformatf("%s: RING_PTR[10] reads %08h once both packets have left, expected an empty ring", what, pointers));
+      packer_out_captured.delete();
+      forget_endpoint(10);
+    end
+    packer_out_capture = -1;
+  endtask
+
   // Interrupt IN endpoints 17 to 31 reconfigured after two acknowledged packets each. Every IN endpoint keeps
   // its own sequence state, so all of them take part.
   task automatic test_slot_sequence();
@@ -4622,8 +4802,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -4833,6 +5013,18 @@
   initial begin
     wait (test_turn == TEST_REQUEST_SEQUENCE);
     test_request_sequence();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_TRANSMIT_WHOLE);
+    test_clear_transmit_whole();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_EGRESS_WHOLE);
+    test_clear_egress_whole();
     tests_finished++;
   end
 
