@@ -822,9 +822,8 @@ transmit FIFO towards ``lnk_tx``, or into the output buffer towards
 a packet that the transmit side or the egress is still reading out of its
 free space until their last read. RING_PTR shows them between the release
 and the write pointer, packets written after the next enable follow them,
-and the packet's end leaves the ring empty. A write with enable 0 that also
-changes the ring's base or size sets both pointers to the ring's start, so
-the new ring must not overlap the words of such a packet. A write of
+and the packet's end leaves the ring empty. The write with enable 0 must
+keep the ring's base and size, which a later write can change. A write of
 EP_CFG_LO with enable 1 keeps the ring's pointers.
 
 .. list-table:: Protocol state (EP_STAT)

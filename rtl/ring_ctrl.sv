@@ -146,15 +146,12 @@ module ring_ctrl
 
   assign emptying = cfg_hit_q & {ENDPOINTS{!cfg_data_q[CTX_ENABLE]}};
 
-  logic [ENDPOINTS-1:0][7:0] base_q;
-  logic [ENDPOINTS-1:0][8:0] size_q;
-
   // Packets that end whole across an emptying
   // The streamer and the egress go on reading a packet of the endpoint that they have started,
-  // so the emptying keeps that packet's words out of the free space: the release pointer stays at
-  // its first unread word and the write pointer moves to its end. The packet's end then releases
-  // its words without counting a completion. The reader's state is registered here first, so the
-  // emptying sees it as it was in the cycle of the write.
+  // so the emptying keeps that packet's words out of the free space: the release pointer goes to
+  // the packet and the write pointer to its end. The packet's end then releases its words without
+  // counting a completion. The reader's state is registered here first, so the emptying sees it
+  // as it was in the cycle of the write.
   logic            tx_open_q;
   logic [EP_W-1:0] tx_open_ep_q;
   logic [12:0]     tx_open_ptr_q;
@@ -191,21 +188,29 @@ module ring_ctrl
     end
   end
 
-  // The write may also move or resize the ring, and then the old pointers mean nothing in it.
-  logic [ENDPOINTS-1:0] same_ring;
   logic [ENDPOINTS-1:0] tx_holds;
   logic [ENDPOINTS-1:0] eg_holds;
 
   for (genvar e = 0; e < ENDPOINTS; e++) begin : g_holds
-    assign same_ring[e] = base_q[e] == cfg_data_q[CTX_BASE_LSB +: 8] && size_q[e] == {1'b0, cfg_data_q[CTX_SIZE_LSB +: 8]} + 9'd1;
     if (e >= RINGS) begin : g_in
-      assign tx_holds[e] = emptying[e] & same_ring[e] & tx_open_q & (tx_open_ep_q == e) & !tx_end;
+      assign tx_holds[e] = emptying[e] & tx_open_q & (tx_open_ep_q == e) & !tx_end;
       assign eg_holds[e] = 1'b0;
     end else begin : g_out
       assign tx_holds[e] = 1'b0;
-      assign eg_holds[e] = emptying[e] & same_ring[e] & eg_open_q & (eg_open_ep_q == e) & !eg_end;
+      assign eg_holds[e] = emptying[e] & eg_open_q & (eg_open_ep_q == e) & !eg_end;
     end
   end
+
+  // Share the completion's pointer inputs with the emptying that holds a packet. The packet is
+  // open in the cycle of the write and has not ended, so no completion of that side lands then.
+  logic        tx_holding;
+  logic        eg_holding;
+  logic [12:0] in_rel_next;
+  logic [12:0] in_rd_next;
+  logic [12:0] out_rel_next;
+
+  assign tx_holding = |tx_holds;
+  assign eg_holding = |eg_holds;
 
   // one held packet at a time on each side, released at the next packet end
   logic             tx_hold_q;
@@ -225,17 +230,17 @@ module ring_ctrl
       tx_hold_q <= 1'b0;
       eg_hold_q <= 1'b0;
     end else begin
-      tx_hold_q <= |tx_holds | (tx_hold_q & !tx_end);
-      eg_hold_q <= |eg_holds | (eg_hold_q & !eg_end);
+      tx_hold_q <= tx_holding | (tx_hold_q & !tx_end);
+      eg_hold_q <= eg_holding | (eg_hold_q & !eg_end);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|tx_holds) begin
+    if (tx_holding) begin
       tx_hold_ring_q <= tx_holds[ENDPOINTS-1:RINGS];
       tx_hold_next_q <= tx_open_next_q;
     end
-    if (|eg_holds) begin
+    if (eg_holding) begin
       eg_hold_ring_q <= eg_holds[RINGS-1:0];
       eg_hold_next_q <= eg_open_end_q;
     end
@@ -281,6 +286,10 @@ module ring_ctrl
     cfg_data_q     <= cfgw_data;
   end
 
+  assign in_rel_next  = tx_holding ? tx_open_ptr_q : tx_next_q;
+  assign in_rd_next   = tx_holding ? tx_open_next_q : tx_next_q;
+  assign out_rel_next = eg_holding ? eg_open_ptr_q : eg_next_q;
+
   // words that a packet of the maximum size takes with its descriptor
   logic [7:0] cfg_need_words;
   logic [LEN_W-1:0] cfg_maxp;
@@ -314,6 +323,8 @@ module ring_ctrl
   logic [ENDPOINTS-1:0][12:0] count_q;
   logic [RINGS-1:0][LEN_W-1:0] maxp_q;
   logic [RINGS-1:0][7:0]      need_q;
+  logic [ENDPOINTS-1:0][7:0]  base_q;
+  logic [ENDPOINTS-1:0][8:0]  size_q;
   logic [ENDPOINTS-1:0]       enable_q;
   logic [ENDPOINTS-1:0]       interrupt_q;
   logic [ENDPOINTS-1:0]       events_q;
@@ -430,8 +441,8 @@ module ring_ctrl
     room_size_q[ROOM_DONE] <= done_size;
     room_need_q[ROOM_DONE] <= done_need;
 
-    room_wr_q[ROOM_CFG]   <= cfg_clear ? (|eg_holds ? eg_open_end_q : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
-    room_rel_q[ROOM_CFG]  <= cfg_clear ? (|eg_holds ? eg_open_ptr_q : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
+    room_wr_q[ROOM_CFG]   <= cfg_clear ? (eg_holding ? eg_open_end_q : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
+    room_rel_q[ROOM_CFG]  <= cfg_clear ? (eg_holding ? eg_open_ptr_q : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
     room_size_q[ROOM_CFG] <= cfg_size;
     room_need_q[ROOM_CFG] <= cfg_need_words;
   end
@@ -464,7 +475,6 @@ module ring_ctrl
     logic        done;
     logic        counted;
     logic        holds;
-    logic [12:0] hold_start;
     logic [12:0] hold_next;
     logic [12:0] done_next;
     logic        release_done;
@@ -481,9 +491,8 @@ module ring_ctrl
       assign done          = tx_hit_q[RING];
       assign counted       = tx_hit_q[RING] & !tx_held_q;
       assign holds         = ring_rst_n & tx_holds[e];
-      assign hold_start    = tx_open_ptr_q;
       assign hold_next     = tx_open_next_q;
-      assign done_next     = tx_next_q;
+      assign done_next     = in_rel_next;
       assign release_done  = tx_hit_q[RING] & tx_release_q;
       assign release_retry = release_hit_q[RING];
       assign rewind        = rewind_hit_q[RING];
@@ -495,9 +504,8 @@ module ring_ctrl
       assign done          = eg_hit_q[RING];
       assign counted       = eg_hit_q[RING] & !eg_held_q;
       assign holds         = ring_rst_n & eg_holds[e];
-      assign hold_start    = eg_open_ptr_q;
       assign hold_next     = eg_open_end_q;
-      assign done_next     = eg_next_q;
+      assign done_next     = out_rel_next;
       assign release_done  = eg_hit_q[RING];
       assign release_retry = 1'b0;
       assign rewind        = 1'b0;
@@ -531,12 +539,11 @@ module ring_ctrl
     logic rel_hold;
 
     assign rel_retry = !zero & release_retry;
-    assign rel_done  = !zero & !release_retry & release_done;
+    assign rel_done  = (!zero & !release_retry & release_done) | holds;
     assign rel_hold  = !zero & !release_retry & !release_done;
 
     always_ff @(posedge clk) begin
-      rel_q[e] <= ({13{rel_retry}} & release_ptr_q) | ({13{rel_done}} & done_next) | ({13{rel_hold}} & rel_q[e])
-                | ({13{holds}} & hold_start);
+      rel_q[e] <= ({13{rel_retry}} & release_ptr_q) | ({13{rel_done}} & done_next) | ({13{rel_hold}} & rel_q[e]);
     end
 
     // a rewind is later than any packet completion of the same cycle
@@ -546,12 +553,11 @@ module ring_ctrl
       logic rd_hold;
 
       assign rd_rewind = !zero & rewind;
-      assign rd_done   = !zero & !rewind & done;
+      assign rd_done   = (!zero & !rewind & done) | holds;
       assign rd_hold   = !zero & !rewind & !done;
 
       always_ff @(posedge clk) begin
-        rd_in_q[RING] <= ({13{rd_rewind}} & rewind_ptr_q) | ({13{rd_done}} & tx_next_q) | ({13{rd_hold}} & rd_in_q[RING])
-                       | ({13{holds}} & hold_next);
+        rd_in_q[RING] <= ({13{rd_rewind}} & rewind_ptr_q) | ({13{rd_done}} & in_rd_next) | ({13{rd_hold}} & rd_in_q[RING]);
       end
     end
 
@@ -752,6 +758,8 @@ module ring_ctrl
       assert (!(rx_commit && rxr_select != 16'd1 << rx_commit_ep[3:0]));
       assert (!(tx_pkt_done && tx_hold_release));
       assert (!(eg_pkt_done && eg_hold_release));
+      assert (!(tx_holding && tx_hit_q != '0));
+      assert (!(eg_holding && eg_hit_q != '0));
     end
   end
 
