@@ -4643,6 +4643,345 @@
     packer_out_capture = -1;
   endtask
 
+  // Disable while a packet leaves: events, interrupt IN and RING_PTR
+
+  function automatic logic [31:0] event_word(logic [7:0] code, int endpoint, logic [15:0] info);
+    return {info, 3'b000, 5'(endpoint), code};
+  endfunction
+
+  function automatic string captured_list();
+    string text;
+    if (model.captured.size() == 0) return "nothing";
+    text = "";
+    foreach (model.captured[index]) text = {text, index > 0 ? ", " : "", describe(model.captured[index])};
+    return text;
+  endfunction
+
+  task automatic wait_lnk_tx_quiet(int quiet_cycles, int limit = 20000);
+    int quiet;
+    int waited;
+    quiet = 0;
+    waited = 0;
+    while (quiet < quiet_cycles && waited < limit) begin
+      @(posedge clk_link);
+      waited++;
+      quiet = lnk_tx_valid ? 0 : quiet + 1;
+    end
+    if (quiet < quiet_cycles) fail($sformatf("lnk_tx was not idle for %0d link cycles within %0d", quiet_cycles, limit));
+  endtask
+
+  task automatic wait_dp_taken(int words, output bit taken);
+    int waited;
+    waited = 0;
+    while (!(link_tx_open && link_tx_packet.size() >= words && link_tx_packet[0][4:0] == TYPE_DP) && waited < 20000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    taken = waited < 20000;
+    check_count++;
+    if (!taken) fail($sformatf("%0d words of a DP were not taken at lnk_tx within 20000 link cycles", words));
+  endtask
+
+  // Isochronous IN endpoint 26 with completion events
+  task automatic clear_whole_transmit_events();
+    byte_queue_t first;
+    byte_queue_t second;
+    byte_queue_t payload;
+    logic [31:0] expected[$];
+    bit taken;
+    reg_write(REG_EP_CFG + 12'd212, 32'h0);
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+    reg_write(REG_SLOT_CFG, 32'h0000_0035);
+    model.capture_endpoint = 26;
+    model.events_unjudged = 1;
+    send_itp();
+
+    phase("transmit events: P0 of 1,024 bytes to endpoint 26, ACK Seq 0 NumP 1, lnk_tx ready in 5% of cycles");
+    first = random_bytes(1024);
+    second = random_bytes(1024);
+    send_packer(26, first);
+    wait_packer_idle();
+    wait_core(100);
+    link_stall_percent = 95;
+    host_ack(26, 0, 1);
+    wait_dp_taken(1, taken);
+    if (!taken) begin
+      link_stall_percent = 0;
+      forget_endpoint(26);
+      return;
+    end
+
+    phase("transmit events: EP_CFG_LO[26] 23F41000h then 23F41001h after DP word 1");
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1000);
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+    link_stall_percent = 0;
+    wait_lnk_tx_quiet(200);
+    expect_event_words("transmit events: once P0 has left", expected);
+
+    phase("transmit events: P1 of 1,024 bytes, ITP, ACK Seq 1 NumP 1");
+    send_packer(26, second);
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    host_ack(26, 1, 1);
+    wait_host_idle();
+    wait_lnk_tx_quiet(300);
+    expected.push_back(event_word(EV_IN_DONE, 26, 16'h0021));
+    expect_event_words("transmit events: once P1 has left", expected);
+
+    // Judge what endpoint 26 sent
+    check_count++;
+    if (model.captured.size() != 2)
+      fail($sformatf("transmit events: endpoint 26 sent %s, expected P0 and P1", captured_list()));
+    foreach (model.captured[packet]) begin
+      if (packet > 1) break;
+      if (model.captured[packet] == make_dp(DEVICE, 1'b1, 4'd10, 5'(packet), 1'b1, packet == 0 ? first : second)) continue;
+      payload = words_to_bytes(model.captured[packet], 4, int'(model.captured[packet][1][31:16]));
+      fail($sformatf("transmit events: DP %0d of endpoint 26 is %s and carries %s, expected P%0d whole, Seq %0d with LPF",
+                     packet, describe(model.captured[packet]),
+                     payload_mix(payload, packet == 0 ? first : second, packet == 0 ? second : first), packet, packet));
+    end
+    forget_endpoint(26);
+  endtask
+
+  // Isochronous OUT endpoint 10 with completion events
+  task automatic clear_whole_egress_events();
+    byte_queue_t first;
+    byte_queue_t second;
+    logic [31:0] expected[$];
+    longint beats;
+    reg_write(REG_EP_CFG + 12'd84, 32'h0);
+    reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1001);
+    reg_write(REG_SLOT_CFG, 32'h0000_0015);
+    packer_out_capture = 10;
+    packer_out_captured.delete();
+    model.events_unjudged = 1;
+    send_itp();
+
+    phase("egress events: DP P0 of 1,024 bytes to endpoint 10, pk_out ready in 5% of cycles");
+    first = random_bytes(1024);
+    second = random_bytes(1024);
+    packer_stall_percent = 95;
+    beats = packer_out_beats;
+    host_out(10, 0, first);
+    wait_out_beats(beats + 1);
+    check_count++;
+    if (packer_out_beats < beats + 1) begin
+      fail("egress events: no beat of P0 left at pk_out within 8000 core cycles");
+      packer_stall_percent = 0;
+      packer_out_capture = -1;
+      forget_endpoint(10);
+      return;
+    end
+
+    phase("egress events: EP_CFG_LO[10] 23F81000h then 23F81001h after beat 1 of P0");
+    reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1000);
+    reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1001);
+    packer_stall_percent = 0;
+    wait_pk_out_quiet(200, 8000);
+
+    // P0's EV_OUT_DONE comes from its reception, before the disable
+    expected.push_back(event_word(EV_OUT_DONE, 10, 16'h0400));
+    expect_event_words("egress events: once P0 has left", expected);
+
+    phase("egress events: DP P1 with Seq 1, ITP");
+    host_out(10, 1, second);
+    wait_host_idle();
+    wait_link(100);
+    send_itp();
+    wait_pk_out_quiet(300, 4000);
+    expected.delete();
+    expected.push_back(event_word(EV_OUT_DONE, 10, 16'h0C00));
+    expect_event_words("egress events: once P1 has left", expected);
+
+    // Judge what endpoint 10 delivered
+    check_count++;
+    if (packer_out_captured.size() != 2)
+      fail($sformatf("egress events: endpoint 10 delivered %0d packets at pk_out, expected P0 and P1", packer_out_captured.size()));
+    if (packer_out_captured.size() > 0 && packer_out_captured[0] != first)
+      fail($sformatf("egress events: the first packet at pk_out has %s, expected P0 whole",
+                     payload_mix(packer_out_captured[0], first, second)));
+    if (packer_out_captured.size() > 1 && packer_out_captured[1] != second)
+      fail($sformatf("egress events: the second packet at pk_out has %0d bytes and is not P1 whole", packer_out_captured[1].size()));
+    packer_out_capture = -1;
+    packer_out_captured.delete();
+    forget_endpoint(10);
+  endtask
+
+  // Interrupt IN endpoint 27 disabled inside a burst of four
+  task automatic clear_whole_interrupt();
+    int lengths[3] = '{1024, 200, 9};
+    byte_queue_t old_packets[$];
+    byte_queue_t new_packets[$];
+    byte_queue_t payload;
+    logic [31:0] setting;
+    logic [31:0] pointers;
+    logic [31:0] expected[$];
+    int index;
+    bit taken;
+    setting = context_word(1, 1, 1024, 1024, 1024, 1);
+    reg_write(REG_EP_CFG + 12'd220, 32'h0);
+    reg_write(REG_EP_CFG + 12'd216, setting);
+    configure_slot(0, 27, 0, 3, 0);
+    model.capture_endpoint = 27;
+    model.events_unjudged = 1;
+    send_itp();
+
+    phase("interrupt: four packets of 1,024 bytes to endpoint 27, ACK Seq 0 NumP 4, lnk_tx ready in 5% of cycles");
+    for (int packet = 0; packet < 4; packet++) begin
+      old_packets.push_back(random_bytes(1024));
+      send_packer(27, old_packets[packet]);
+    end
+    wait_packer_idle();
+    wait_core(100);
+    link_stall_percent = 95;
+    host_ack(27, 0, 4);
+    wait_dp_taken(2, taken);
+    if (!taken) begin
+      link_stall_percent = 0;
+      forget_endpoint(27);
+      return;
+    end
+
+    phase("interrupt: EP_CFG_LO[27] enable 0 then 1 after DP word 2");
+    reg_write(REG_EP_CFG + 12'd216, setting & ~32'h1);
+    reg_write(REG_EP_CFG + 12'd216, setting);
+    link_stall_percent = 0;
+    wait_lnk_tx_quiet(300);
+    reg_read(REG_RING_PTR + 12'd108, pointers);
+
+    // Only the DP in flight may leave, whole, as Seq 0 without EOB
+    check_count++;
+    foreach (model.captured[packet]) begin
+      if (model.captured[packet][0][4:0] != TYPE_DP || packet == 0) continue;
+      payload = words_to_bytes(model.captured[packet], 4, int'(model.captured[packet][1][31:16]));
+      index = packet_index(old_packets, payload);
+      if (index >= 0)
+        fail($sformatf("interrupt: endpoint 27 sent old packet %0d (%s) after the DP in flight at the disable", index,
+                       describe(model.captured[packet])));
+    end
+    if (model.captured.size() != 1) begin
+      fail($sformatf("interrupt: endpoint 27 sent %s across the disable, expected only the DP in flight", captured_list()));
+    end else if (model.captured[0] != make_dp(DEVICE, 1'b1, 4'd11, 5'd0, 1'b0, old_packets[0])) begin
+      payload = words_to_bytes(model.captured[0], 4, int'(model.captured[0][1][31:16]));
+      fail($sformatf("interrupt: the DP in flight is %s and carries %s, expected packet 0 whole, Seq 0 without EOB",
+                     describe(model.captured[0]), payload_mix(payload, old_packets[0], old_packets[1])));
+    end
+    check_count++;
+    if (ring_words_held(pointers, 1024) != 0)
+      fail($sformatf("interrupt: RING_PTR[27] reads %08h once the DP in flight has left, expected an empty ring", pointers));
+    expect_event_words("interrupt: once the DP in flight has left", expected);
+
+    // Write the slot again to restart the sequence numbers at 0, because the disable leaves them undefined
+    phase("interrupt: SLOT_CFG[0] written again, packets of 1,024, 200 and 9 bytes, ACK Seq 0 NumP 3");
+    configure_slot(0, 27, 0, 3, 0);
+    model.captured.delete();
+    foreach (lengths[packet]) begin
+      new_packets.push_back(random_bytes(lengths[packet]));
+      send_packer(27, new_packets[packet]);
+    end
+    wait_packer_idle();
+    wait_core(100);
+    host_ack(27, 0, 3);
+    wait_interrupt_packets(27, 3, 8000);
+    wait_lnk_tx_quiet(200);
+    check_count++;
+    if (model.captured.size() != 3)
+      fail($sformatf("interrupt: endpoint 27 sent %s for ACK Seq 0 NumP 3, expected the three new packets", captured_list()));
+    foreach (model.captured[packet]) begin
+      if (packet > 2) break;
+      if (model.captured[packet] == make_dp(DEVICE, 1'b1, 4'd11, 5'(packet), packet == 2, new_packets[packet])) continue;
+      payload = words_to_bytes(model.captured[packet], 4, int'(model.captured[packet][1][31:16]));
+      index = packet_index(old_packets, payload);
+      fail($sformatf("interrupt: DP %0d for ACK Seq 0 NumP 3 is %s%s, expected the new packet of %0d bytes whole, Seq %0d%s",
+                     packet, describe(model.captured[packet]), index >= 0 ? $sformatf(" with old packet %0d", index) : "",
+                     lengths[packet], packet, packet == 2 ? " with EOB" : ""));
+    end
+
+    phase("interrupt: ACK Seq 3 NumP 0 acknowledges the three");
+    host_ack(27, 3, 0);
+    wait_host_idle();
+    wait_link(200);
+    reg_read(REG_RING_PTR + 12'd108, pointers);
+    check_count++;
+    if (ring_words_held(pointers, 1024) != 0)
+      fail($sformatf("interrupt: RING_PTR[27] reads %08h once the three new packets are acknowledged, expected an empty ring",
+                     pointers));
+    expected.push_back(event_word(EV_IN_DONE, 27, 16'h0062));
+    expect_event_words("interrupt: once the new packets are acknowledged", expected);
+    forget_endpoint(27);
+  endtask
+
+  // RING_PTR of isochronous IN endpoint 26 while its DP still leaves
+  task automatic clear_whole_ring_pointers();
+    byte_queue_t first;
+    logic [31:0] pointers;
+    int taken_words;
+    int least;
+    int held;
+    bit taken;
+    reg_write(REG_EP_CFG + 12'd212, 32'h0);
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+    reg_write(REG_SLOT_CFG, 32'h0000_0035);
+    model.capture_endpoint = 26;
+    model.events_unjudged = 1;
+    send_itp();
+
+    phase("ring pointers: P0 of 1,024 bytes to endpoint 26, ACK Seq 0 NumP 1, lnk_tx ready in 5% of cycles");
+    first = random_bytes(1024);
+    send_packer(26, first);
+    wait_packer_idle();
+    wait_core(100);
+    link_stall_percent = 95;
+    host_ack(26, 0, 1);
+    wait_dp_taken(1, taken);
+    if (!taken) begin
+      link_stall_percent = 0;
+      forget_endpoint(26);
+      return;
+    end
+
+    phase("ring pointers: EP_CFG_LO[26] enable 0 then 1 after DP word 1, RING_PTR[26] read at once");
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1000);
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+    reg_read(REG_RING_PTR + 12'd104, pointers);
+    taken_words = link_tx_open ? link_tx_packet.size() : 261;
+
+    // The transmit side reads only against free TX FIFO space (64 words, and one more in the port register), so
+    // at most taken_words - 4 + 66 payload words of the DP (two a ring word) have left the ring
+    least = 128 - (taken_words + 63) / 2;
+    if (least < 0) least = 0;
+    held = ring_words_held(pointers, 512);
+    phase($sformatf("ring pointers: RING_PTR[26] %08h, %0d words held, %0d DP words taken at lnk_tx", pointers, held,
+                    taken_words));
+    check_count++;
+    if (held < least || held > 129)
+      fail($sformatf("ring pointers: RING_PTR[26] reads %08h (%0d words) with %0d DP words taken at lnk_tx, expected %0d to 129 words",
+                     pointers, held, taken_words, least));
+
+    link_stall_percent = 0;
+    wait_lnk_tx_quiet(200);
+    reg_read(REG_RING_PTR + 12'd104, pointers);
+    check_count++;
+    if (ring_words_held(pointers, 512) != 0)
+      fail($sformatf("ring pointers: RING_PTR[26] reads %08h once the DP has left, expected an empty ring", pointers));
+    if (model.captured.size() != 1 || model.captured[0] != make_dp(DEVICE, 1'b1, 4'd10, 5'd0, 1'b1, first))
+      fail($sformatf("ring pointers: endpoint 26 sent %s, expected P0 whole, Seq 0 with LPF", captured_list()));
+    forget_endpoint(26);
+  endtask
+
+  task automatic test_clear_whole_more();
+    setup_device();
+    clear_whole_transmit_events();
+    fresh_engine();
+    clear_whole_egress_events();
+    fresh_engine();
+    clear_whole_interrupt();
+    fresh_engine();
+    clear_whole_ring_pointers();
+    model.capture_endpoint = -1;
+  endtask
+
   // Interrupt IN endpoints 17 to 31 reconfigured after two acknowledged packets each. Every IN endpoint keeps
   // its own sequence state, so all of them take part.
   task automatic test_slot_sequence();
@@ -4802,8 +5141,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole", "clear_whole_more"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE, TEST_CLEAR_WHOLE_MORE} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -5025,6 +5364,12 @@
   initial begin
     wait (test_turn == TEST_CLEAR_EGRESS_WHOLE);
     test_clear_egress_whole();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_WHOLE_MORE);
+    test_clear_whole_more();
     tests_finished++;
   end
 
