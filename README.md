@@ -74,8 +74,9 @@ returns to the endpoint that its burst was issued for, SLOT_STAT of a
 disabled slot shows its endpoint's reserved packets, the transmit engine
 holds at most one executing and one waiting burst, an interrupt IN ACK past
 a retry's resent packets keeps the endpoint sending, a link reset keeps the
-ITP receiver's toggle, and framing errors post one event for each packet
-with its own endpoint. Run fault-bench (runs/fault_bench.rst) passed the
+ITP receiver's toggle, framing errors post one event for each packet
+with its own endpoint, and a disable keeps the words of a packet that still
+leaves out of the emptied ring until its end. Run fault-bench (runs/fault_bench.rst) passed the
 bench with a test for each fault, the coverage and mutant checks, the ITP
 latency check and the four-state reset simulation of the synthesized
 netlist. Run mend-1 (runs/mend_1.rst) laid the mended RTL out from an empty
