@@ -818,13 +818,13 @@ One arriving at ``pk_in`` gets EV_DROPPED with reason 2. A good packet
 arriving at ``lnk_rx`` is not kept and posts no event, and one waiting to
 leave is dropped without an event. A packet whose words have started into the
 transmit FIFO towards ``lnk_tx``, or into the output buffer towards
-``pk_out``, ends whole without an event. The emptied ring keeps the words of
-a packet that the transmit side or the egress is still reading out of its
-free space until their last read. RING_PTR shows them between the release
-and the write pointer, packets written after the next enable follow them,
-and the packet's end leaves the ring empty. The write with enable 0 must
-keep the ring's base and size, which a later write can change. A write of
-EP_CFG_LO with enable 1 keeps the ring's pointers.
+``pk_out``, ends whole without an event. While the transmit side or the
+egress still reads such a packet, the emptied ring keeps its pointers, so
+RING_PTR still shows the discarded words and none of them is free. Packets
+written after the next enable follow them, and the packet's end releases
+them. The write with enable 0 must keep the ring's base and size, which a
+later write can change. A write of EP_CFG_LO with enable 1 keeps the ring's
+pointers.
 
 .. list-table:: Protocol state (EP_STAT)
    :header-rows: 1

@@ -87,8 +87,8 @@ configuration.
        pk_ingress, rx_engine, tx_engine and pk_egress raise no commit,
        completion or record write for a packet of that endpoint that started
        before it, and drop what they hold of its ring. A packet already
-       in the TX FIFO or the output buffer ends whole, and ring_ctrl keeps its
-       words out of the emptied ring until its end. sched and retry_queue decode the same
+       in the TX FIFO or the output buffer ends whole, and ring_ctrl keeps the
+       ring's pointers until its end. sched and retry_queue decode the same
        write themselves: sched clears the endpoint's reservations two cycles
        later and picks none of its bursts until its enable has fallen, and
        retry_queue discards its records.
@@ -187,15 +187,14 @@ fields of every ring and a decode inside ring_ctrl would lengthen the lookup.
        (or discarded it during a flush). The read pointer moves to
        ``tx_pkt_next`` and the packet count falls by one. With
        ``tx_pkt_release`` (isochronous) the release pointer moves too.
-   * - ``tx_open``, ``tx_open_ep``, ``tx_open_ptr[12:0]``,
-       ``tx_open_next[12:0]``, ``tx_end``
+   * - ``tx_open``, ``tx_open_ep``, ``tx_end``
      - in, from tx_engine
-     - level: a data packet is in the streamer, with its descriptor pointer
-       and its end. ``tx_end`` pulses the cycle after every data packet's
-       last word, sent, cancelled or dropped. An emptying of the packet's ring
-       keeps the release pointer at ``tx_open_ptr`` and moves the write and
-       read pointers to ``tx_open_next``, and the next ``tx_end`` releases the
-       words without changing the count.
+     - level: a data packet of ``tx_open_ep`` is in the streamer.
+       ``tx_end`` pulses the cycle after every data packet's last word,
+       sent, cancelled or dropped. An emptying of the open packet's ring
+       keeps its write and release pointers, sets the count to 0 and the
+       read pointer to the write pointer, and the next ``tx_end`` moves the
+       release pointer there without changing the count.
    * - ``egr_ep``, ``egr_rd_ptr``, ``egr_base``, ``egr_size``
      - lookup for pk_egress
      - as for tx_engine
@@ -203,16 +202,14 @@ fields of every ring and a decode inside ring_ctrl would lengthen the lookup.
      - in, from pk_egress
      - pulse: the last word of an OUT packet is in the landing FIFO. Read
        and release pointers move to ``eg_pkt_next``, and the count falls.
-   * - ``eg_open``, ``eg_open_ep``, ``eg_open_ptr[12:0]``,
-       ``eg_open_left[7:0]``, ``eg_open_last[11:0]``, ``eg_end``
+   * - ``eg_open``, ``eg_open_ep``, ``eg_end``
      - in, from pk_egress
-     - level: a packet's payload is landing, with its next word, the words
-       left and the ring's last offset. ``eg_end`` pulses the cycle after
-       every packet's last word. An emptying of the packet's ring keeps the
-       release pointer at ``eg_open_ptr`` and moves the write pointer to the
-       packet's end, and the next ``eg_end`` releases the words without
-       changing the count. pk_egress starts no burst of the endpoint until
-       then.
+     - level: a packet of ``eg_open_ep`` is landing its payload. ``eg_end``
+       pulses the cycle after every packet's last word. An emptying of that
+       packet's ring keeps its pointers and sets the count to 0, and the
+       next ``eg_end`` moves the release pointer to the write pointer of the
+       emptying without changing the count. pk_egress starts no burst of the
+       endpoint until then.
    * - ``rq_release``, ``rq_release_ep``, ``rq_release_ptr[12:0]``
      - in, from retry_queue
      - pulse: acknowledged interrupt IN packets free their ring space up to

@@ -24,12 +24,9 @@ module pk_egress (
   output logic [4:0]  eg_pkt_slot,
   output logic [12:0] eg_pkt_next,
 
-  // the packet whose payload is landing, which reads its ring words up to its end
+  // endpoint of the packet whose payload is landing, and the end of each
   output logic        eg_open,
   output logic [4:0]  eg_open_ep,
-  output logic [12:0] eg_open_ptr,
-  output logic [7:0]  eg_open_left,
-  output logic [11:0] eg_open_last,
   output logic        eg_end,
 
   output logic        egb_req,
@@ -425,9 +422,6 @@ module pk_egress (
 
   assign eg_open = interp_active && interp_payload;
   assign eg_open_ep = interp_ep;
-  assign eg_open_ptr = interp_ptr;
-  assign eg_open_left = words_left;
-  assign eg_open_last = interp_last;
   assign eg_end = packet_ended;
 
   // landing FIFO

@@ -41,8 +41,6 @@ module ring_ctrl
   input  logic                   tx_pkt_release,
   input  logic                   tx_open,
   input  logic [EP_W-1:0]        tx_open_ep,
-  input  logic [12:0]            tx_open_ptr,
-  input  logic [12:0]            tx_open_next,
   input  logic                   tx_end,
 
   // pk_egress
@@ -56,9 +54,6 @@ module ring_ctrl
   input  logic [12:0]            eg_pkt_next,
   input  logic                   eg_open,
   input  logic [EP_W-1:0]        eg_open_ep,
-  input  logic [12:0]            eg_open_ptr,
-  input  logic [7:0]             eg_open_left,
-  input  logic [11:0]            eg_open_last,
   input  logic                   eg_end,
 
   // retry_queue
@@ -147,22 +142,16 @@ module ring_ctrl
   assign emptying = cfg_hit_q & {ENDPOINTS{!cfg_data_q[CTX_ENABLE]}};
 
   // Packets that end whole across an emptying
-  // The streamer and the egress go on reading a packet of the endpoint that they have started,
-  // so the emptying keeps that packet's words out of the free space: the release pointer goes to
-  // the packet and the write pointer to its end. The packet's end then releases its words without
-  // counting a completion. The reader's state is registered here first, so the emptying sees it
-  // as it was in the cycle of the write.
+  // The streamer and the egress go on reading a packet of the endpoint that they have started.
+  // Such an emptying keeps the ring's pointers, so no word from the release pointer on is free,
+  // and only sets the count to 0 and the read pointer to the write pointer. The packet's end then
+  // moves the release pointer to the write pointer of the emptying without counting a completion.
+  // The reader's state is registered here first, so the emptying sees it as it was in the cycle
+  // of the write.
   logic            tx_open_q;
   logic [EP_W-1:0] tx_open_ep_q;
-  logic [12:0]     tx_open_ptr_q;
-  logic [12:0]     tx_open_next_q;
   logic            eg_open_q;
   logic [EP_W-1:0] eg_open_ep_q;
-  logic [12:0]     eg_open_ptr_q;
-  logic [12:0]     eg_open_end_q;
-  logic [12:0]     eg_open_sum;
-
-  assign eg_open_sum = {1'b0, eg_open_ptr[11:0]} + {5'b0, eg_open_left};
 
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
@@ -175,21 +164,14 @@ module ring_ctrl
   end
 
   always_ff @(posedge clk) begin
-    tx_open_ep_q   <= tx_open_ep;
-    tx_open_ptr_q  <= tx_open_ptr;
-    tx_open_next_q <= tx_open_next;
-    eg_open_ep_q   <= eg_open_ep;
-    eg_open_ptr_q  <= eg_open_ptr;
-    // wrap the end of the landing packet at the ring's end
-    if (eg_open_sum > {1'b0, eg_open_last}) begin
-      eg_open_end_q <= {~eg_open_ptr[12], 12'(eg_open_sum - {1'b0, eg_open_last} - 13'd1)};
-    end else begin
-      eg_open_end_q <= {eg_open_ptr[12], eg_open_sum[11:0]};
-    end
+    tx_open_ep_q <= tx_open_ep;
+    eg_open_ep_q <= eg_open_ep;
   end
 
   logic [ENDPOINTS-1:0] tx_holds;
   logic [ENDPOINTS-1:0] eg_holds;
+  logic                 tx_holding;
+  logic                 eg_holding;
 
   for (genvar e = 0; e < ENDPOINTS; e++) begin : g_holds
     if (e >= RINGS) begin : g_in
@@ -200,14 +182,6 @@ module ring_ctrl
       assign eg_holds[e] = emptying[e] & eg_open_q & (eg_open_ep_q == e) & !eg_end;
     end
   end
-
-  // Share the completion's pointer inputs with the emptying that holds a packet. The packet is
-  // open in the cycle of the write and has not ended, so no completion of that side lands then.
-  logic        tx_holding;
-  logic        eg_holding;
-  logic [12:0] in_rel_next;
-  logic [12:0] in_rd_next;
-  logic [12:0] out_rel_next;
 
   assign tx_holding = |tx_holds;
   assign eg_holding = |eg_holds;
@@ -221,6 +195,8 @@ module ring_ctrl
   logic [12:0]      eg_hold_next_q;
   logic             tx_hold_release;
   logic             eg_hold_release;
+  logic [12:0]      in_cfg_wr;
+  logic [12:0]      cfg_wr;
 
   assign tx_hold_release = tx_hold_q & tx_end;
   assign eg_hold_release = eg_hold_q & eg_end;
@@ -238,11 +214,11 @@ module ring_ctrl
   always_ff @(posedge clk) begin
     if (tx_holding) begin
       tx_hold_ring_q <= tx_holds[ENDPOINTS-1:RINGS];
-      tx_hold_next_q <= tx_open_next_q;
+      tx_hold_next_q <= in_cfg_wr;
     end
     if (eg_holding) begin
       eg_hold_ring_q <= eg_holds[RINGS-1:0];
-      eg_hold_next_q <= eg_open_end_q;
+      eg_hold_next_q <= cfg_wr;
     end
   end
 
@@ -286,9 +262,11 @@ module ring_ctrl
     cfg_data_q     <= cfgw_data;
   end
 
-  assign in_rel_next  = tx_holding ? tx_open_ptr_q : tx_next_q;
-  assign in_rd_next   = tx_holding ? tx_open_next_q : tx_next_q;
-  assign out_rel_next = eg_holding ? eg_open_ptr_q : eg_next_q;
+  // The read pointer of a held IN ring takes the write pointer through the completion's input,
+  // which no completion uses in that cycle: the packet is open and has not ended.
+  logic [12:0] in_rd_next;
+
+  assign in_rd_next = tx_holding ? in_cfg_wr : tx_next_q;
 
   // words that a packet of the maximum size takes with its descriptor
   logic [7:0] cfg_need_words;
@@ -391,7 +369,6 @@ module ring_ctrl
   logic [12:0] done_wr;
   logic [8:0]  done_size;
   logic [7:0]  done_need;
-  logic [12:0] cfg_wr;
   logic [12:0] cfg_rel;
 
   always_comb begin
@@ -402,6 +379,7 @@ module ring_ctrl
     done_size   = '0;
     done_need   = '0;
     cfg_wr      = '0;
+    in_cfg_wr   = '0;
     cfg_rel     = '0;
     for (int r = 0; r < RINGS; r++) begin
       commit_rel  |= rel_q[r] & {13{rx_hit_q[r]}};
@@ -411,6 +389,7 @@ module ring_ctrl
       done_size   |= size_q[r] & {9{eg_hit_q[r] & context_valid_q[r]}};
       done_need   |= need_q[r] & {8{eg_hit_q[r] & context_valid_q[r]}};
       cfg_wr      |= wr_q[r] & {13{cfg_hit_q[r] & !wr_zero_q[r]}};
+      in_cfg_wr   |= wr_q[RINGS + r] & {13{cfg_hit_q[RINGS + r] & !wr_zero_q[RINGS + r]}};
       cfg_rel     |= rel_q[r] & {13{cfg_hit_q[r]}};
     end
   end
@@ -441,8 +420,8 @@ module ring_ctrl
     room_size_q[ROOM_DONE] <= done_size;
     room_need_q[ROOM_DONE] <= done_need;
 
-    room_wr_q[ROOM_CFG]   <= cfg_clear ? (eg_holding ? eg_open_end_q : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
-    room_rel_q[ROOM_CFG]  <= cfg_clear ? (eg_holding ? eg_open_ptr_q : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
+    room_wr_q[ROOM_CFG]   <= cfg_clear ? (eg_holding ? cfg_wr : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
+    room_rel_q[ROOM_CFG]  <= cfg_clear ? (eg_holding ? cfg_rel : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
     room_size_q[ROOM_CFG] <= cfg_size;
     room_need_q[ROOM_CFG] <= cfg_need_words;
   end
@@ -475,7 +454,6 @@ module ring_ctrl
     logic        done;
     logic        counted;
     logic        holds;
-    logic [12:0] hold_next;
     logic [12:0] done_next;
     logic        release_done;
     logic        release_retry;
@@ -491,8 +469,7 @@ module ring_ctrl
       assign done          = tx_hit_q[RING];
       assign counted       = tx_hit_q[RING] & !tx_held_q;
       assign holds         = ring_rst_n & tx_holds[e];
-      assign hold_next     = tx_open_next_q;
-      assign done_next     = in_rel_next;
+      assign done_next     = tx_next_q;
       assign release_done  = tx_hit_q[RING] & tx_release_q;
       assign release_retry = release_hit_q[RING];
       assign rewind        = rewind_hit_q[RING];
@@ -504,8 +481,7 @@ module ring_ctrl
       assign done          = eg_hit_q[RING];
       assign counted       = eg_hit_q[RING] & !eg_held_q;
       assign holds         = ring_rst_n & eg_holds[e];
-      assign hold_next     = eg_open_end_q;
-      assign done_next     = out_rel_next;
+      assign done_next     = eg_next_q;
       assign release_done  = eg_hit_q[RING];
       assign release_retry = 1'b0;
       assign rewind        = 1'b0;
@@ -513,22 +489,20 @@ module ring_ctrl
       assign down_count    = out_down_count;
     end
 
-    // reset and a context write with enable 0 empty the ring, except for a packet that ends whole
+    // reset and a context write with enable 0 empty the ring; one that holds a packet keeps the pointers
     assign zero = !ring_rst_n | emptying[e];
 
     // write pointer
     always_ff @(posedge clk) begin
-      if (zero) begin
-        wr_zero_q[e] <= !ring_rst_n | !holds;
-      end else if (commit) begin
+      if (zero && !holds) begin
+        wr_zero_q[e] <= 1'b1;
+      end else if (commit && !zero) begin
         wr_zero_q[e] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (holds) begin
-        wr_q[e] <= hold_next;
-      end else if (commit) begin
+      if (commit && !zero) begin
         wr_q[e] <= commit_ptr;
       end
     end
@@ -539,8 +513,8 @@ module ring_ctrl
     logic rel_hold;
 
     assign rel_retry = !zero & release_retry;
-    assign rel_done  = (!zero & !release_retry & release_done) | holds;
-    assign rel_hold  = !zero & !release_retry & !release_done;
+    assign rel_done  = !zero & !release_retry & release_done;
+    assign rel_hold  = (!zero & !release_retry & !release_done) | holds;
 
     always_ff @(posedge clk) begin
       rel_q[e] <= ({13{rel_retry}} & release_ptr_q) | ({13{rel_done}} & done_next) | ({13{rel_hold}} & rel_q[e]);

@@ -30,11 +30,9 @@ module tx_engine (
   output logic [12:0]  tx_pkt_next,
   output logic         tx_pkt_release,
 
-  // the data packet in the streamer, which reads its ring words up to its end
+  // endpoint of the data packet in the streamer, and the end of each
   output logic         tx_open,
   output logic [4:0]   tx_open_ep,
-  output logic [12:0]  tx_open_ptr,
-  output logic [12:0]  tx_open_next,
   output logic         tx_end,
 
   output logic         txb_req,
@@ -1413,8 +1411,6 @@ module tx_engine (
 
   assign tx_open = stream_busy_q && !stream_zlp_q;
   assign tx_open_ep = stream_ep_q;
-  assign tx_open_ptr = stream_ptr_q;
-  assign tx_open_next = stream_next_q;
   assign tx_end = packet_ended_q;
 
   // Drop a completion already registered when the clear of its endpoint arrives

@@ -191,8 +191,6 @@ module usb_ep_engine
   logic        tx_pkt_release;
   logic        tx_open;
   logic [4:0]  tx_open_ep;
-  logic [12:0] tx_open_ptr;
-  logic [12:0] tx_open_next;
   logic        tx_end;
 
   // egress ring lookups
@@ -206,9 +204,6 @@ module usb_ep_engine
   logic [12:0] eg_pkt_next;
   logic        eg_open;
   logic [4:0]  eg_open_ep;
-  logic [12:0] eg_open_ptr;
-  logic [7:0]  eg_open_left;
-  logic [11:0] eg_open_last;
   logic        eg_end;
 
   // retry queue to ring control and scheduler
@@ -505,8 +500,6 @@ module usb_ep_engine
     .tx_pkt_release,
     .tx_open,
     .tx_open_ep,
-    .tx_open_ptr,
-    .tx_open_next,
     .tx_end,
     .egr_ep,
     .egr_rd_ptr,
@@ -518,9 +511,6 @@ module usb_ep_engine
     .eg_pkt_next,
     .eg_open,
     .eg_open_ep,
-    .eg_open_ptr,
-    .eg_open_left,
-    .eg_open_last,
     .eg_end,
     .rq_release,
     .rq_release_ep,
@@ -606,8 +596,6 @@ module usb_ep_engine
     .tx_pkt_release,
     .tx_open,
     .tx_open_ep,
-    .tx_open_ptr,
-    .tx_open_next,
     .tx_end,
     .txb_req,
     .txb_addr,
@@ -794,9 +782,6 @@ module usb_ep_engine
     .eg_pkt_next,
     .eg_open,
     .eg_open_ep,
-    .eg_open_ptr,
-    .eg_open_left,
-    .eg_open_last,
     .eg_end,
     .egb_req,
     .egb_addr,

@@ -145,9 +145,9 @@ Each change after commit 44b5c7d names its reason in its commit message.
        and a one-word packet that cuts an open packet posts its own event
      - the same report: the wrong endpoint, and one event for two errors.
        Bench tests ``framing_endpoint`` and ``framing_cut``
-   * - cb2be59, 90fe456
-     - the emptying keeps the words of a packet that the transmit streamer or
-       the egress is still reading out of the ring's free space until its
+   * - cb2be59, 90fe456, COMMIT3
+     - an emptying that meets a packet that the transmit streamer or the
+       egress is still reading keeps the ring's pointers until that packet's
        end, and pk_egress starts no burst of the endpoint before then
      - a fault report against main after these mends: EP_CFG_LO enable 0
        and then enable 1 while a 1,024-byte packet was leaving sent or
