@@ -145,7 +145,7 @@ Each change after commit 44b5c7d names its reason in its commit message.
        and a one-word packet that cuts an open packet posts its own event
      - the same report: the wrong endpoint, and one event for two errors.
        Bench tests ``framing_endpoint`` and ``framing_cut``
-   * - cb2be59, 90fe456, COMMIT3
+   * - cb2be59, 90fe456, 50b3a4b
      - an emptying that meets a packet that the transmit streamer or the
        egress is still reading keeps the ring's pointers until that packet's
        end, and pk_egress starts no burst of the endpoint before then

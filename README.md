@@ -69,30 +69,27 @@ off. To rebuild release 1.1, the base without spares, check out commit
 
 Main's RTL is release 1.2's with the mends listed in
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst): an EP_CFG_LO write with enable 0
-now reaches every unit that holds the endpoint's ring, each packet credit
-returns to the endpoint that its burst was issued for, SLOT_STAT of a
-disabled slot shows its endpoint's reserved packets, the transmit engine
-holds at most one executing and one waiting burst, an interrupt IN ACK past
-a retry's resent packets keeps the endpoint sending, a link reset keeps the
-ITP receiver's toggle, framing errors post one event for each packet
-with its own endpoint, and a disable keeps the words of a packet that still
-leaves out of the emptied ring until its end. Run fault-bench (runs/fault_bench.rst) passed the
-bench with a test for each fault, the coverage and mutant checks, the ITP
-latency check and the four-state reset simulation of the synthesized
-netlist. Run mend-1 (runs/mend_1.rst) laid the mended RTL out from an empty
-build. It placed, built the trees and routed globally with no overflow and
-with timing met, but detailed routing ended with 27 violations in one dense
-cluster of ring control's ring selects, and the ECO stage's guide check
-stopped the run. Run mend-2 (runs/mend_2.rst) took mend-1's detailed route
-on. The mended ECO stage passed its guide check, but two of its changes
-failed and are out of the flow again: spreading the cells around the
-cluster gave their nets long detours and 318 pins over the slew limit at SS,
-and a route repair of the ECO route's last 8 violations left about 23,000
-for sign-off's routing check. Sign-off failed on routing, DRC, LVS, slew and
-one shift hold endpoint (-3.2 ps at FF). The threshold swap that the run
-added met setup (+19.9 ps at SS) without changing a wire, and stays. The
-mended RTL therefore has no signed-off layout yet, and the table above is
-release 1.2's.
+now reaches every unit that holds the endpoint's ring, and the emptied ring
+keeps the words of a packet that still leaves out of its free space until
+its end; each packet credit returns to the endpoint that its burst was issued
+for; SLOT_STAT of a disabled slot shows its endpoint's reserved packets; the
+transmit engine holds at most one executing and one waiting burst; an
+interrupt IN ACK past a retry's resent packets keeps the endpoint sending; a
+link reset keeps the ITP receiver's toggle; and framing errors post one event
+for each packet with its own endpoint. Each mend has its bench test. On the
+last mend (commit 90fe456, run mend-3, runs/mend_3.rst) the bench, coverage
+and mutant checks passed.
+
+Runs mend-1 and mend-2 (runs/mend_1.rst, runs/mend_2.rst) laid out the
+mends before the last one and failed sign-off. Mend-1's detailed routing
+ended with 27 violations in one cluster of ring control's ring selects.
+Mend-2 took that route through the ECO stages and added two stages that
+failed and are out of the flow again: spreading the cells around the cluster
+gave their nets long detours and 318 pins over the slew limit at SS, and a
+route repair of the ECO route's last 8 violations left about 23,000 for
+sign-off's routing check. Its threshold swap met setup (+19.9 ps at SS)
+without changing a wire, and stays. Detailed routing and the ECO route now
+allow 24 passes instead of 16. MEND3_STATUS
 
 What stays open or unchecked:
 
