@@ -623,6 +623,20 @@ instances with taps, without macros.
      -
      -
      - screen_50.rst
+   * - mend-3
+     - 88,145
+     - commit 90fe456 (the first form of the ring hold) from an empty build
+       with up to 24 router passes: stopped in pass 13 of detailed routing;
+       ring control 21,111 cells, 15 bins over 0.9 at global routing
+     - -31.7 (global route, 10 endpoints)
+     - met
+     - -278.7
+     - +8.8 (global route, FF)
+     - 0
+     - 488 after pass 12 of detailed routing (mend-1: 71)
+     - 26,505 (global route)
+     - 108,597 (global route)
+     - mend_3.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
