@@ -637,6 +637,21 @@ instances with taps, without macros.
      - 26,505 (global route)
      - 108,597 (global route)
      - mend_3.rst
+   * - screen-85
+     - 88,145
+     - commit 90fe456 with density screens over the first pass's bins over
+       0.85 in place of 0.9 (not committed), 3 threads, through global
+       routing: 95 bins over 0.9, the fullest 1.30 in the core's south-west
+       corner
+     - -1,425.3 (global route, 312 endpoints)
+     - met
+     - -45,679.6
+     - -9.5 (global route, FF)
+     - 0
+     -
+     -
+     -
+     - screen_85.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global
