@@ -652,6 +652,21 @@ instances with taps, without macros.
      -
      -
      - screen_85.rst
+   * - mend-4
+     - 86,107
+     - commit 50b3a4b (the rebuilt ring hold; clone of 33482c8) from an empty
+       build with up to 24 router passes: stopped in pass 9 of detailed
+       routing; 8 bins over 0.9 at global routing, the fullest 1.04
+     - -12.0 (global route, 3 endpoints)
+     - met
+     - -17.1
+     - +1.0 (global route, FF)
+     - 0
+     - 2,087 after pass 8 of detailed routing (mend-1: 377), nearly all on
+       ring control's nets around the density screen
+     - 26,314 (global route)
+     - 106,358 (global route)
+     - mend_4.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

@@ -69,16 +69,16 @@ off. To rebuild release 1.1, the base without spares, check out commit
 
 Main's RTL is release 1.2's with the mends listed in
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst): an EP_CFG_LO write with enable 0
-now reaches every unit that holds the endpoint's ring, and the emptied ring
-keeps the words of a packet that still leaves out of its free space until
-its end; each packet credit returns to the endpoint that its burst was issued
+now reaches every unit that holds the endpoint's ring, and one that meets a
+packet still leaving keeps the ring's pointers until that packet's end; each
+packet credit returns to the endpoint that its burst was issued
 for; SLOT_STAT of a disabled slot shows its endpoint's reserved packets; the
 transmit engine holds at most one executing and one waiting burst; an
 interrupt IN ACK past a retry's resent packets keeps the endpoint sending; a
 link reset keeps the ITP receiver's toggle; and framing errors post one event
 for each packet with its own endpoint. Each mend has its bench test. On the
-last mend (commit 90fe456, run mend-3, runs/mend_3.rst) the bench, coverage
-and mutant checks passed.
+last mend (commit 50b3a4b, runs/mend_4.rst) the bench, coverage and mutant
+checks passed.
 
 Runs mend-1 and mend-2 (runs/mend_1.rst, runs/mend_2.rst) laid out the
 mends before the last one and failed sign-off. Mend-1's detailed routing
@@ -89,17 +89,29 @@ gave their nets long detours and 318 pins over the slew limit at SS, and a
 route repair of the ECO route's last 8 violations left about 23,000 for
 sign-off's routing check. Its threshold swap met setup (+19.9 ps at SS)
 without changing a wire, and stays. Detailed routing and the ECO route now
-allow 24 passes instead of 16. MEND3_STATUS
+allow 24 passes instead of 16.
+
+The first form of the last mend (commit 90fe456) moved the ring's pointers
+and added 1,949 cells to ring control; run mend-3 (runs/mend_3.rst) showed
+15 bins over 0.9 of the horizontal tracks at global routing and a detailed
+route three times slower than mend-1's, and was stopped. Run mend-4
+(runs/mend_4.rst) laid out the rebuilt mend (commit 50b3a4b, ring control
+19,197 cells). It routed globally with no overflow, but detailed routing
+had 2,087 violations at pass 8, nearly all on ring control's nets in the
+bins around the placement's density screen, and the run was stopped there.
+The mended RTL therefore has no signed-off layout yet, and the table above
+is release 1.2's.
 
 What stays open or unchecked:
 
-- The RTL mends after release 1.2 are not laid out to sign-off: run mend-2
-  failed sign-off (runs/mend_2.rst). The cluster of detailed routing's 27
-  violations near (45.5, 87.0) um needs room at placement (run screen-50,
-  runs/screen_50.rst, gave it room with denser screens but lost 27.6 ps of
-  setup at global routing, and is not in the flow), and the flow as
-  it now stands (the ECO stage without the spreading, no route repair, the
-  threshold swap) has not been run from detailed routing to sign-off.
+- The RTL mends after release 1.2 are not laid out to sign-off. Ring
+  control's area needs room at global placement as a whole (runs/mend_4.rst
+  gives the map and the markers), and the flow from detailed routing on
+  (the ECO stage without the spreading, the threshold swap) has not been
+  run to sign-off. Denser screens do not give ring control's crowded area
+  room: run screen-50 (runs/screen_50.rst) lost 27.6 ps of setup at global
+  routing, and run screen-85 (runs/screen_85.rst) overflowed the core's
+  corners.
 - No spare has been used yet. The rule for an ECO flop's clock, reset and
   chain link (doc/plan.rst, section Spare cells; design review row T3) is
   checked only when an ECO uses a spare flop.
