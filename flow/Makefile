@@ -66,7 +66,15 @@ ci:
 # Synthesis
 # The platform sets DONT_USE_CELLS with '=', so the list goes on make's command line.
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# OA33x2 (seven pins in ten sites) is left out for the router: in run mend-4,
+# 197 of the 319 cells under or beside the markers on M1 to M3 after pass 8
+# of detailed routing were OA33x2, in ring control's slot lookup, in spite of
+# the padding that flow/padding.tcl gives them (which now finds none). Without
+# it, synthesis maps those terms to OA22x2 and OR3x1, ring control grows from
+# 19,197 to 19,419 cells, and the fullest 5 um bin at global routing falls
+# from 1.04 to 0.94 (runs/ring_room.rst). flow/setup.tcl keeps the same list
+# for the repairs.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* OA33x2_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/config.mk \
 	WORK_HOME=$(BUILD)/orfs RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) DONT_USE_CELLS="$(DONT_USE)"
 ORFS_RESULTS = $(BUILD)/orfs/results/asap7/usb_ep_engine/base

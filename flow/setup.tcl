@@ -33,7 +33,7 @@ set off_chain_patterns {
 set sync_first_stage_pattern {*stage1*}
 
 # placement
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* OA33x2_ASAP7*}
 set place_headroom 0.10
 
 proc log_step {text} {
