@@ -65,8 +65,10 @@ adopted.
        (mend-4: 36.69%)
      - -20.6 (6 endpoints, TNS -115.6; the receive engine's
        ``state_raddr_q`` from one state register), hold +10.0 at FF
-     - adopted (``flow/Makefile``, ``flow/setup.tcl``); its databases were
-       continued as run rel-13 (``rel_13.rst``)
+     - adopted (``flow/Makefile``, ``flow/setup.tcl``); continued into
+       detailed routing (132 violations after pass 8, then ended by a
+       restart of the machine), and laid out again from an empty build as
+       run rel-13 (``rel_13.rst``)
 
 In the rounds trial, the placement stage's own maps read 11 bins over 0.85
 and 4 over 0.9 after the second pass (mend-4's second pass, routed the same

@@ -667,6 +667,78 @@ instances with taps, without macros.
      - 26,314 (global route)
      - 106,358 (global route)
      - mend_4.rst
+   * - footprint
+     - 86,107
+     - commit b146b7a with each 5 um bin where ring control held half the
+       cell area in the first pass screened at 80% (not committed), through
+       global routing: 11 bins over 0.9, the fullest 1.03
+     - -82.2 (global route, 35 endpoints)
+     - met
+     - -1,273.8
+     -
+     - 0
+     -
+     -
+     -
+     - ring_room.rst
+   * - route-relief
+     - 86,107
+     - commit b146b7a with less track capacity at global routing around the
+       first route's bins over 0.85 (not committed): the router was still
+       removing overflow after 23 extra iterations, and was stopped
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     -
+     -
+     - ring_room.rst
+   * - rounds
+     - 86,107
+     - commit b146b7a with density screens from up to three rounds of
+       placement and global routing (not committed), through global
+       routing: 17 bins over 0.9, the fullest 1.05
+     - -42.5 (global route, 15 endpoints)
+     - met
+     - -330.0
+     -
+     - 0
+     -
+     -
+     -
+     - ring_room.rst
+   * - padding-4
+     - 86,107
+     - commit b146b7a with four sites of padding beside OA33x2 (not
+       committed), through global routing and the first pass of detailed
+       routing: 8 bins over 0.9, the fullest 1.04; stopped in the second
+       pass
+     - +4.6 (global route)
+     - met
+     -
+     -
+     - 0
+     - 68,183 after pass 0 of detailed routing (mend-4: 67,242)
+     -
+     -
+     - ring_room.rst
+   * - no-oa33
+     - 86,476
+     - commit b146b7a with OA33x2 left out of synthesis and repair (then
+       committed as b901a3e), through global routing: 5 bins over 0.9, the
+       fullest 0.94; adopted. Continued into detailed routing, it was ended
+       in pass 9 by a restart of the machine, which lost its databases
+     - -20.6 (global route, 6 endpoints)
+     - met
+     - -115.6
+     - +10.0 (global route, FF)
+     - 0
+     - 132 after pass 8 of detailed routing (mend-4: 2,087)
+     -
+     -
+     - ring_room.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

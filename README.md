@@ -188,7 +188,7 @@ loaded only with a word, from the four-state reset simulation), commit
 reset at once, from route-screen's slack report), commit dffd17f (TPs
 and ERDYs held until taken at `lnk_tx` and sent again after a TX FIFO flush,
 from `test=flush_select`), and the mends after release 1.2 (commits 6188eae
-to faefaf9, from the fault report against release 1.2, each with its bench
+to 50b3a4b, from the fault report against release 1.2, each with its bench
 test).
 
 The outline is frozen at the figures that the 56% starting utilization gave
