@@ -249,9 +249,26 @@ if {[llength $reverted]} {
 # (run mend-2, above). On run mend-1's detailed route this stage without the
 # spreading guided no changed net more than 30.8 um beyond its pins; run
 # mend-2's spreading guided 47 nets more than 40 um beyond, up to 85.7 um.
+# Run rel-13's func stage, without spreading, guided 8 of its 1,176 changed
+# nets 40.4 to 65.0 um beyond their pins, all in ring control, where the
+# incremental global route ended with congestion. The stage lists the nets
+# beyond 40 um and stops beyond 70 um, which still stops a spreading like
+# mend-2's; sign-off's slew check judges the routed wires.
 source [file dirname [info script]]/guide_detours.tcl
-set detoured [guide_detours 40.0]
-log_step "[llength $detoured] nets without wires guided more than 40 um beyond their pins"
+set long_guides [guide_detours 40.0]
+log_step "[llength $long_guides] nets without wires guided more than 40 um beyond their pins"
+foreach item $long_guides {
+  set net [$block findNet [lindex $item 0]]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+    }
+  }
+  puts "  $item um, [llength [$net getITerms]] pins, driven by [join $drivers {, }]"
+}
+set detoured [guide_detours 70.0]
+log_step "[llength $detoured] nets without wires guided more than 70 um beyond their pins"
 
 # The routed nets must keep guides over their pins, or the ECO route cannot
 # follow their wires: count those whose guides miss a pin
