@@ -82,6 +82,25 @@ if {$hold < $hold_floor_ps} {
   error "the swap left hold at [format %.1f $hold] ps at FF, under $hold_floor_ps ps"
 }
 
-save_stage $to
+# extract_parasitics drops the router's patch wires from the loaded block, so
+# the swap is applied to a second copy of the routed database, read without
+# extraction, and that copy is written. In run rel-13 the stage wrote the
+# extracted block itself, and sign-off's routing and DRC checks found the
+# missing patches: 25,419 V1 enclosure markers and about 22,000 corner
+# spacing violations on a route that the router had left at 0.
+count_spares $to
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $build/$from.odb
+set routed_block [[$routed_db getChip] getBlock]
+foreach item $swapped {
+  lassign $item name master twin
+  set inst [$routed_block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    error "$name is not $master in $from.odb"
+  }
+  $inst swapMaster [$routed_db findMaster $twin]
+}
+odb::write_db $routed_db $build/$to.odb
+log_step "wrote $to.odb: $from.odb with [llength $swapped] cells swapped, its wires as routed"
 source [file dirname [info script]]/report_stage.tcl
 report_stage $to
