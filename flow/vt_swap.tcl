@@ -48,6 +48,8 @@ proc dont_use {name} {
 }
 
 set swapped {}
+# the same as {name master twin} lists, for names with escaped brackets
+set swap_items {}
 for {set round 1} {$round <= 5} {incr round} {
   set candidates [dict create]
   foreach path [find_timing_paths -corner ss -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
@@ -68,6 +70,7 @@ for {set round 1} {$round <= 5} {incr round} {
   dict for {name twin} $candidates {
     set inst [$block findInst $name]
     lappend swapped "$name [[$inst getMaster] getName] $twin"
+    lappend swap_items [list $name [[$inst getMaster] getName] $twin]
     $inst swapMaster [[ord::get_db] findMaster $twin]
   }
   log_step "round $round: [dict size $candidates] cells swapped to SLVT; setup [format %.1f [worst ss max]] ps at SS, hold [format %.1f [worst ff min]] ps at FF"
@@ -92,7 +95,7 @@ count_spares $to
 set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $build/$from.odb
 set routed_block [[$routed_db getChip] getBlock]
-foreach item $swapped {
+foreach item $swap_items {
   lassign $item name master twin
   set inst [$routed_block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
