@@ -739,6 +739,27 @@ instances with taps, without macros.
      -
      -
      - ring_room.rst
+   * - rel-13
+     - 86,476
+     - commit b901a3e from an empty build in a clean clone, taken on at
+       edfbd5e from the ECO stages (the guide detour check), with ``make
+       signoff SIGNOFF_ARGS=--record``: detailed route and ECO route at 0
+       violations, the threshold swap met setup; 11 pins over the slew
+       limit at SS after the ECO route. SIGNOFF FAIL on routing, drc, lvs and
+       electrical (the threshold swap wrote its database without the
+       router's patches; 11 slew pins); slack passed in every mode. With
+       the swap stage of a24e633 run again, routing, drc and lvs passed
+     - +15.3 (threshold swap, extracted); -90.8 after the ECO route, before
+       the swap
+     - met
+     - 0 (threshold swap)
+     - +6.5 (threshold swap, FF)
+     - 0
+     - 0 after passes 0 to 15 of detailed routing and passes 0 to 21 of
+       the ECO route
+     - 26,384 (final)
+     - 107,440 (final)
+     - rel_13.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

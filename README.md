@@ -80,38 +80,49 @@ for each packet with its own endpoint. Each mend has its bench test. On the
 last mend (commit 50b3a4b, runs/mend_4.rst) the bench, coverage and mutant
 checks passed.
 
-Runs mend-1 and mend-2 (runs/mend_1.rst, runs/mend_2.rst) laid out the
-mends before the last one and failed sign-off. Mend-1's detailed routing
-ended with 27 violations in one cluster of ring control's ring selects.
-Mend-2 took that route through the ECO stages and added two stages that
-failed and are out of the flow again: spreading the cells around the cluster
-gave their nets long detours and 318 pins over the slew limit at SS, and a
-route repair of the ECO route's last 8 violations left about 23,000 for
-sign-off's routing check. Its threshold swap met setup (+19.9 ps at SS)
-without changing a wire, and stays. Detailed routing and the ECO route now
-allow 24 passes instead of 16.
+The mends are laid out as a new layout run, not as an ECO on release 1.2's
+database, so no ECO script or metal patch was written for them and the tree
+holds none. Runs mend-1 to mend-4 (runs/runs.rst) laid out earlier forms of
+the mends and stopped or failed in routing, mostly in ring control's crowded
+area. The flow now leaves OA33x2 out of synthesis and repair: in run mend-4
+most of the cells under detailed routing's last violations were OA33x2 in
+ring control, and without them the fullest 5 um bin at global routing fell
+from 1.04 to 0.94 of the horizontal tracks (runs/ring_room.rst, with the
+trials that did not help).
 
-The first form of the last mend (commit 90fe456) moved the ring's pointers
-and added 1,949 cells to ring control; run mend-3 (runs/mend_3.rst) showed
-15 bins over 0.9 of the horizontal tracks at global routing and a detailed
-route three times slower than mend-1's, and was stopped. Run mend-4
-(runs/mend_4.rst) laid out the rebuilt mend (commit 50b3a4b, ring control
-19,197 cells). It routed globally with no overflow, but detailed routing
-had 2,087 violations at pass 8, nearly all on ring control's nets in the
-bins around the placement's density screen, and the run was stopped there.
-The mended RTL therefore has no signed-off layout yet, and the table above
-is release 1.2's.
+Run rel-13 (runs/rel_13.rst) laid out the mended RTL from an empty build
+(commit b901a3e, then edfbd5e from the ECO stages on): detailed routing and
+the ECO route each ended at 0 violations, and the threshold swap met setup
+(+15.3 ps at SS, hold +6.5 ps at FF, in the flow's extraction). The ECO
+route left 11 pins 3.2 to 19.7 ps over the 320 ps slew limit at SS in ring
+control and the bank array, which no stage of the flow repairs after the
+ECO route. Its sign-off ended SIGNOFF FAIL: routing, drc, lvs and
+electrical failed, and the other 23 checks passed, slack among them in
+every mode and corner (setup +15.3 ps at SS, hold +6.5 ps at FF). The
+routing and DRC failures came from the threshold swap stage, which wrote
+its database after an extraction that drops the router's patch wires; the
+stage now writes the swap into a copy of the routed database read without
+extraction, and on run rel-13's build that stage and the final stage,
+run again, passed sign-off's routing, drc and lvs checks
+(runs/rel_13.rst). The mended RTL
+therefore has no signed-off layout yet, and the table above is release
+1.2's.
 
 What stays open or unchecked:
 
-- The RTL mends after release 1.2 are not laid out to sign-off. Ring
-  control's area needs room at global placement as a whole (runs/mend_4.rst
-  gives the map and the markers), and the flow from detailed routing on
-  (the ECO stage without the spreading, the threshold swap) has not been
-  run to sign-off. Denser screens do not give ring control's crowded area
-  room: run screen-50 (runs/screen_50.rst) lost 27.6 ps of setup at global
-  routing, and run screen-85 (runs/screen_85.rst) overflowed the core's
-  corners.
+- The RTL mends after release 1.2 are not signed off as a layout. Run
+  rel-13's slew misses after the ECO route need a larger driver or a
+  shorter wire in ring control's crowded area, which means a placement
+  change and another route; the flow has no repair stage after the ECO
+  route that can move a cell.
+- In run rel-13 the ECO func stage guided 8 changed nets in ring control
+  40.4 to 65.0 um beyond their pins, and two of the slew misses lie on or
+  next to them; the stage lists such nets and stops only beyond 70 um.
+- The repairs at global routing do not repeat exactly from run to run:
+  run rel-13 and the no-OA33x2 trial gave the same figures through the
+  clock trees and clk_core -2.1 and -20.6 ps after the global route's
+  repair. The register port's south-west corner needs the flow's wider
+  legalization window after each of those repairs.
 - No spare has been used yet. The rule for an ECO flop's clock, reset and
   chain link (doc/plan.rst, section Spare cells; design review row T3) is
   checked only when an ECO uses a spare flop.
@@ -128,8 +139,9 @@ What stays open or unchecked:
   reason.
 - The design is about 1.8 times the estimate of 48,000 cells; doc/plan.rst
   gives the units over their first estimate and why.
-- Setup margin at SS is 16.4 ps of the 1,111 ps period, hold margin at FF
-  5.2 ps, and clk_core's insertion at SS 343.1 ps of 350 ps.
+- Release 1.2's setup margin at SS is 16.4 ps of the 1,111 ps period, its
+  hold margin at FF 5.2 ps, and its clk_core insertion at SS 343.1 ps of
+  350 ps.
 
 ## Building and testing
 
