@@ -13,9 +13,9 @@ export NUM_CORES
 # depends on.
 ROUTE_CORES ?= 12
 # The routed database that the final stage fills and writes out: the
-# threshold swap after the ECO route, or 13_detail_route to leave the ECO stages out when there is no time for them
+# threshold swap after the ECO route and its slew ECO, or 13_detail_route to leave the ECO stages out when there is no time for them
 # (a run that does so says so in its record)
-FINAL_FROM ?= 18_vt_swap
+FINAL_FROM ?= 19_vt_swap
 
 RTL_FILES ?= $(ROOT)/rtl/usb_ep_pkg.sv $(filter-out %/usb_ep_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 SDC_FUNC ?= $(ROOT)/constraints/func.sdc
@@ -41,12 +41,14 @@ place: $(BUILD)/8_detail_place.odb
 cts: $(BUILD)/11_capture_hold.odb
 route: $(BUILD)/13_detail_route.odb
 # The ECO stages after detailed routing (slew, setup and hold repair on the
-# extracted wires, the ECO route, then the threshold swap), whose result the
-# final stage takes. The ECO route writes 17_eco_route.odb when it leaves no
-# more violations than detailed routing, and needs about 30 GB, so it runs
-# alone; the threshold swap moves the cells of paths under the setup margin
-# to SLVT and changes no wire.
-eco: $(BUILD)/18_vt_swap.odb
+# extracted wires, the ECO route, the slew ECO on its wires, then the
+# threshold swap), whose result the final stage takes. The ECO route writes
+# 17_eco_route.odb when it leaves no more violations than detailed routing,
+# and needs about 30 GB, so it runs alone; the slew ECO mends the pins that
+# its wires left over the limit with SLVT drivers and spare buffers and routes
+# only the nets that it changes; the threshold swap moves the cells of paths
+# under the setup margin to SLVT and changes no wire.
+eco: $(BUILD)/19_vt_swap.odb
 final: $(FINAL)/usb_ep_engine.gds
 views: $(VIEWS)/views.done
 
@@ -123,7 +125,9 @@ $(BUILD)/16_eco_capture.odb: $(BUILD)/keys/eco_capture.key
 $(BUILD)/17_eco_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/17_eco_route.odb: $(BUILD)/keys/eco_route.key
 	$(call stage,eco_route)
-$(BUILD)/18_vt_swap.odb: $(BUILD)/keys/vt_swap.key
+$(BUILD)/18_eco_slew.odb: $(BUILD)/keys/eco_slew.key
+	$(call stage,eco_slew)
+$(BUILD)/19_vt_swap.odb: $(BUILD)/keys/vt_swap.key
 	$(call stage,vt_swap)
 $(FINAL)/usb_ep_engine.gds: $(BUILD)/keys/final.key
 	$(call stage,final,FINAL_FROM=$(FINAL_FROM))
@@ -189,7 +193,10 @@ $(BUILD)/keys/eco_func.key: $(BUILD)/13_detail_route.odb $(FLOW)/eco_hold.tcl $(
 $(BUILD)/keys/eco_shift.key: $(BUILD)/14_eco_func.odb $(FLOW)/eco_hold.tcl $(FLOW)/guide_detours.tcl $(FLOW)/padding.tcl $(SDC_SHIFT) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_capture.key: $(BUILD)/15_eco_shift.odb $(FLOW)/eco_hold.tcl $(FLOW)/guide_detours.tcl $(FLOW)/padding.tcl $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/vt_swap.key: $(BUILD)/17_eco_route.odb $(FLOW)/vt_swap.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/17_eco_route.spef: $(BUILD)/17_eco_route.odb ;
+$(BUILD)/keys/eco_slew.key: $(BUILD)/17_eco_route.odb $(BUILD)/17_eco_route.spef $(FLOW)/eco_slew.tcl $(FLOW)/report_stage.tcl \
+	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/vt_swap.key: $(BUILD)/18_eco_slew.odb $(FLOW)/vt_swap.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/final.key: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
 $(BUILD)/keys/views.key: $(FINAL)/usb_ep_engine.gds $(FINAL)/usb_ep_engine.odb $(FLOW)/views.tcl $(BUILD)/scan_chains.txt \
 	$(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)

@@ -3,8 +3,8 @@ source [file dirname [info script]]/setup.tcl
 
 # The routed database named by the Makefile's FINAL_FROM: the threshold swap
 # after the ECO stages unless a run leaves them out
-if {$::env(FINAL_FROM) ni {18_vt_swap 13_detail_route}} {
-  error "FINAL_FROM is $::env(FINAL_FROM), not 18_vt_swap or 13_detail_route"
+if {$::env(FINAL_FROM) ni {19_vt_swap 13_detail_route}} {
+  error "FINAL_FROM is $::env(FINAL_FROM), not 19_vt_swap or 13_detail_route"
 }
 load_stage_corners $::env(FINAL_FROM)
 set final [file normalize $build/../final]

@@ -11,8 +11,8 @@
 # keep their masters, and a twin that the flow may not use is not taken.
 source [file dirname [info script]]/setup.tcl
 
-set from 17_eco_route
-set to 18_vt_swap
+set from 18_eco_slew
+set to 19_vt_swap
 load_stage_corners $from
 set block [ord::get_db_block]
 set_wire_estimate
