@@ -260,13 +260,19 @@ close $list
 puts [join $edits \n]
 
 # A detailed route on the routed block can stop with a pin that has no access
-# point (DRT-1231) on a net that this stage did not change: in the trials of
-# this stage on run rel-13's ECO route, the scan enable pin of a scheduler
-# flop 50 um from any changed net, in each trial. The router writes nothing
-# when it stops. That net then loses its wires, takes back the guides that it
-# has in the ECO route's database, and the route runs again, three times at
-# most. The error that the command returns holds only the message's number,
-# so the router's output is kept in a file and the pin is read from there.
+# point (DRT-1231) on a net that this stage did not change. The router takes
+# the routed nets as they are, and a worker whose box meets a pin of such a
+# net but none of that pin's access points stops. In the trials of this stage
+# on run rel-13's ECO route, the route stopped three times so, each time at
+# the scan enable pin of a scan flop far from any changed net
+# (u_sched/owed_ep_q[0][6], u_ring_ctrl/rel_q[372] and count_q[315]), each
+# stop 15 to 20 minutes into the run. The nets into the scan flops' SE pins therefore lose
+# their wires and take back the guides that they have in the ECO route's
+# database, so that the router routes them again from the guides. A net
+# named in a stop all the same is treated so too, and the route runs again,
+# five times at most. The router writes nothing when it stops, and the error
+# that the command returns holds only the message's number, so the router's
+# output is kept in a file and the pin is read from there.
 proc restore_guides {nets} {
   global build from
   set tech [[ord::get_db] getTech]
@@ -288,6 +294,28 @@ proc restore_guides {nets} {
   }
   odb::dbDatabase_destroy $source_db
 }
+proc reroute_from_guides {nets} {
+  global changed
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  restore_guides $nets
+  lappend changed {*}$nets
+}
+set scan_enable {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && $net ni $changed} {
+    dict set scan_enable [$net getName] $net
+  }
+}
+reroute_from_guides [dict values $scan_enable]
+log_step "[dict size $scan_enable] scan enable nets taken off, their guides back"
+
 set drc_report $build/reports/${to}_drc.rpt
 set attempt 1
 while {[catch {tee -file $build/logs/${to}_route_$attempt.log {detailed_route -output_drc $drc_report -droute_end_iter 24 -drc_report_iter_step 4 -verbose 1}} message]} {
@@ -302,21 +330,16 @@ while {[catch {tee -file $build/logs/${to}_route_$attempt.log {detailed_route -o
     }
   }
   set nets [lsort -unique $nets]
-  if {![llength $nets] || $attempt >= 3} {
+  if {![llength $nets] || $attempt >= 5} {
     error "eco_slew: detailed routing stopped ($message; [llength $nets] nets named)"
   }
   foreach net $nets {
     if {$net in $changed} {
       error "eco_slew: detailed routing stopped at a pin of the changed net [$net getName]"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     log_step "detailed routing stopped at a pin of [$net getName]; its wires taken off, its guides back"
   }
-  restore_guides $nets
-  lappend changed {*}$nets
+  reroute_from_guides $nets
   incr attempt
 }
 
