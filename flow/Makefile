@@ -125,6 +125,10 @@ $(BUILD)/16_eco_capture.odb: $(BUILD)/keys/eco_capture.key
 $(BUILD)/17_eco_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/17_eco_route.odb: $(BUILD)/keys/eco_route.key
 	$(call stage,eco_route)
+# The slew ECO's route reaches 47 GB at 8 threads in its seventh pass (run
+# rel-14's first attempt, ended by the kernel's out-of-memory killer); 6
+# threads keep it within the machine's 48 GB.
+$(BUILD)/18_eco_slew.odb: private NUM_CORES = 6
 $(BUILD)/18_eco_slew.odb: $(BUILD)/keys/eco_slew.key
 	$(call stage,eco_slew)
 $(BUILD)/19_vt_swap.odb: $(BUILD)/keys/vt_swap.key
