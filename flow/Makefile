@@ -41,13 +41,20 @@ place: $(BUILD)/8_detail_place.odb
 cts: $(BUILD)/11_capture_hold.odb
 route: $(BUILD)/13_detail_route.odb
 # The ECO stages after detailed routing (slew, setup and hold repair on the
-# extracted wires, the ECO route, the slew ECO on its wires, then the
-# threshold swap), whose result the final stage takes. The ECO route writes
-# 17_eco_route.odb when it leaves no more violations than detailed routing,
-# and needs about 30 GB, so it runs alone; the slew ECO mends the pins that
-# its wires left over the limit with SLVT drivers and spare buffers and routes
-# only the nets that it changes; the threshold swap moves the cells of paths
-# under the setup margin to SLVT and changes no wire.
+# extracted wires, the ECO route, then the threshold swap), whose result the
+# final stage takes. The ECO route writes 17_eco_route.odb when it leaves no
+# more violations than detailed routing, and needs about 30 GB, so it runs
+# alone; the threshold swap moves the cells of paths under the setup margin
+# to SLVT and changes no wire.
+# The slew ECO (flow/eco_slew.tcl) between the ECO route and the swap mends
+# the pins that the ECO route's wires leave over the slew limit with SLVT
+# drivers and spare buffers, and routes only the nets that it changes. It is
+# left out unless SLEW_ECO=1: in run rel-14 its route ran out of the
+# machine's memory in its seventh pass, at 8 threads and at 6
+# (runs/rel_14.rst), so with it in, the flow does not reach the final stage.
+SLEW_ECO ?= 0
+VT_SWAP_FROM = $(if $(filter 1,$(SLEW_ECO)),18_eco_slew,17_eco_route)
+export VT_SWAP_FROM
 eco: $(BUILD)/19_vt_swap.odb
 final: $(FINAL)/usb_ep_engine.gds
 views: $(VIEWS)/views.done
@@ -125,9 +132,8 @@ $(BUILD)/16_eco_capture.odb: $(BUILD)/keys/eco_capture.key
 $(BUILD)/17_eco_route.odb: private NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/17_eco_route.odb: $(BUILD)/keys/eco_route.key
 	$(call stage,eco_route)
-# The slew ECO's route reaches 47 GB at 8 threads in its seventh pass (run
-# rel-14's first attempt, ended by the kernel's out-of-memory killer); 6
-# threads keep it within the machine's 48 GB.
+# The slew ECO's route passed 46 GB in its seventh pass at 8 threads and at 6
+# (run rel-14), where the kernel ended it; 6 threads gave the same passes.
 $(BUILD)/18_eco_slew.odb: private NUM_CORES = 6
 $(BUILD)/18_eco_slew.odb: $(BUILD)/keys/eco_slew.key
 	$(call stage,eco_slew)
@@ -200,7 +206,7 @@ $(BUILD)/keys/eco_route.key: $(BUILD)/16_eco_capture.odb $(FLOW)/eco_route.tcl $
 $(BUILD)/17_eco_route.spef: $(BUILD)/17_eco_route.odb ;
 $(BUILD)/keys/eco_slew.key: $(BUILD)/17_eco_route.odb $(BUILD)/17_eco_route.spef $(FLOW)/eco_slew.tcl $(FLOW)/report_stage.tcl \
 	$(SDC_FUNC) $(SDC_SHARED) $(COMMON)
-$(BUILD)/keys/vt_swap.key: $(BUILD)/18_eco_slew.odb $(FLOW)/vt_swap.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
+$(BUILD)/keys/vt_swap.key: $(BUILD)/$(VT_SWAP_FROM).odb $(FLOW)/vt_swap.tcl $(FLOW)/report_stage.tcl $(SDC_FUNC) $(SDC_SHARED) $(COMMON)
 $(BUILD)/keys/final.key: $(BUILD)/$(FINAL_FROM).odb $(FLOW)/final.tcl $(FLOW)/routed_image.py $(COMMON)
 $(BUILD)/keys/views.key: $(FINAL)/usb_ep_engine.gds $(FINAL)/usb_ep_engine.odb $(FLOW)/views.tcl $(BUILD)/scan_chains.txt \
 	$(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_SHARED) $(COMMON)

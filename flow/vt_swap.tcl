@@ -11,7 +11,12 @@
 # keep their masters, and a twin that the flow may not use is not taken.
 source [file dirname [info script]]/setup.tcl
 
-set from 18_eco_slew
+# The routed database before the swap: the ECO route's, or the slew ECO's
+# where the Makefile's SLEW_ECO puts that stage in
+set from $::env(VT_SWAP_FROM)
+if {$from ni {17_eco_route 18_eco_slew}} {
+  error "VT_SWAP_FROM is $from, not 17_eco_route or 18_eco_slew"
+}
 set to 19_vt_swap
 load_stage_corners $from
 set block [ord::get_db_block]
