@@ -812,6 +812,24 @@ the list that detailed placement writes, and stops on a spare missing or
 resized. The flow writes the list of spare cells (name, master, location,
 group and region) as a hand-off view.
 
+The flow has one stage that takes spare buffers, the slew ECO after the ECO
+route (``flow/eco_slew.tcl``, database ``18_eco_slew``), which it runs only
+with ``SLEW_ECO=1``. The ECO route routes
+every net again, and a net whose new wire runs longer than the one that the
+ECO func stage repaired can end over the slew limit, where no stage may move
+a cell any more. The slew ECO gives such a net's driver its SLVT twin where
+it has one (same outline and pins), and splits a net that is still over
+with the spare buffer nearest to the midpoint between its driver and its far
+loads: the spare's input leaves its tie net for the net, and the far loads
+move to the spare's output. A used spare keeps its name, master, place and
+``dont_touch``, so the spare count still holds, and the stage lists its
+edits in ``build/flow/reports/18_eco_slew_edits.txt``. The changed nets,
+the tie nets that lost an input and the scan enable nets are routed again
+from guides, beside the other nets' wires. In run rel-14
+(``runs/rel_14.rst``) that route left 53 violations after six passes and
+ran out of the machine's 48 GB in the seventh, so no routed result of the
+stage exists yet and no spare is in use in any layout.
+
 The spare flops are named ``spare_*``. Their clocks are tied, so they stay
 outside the clock trees and off the scan chains. The scan and floorplan check
 and the clock tree check skip exactly those flops and print their count, and

@@ -760,6 +760,24 @@ instances with taps, without macros.
      - 26,384 (final)
      - 107,440 (final)
      - rel_13.rst
+   * - rel-14
+     - 86,476
+     - rel-13's build taken on from its ECO route with the slew ECO stage
+       (commits f089e59, e4c1b9e, bc1e56c): 3 SLVT drivers and 4 spare
+       buffers on the 7 nets over 310 ps; only the changed nets routed
+       beside the kept wires. Stopped by DRT-1231 at scan flops' SE pins,
+       then, with the scan enable nets routed again from their guides, 53
+       violations after six passes and out of memory (above 46.8 GB) in the
+       seventh, at 8 and at 6 threads. Not signed off
+     - -90.8 (the ECO route, unchanged)
+     - met
+     -
+     - +6.5 (ECO route, FF)
+     - 0
+     - 53 after pass 6 of the slew ECO's route (ended)
+     -
+     -
+     - rel_14.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

@@ -104,17 +104,33 @@ its database after an extraction that drops the router's patch wires; the
 stage now writes the swap into a copy of the routed database read without
 extraction, and on run rel-13's build that stage and the final stage,
 run again, passed sign-off's routing, drc and lvs checks
-(runs/rel_13.rst). The mended RTL
-therefore has no signed-off layout yet, and the table above is release
-1.2's.
+(runs/rel_13.rst).
+
+Run rel-14 (runs/rel_14.rst) took run rel-13's build on from the ECO route
+with a new stage, the slew ECO (`flow/eco_slew.tcl`): it gave 3 drivers
+their SLVT twins and split 4 nets with spare buffers, and routed only the
+changed nets beside the routed wires. Its route stopped at scan flops' pins
+without access points until the scan enable nets were routed again from
+their guides too, and then ran out of the machine's memory in its seventh
+pass, at 8 and at 6 threads, with 53 violations left after six. The stage
+wrote no database, and sign-off was not run on the run. The flow now leaves
+the stage out unless `SLEW_ECO=1`, so `make signoff` builds run rel-13's
+layout again, with its 11 slew pins. The mended RTL therefore has no
+signed-off layout yet, and the table above is release 1.2's.
 
 What stays open or unchecked:
 
 - The RTL mends after release 1.2 are not signed off as a layout. Run
-  rel-13's slew misses after the ECO route need a larger driver or a
-  shorter wire in ring control's crowded area, which means a placement
-  change and another route; the flow has no repair stage after the ECO
-  route that can move a cell.
+  rel-13's 11 slew misses after the ECO route (3.2 to 19.7 ps over 320 ps
+  at SS, in ring control and on three 100 um bank array nets) stay. The
+  slew ECO's edits for them are written, but its route does not finish
+  on this machine (run rel-14), and the edits were not measured on routed
+  wires.
+- The ECO route's retry after a stop at a pin without access point
+  (`flow/eco_route.tcl`) reads the pin from the error that the command
+  returns, which holds only the message's number (seen in run rel-14's
+  slew ECO, whose own retry reads the router's output instead), so that
+  retry cannot name a net; it stops the stage instead.
 - In run rel-13 the ECO func stage guided 8 changed nets in ring control
   40.4 to 65.0 um beyond their pins, and two of the slew misses lie on or
   next to them; the stage lists such nets and stops only beyond 70 um.
@@ -170,7 +186,7 @@ bad input that must fail.
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
 | `make coverage` | the coverage check of `signoff` |
 | `make layout` | every stage from synthesis through detailed routing to the final database, netlist, GDS and layout picture in `build/final` |
-| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, the ECO route, and the threshold swap), whose result the final stage takes; the ECO route takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone); `ECO_ROUTE=changed` routes only the changed nets beside the old wires, which did not converge (runs/closure_4.rst); the threshold swap moves the gates of paths within 15 ps of the setup limit to SLVT, which changes no wire. `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
+| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, the ECO route, the slew ECO, and the threshold swap), whose result the final stage takes; the ECO route takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone); `ECO_ROUTE=changed` routes only the changed nets beside the old wires, which did not converge (runs/closure_4.rst); the slew ECO, only with `SLEW_ECO=1`, mends the pins that the ECO route's wires leave over the slew target with SLVT drivers and spare buffers, and routes the nets that it changes beside the routed wires, whose guides it clears (doc/plan.rst, section Spare cells); its route has not finished on this machine (runs/rel_14.rst); the threshold swap moves the gates of paths within 15 ps of the setup limit to SLVT, which changes no wire. `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode, the scan chain description and the spare cell list (doc/integration.rst) |
 | `make area` | the final layout's standard cells by class (logic, flops, clock tree, hold, repair, ties, spares) and the utilization |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree (at SS, TT and FF), SLVT share, the frozen outline and the views check on the final layout |
