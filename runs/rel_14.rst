@@ -90,6 +90,17 @@ sign-off folder are still run rel-13's.
      - the same passes and counts; out of memory in the seventh pass, 66
        minutes in
 
+The 53 violations after the sixth pass, from the router's summary (the same
+in all three passes that reached it): metal spacing 17 on M1, 21 on M2 and 1
+on M3; shorts 4 on M2, 1 on V2 and 4 on M3; end-of-line keepout 3 and
+end-of-line spacing 1 on M3; 1 recheck on M2. M1 is not a routing layer
+here, so the 17 on M1 lie at cell pins. Their places are not known: a trial
+of the same stage in a scratch folder with ``-droute_end_iter 6``, meant to
+write the violation report after the sixth pass, still began the seventh
+and was stopped at 47.4 GB; and no step report of the router
+(``-drc_report_iter_step 4``, which wrote ``-4.rpt`` files in detailed
+routing and the ECO route) was found in either build folder.
+
 Result
 ------
 
