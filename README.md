@@ -122,7 +122,7 @@ What stays open or unchecked:
 
 - The RTL mends after release 1.2 are not signed off as a layout. Run
   rel-13's 11 slew misses after the ECO route (3.2 to 19.7 ps over 320 ps
-  at SS, in ring control and on three 100 um bank array nets) stay. The
+  at SS, 9 in ring control and 2 on 100 um bank array nets) stay. The
   slew ECO's edits for them are written, but its route does not finish
   on this machine (run rel-14), and the edits were not measured on routed
   wires.
