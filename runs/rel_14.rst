@@ -5,8 +5,9 @@ Run rel-14 takes run rel-13's build (``rel_13.rst``) on from its ECO route
 with the slew ECO stage (``flow/eco_slew.tcl``, commits f089e59, e4c1b9e
 and bc1e56c), in the same clone: ``make signoff SIGNOFF_ARGS=--record``.
 The stage keys of synthesis to the ECO route were unchanged, so their
-databases stand; the slew ECO, the threshold swap (now ``19_vt_swap``), the
-final stage, the views and sign-off ran anew. The RTL is commit b901a3e's,
+databases stood, and the slew ECO ran as the first new stage; it failed each
+time (below), so the threshold swap (now ``19_vt_swap``), the final stage,
+the views and sign-off after it did not run. The RTL is commit b901a3e's,
 the mended RTL of release 1.2's successor.
 
 The slew ECO
@@ -67,8 +68,13 @@ seventh pass, the stubborn-tile pass, the memory rose again from 32.3 GB at
 kernel ended the stage at 13:46 on the machine's clock, as at 8 threads.
 The fewer threads did not lower that pass's growth, which came to about 15
 GB both times. The stage wrote nothing, so the threshold swap, the final
-stage, the views and sign-off did not run; the build's final database and
-sign-off folder are still run rel-13's.
+stage, the views and sign-off did not run.
+
+Commit 0e169d0 then left the slew ECO out of the default flow. In the same
+clone, ``make -C flow final`` at that commit ran the threshold swap from
+``17_eco_route`` (230 cells swapped, setup +15.3 ps at SS, hold +6.5 ps at
+FF, as in run rel-13) and the final stage, which wrote the GDS; the views
+and sign-off were not run on it.
 
 .. list-table:: Attempts of the slew ECO
    :header-rows: 1
@@ -87,7 +93,7 @@ sign-off folder are still run rel-13's.
        minutes in
    * - bc1e56c
      - 6
-     - the same passes and counts; out of memory in the seventh pass, 66
+     - the same passes and counts; out of memory in the seventh pass, 67
        minutes in
 
 The 53 violations after the sixth pass, from the router's summary (the same
