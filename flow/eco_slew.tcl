@@ -13,9 +13,12 @@
 #      target, and the loads nearer to those than to the driver). The spare's
 #      input leaves its group's tie net and joins the net, and the far loads
 #      move to the spare's output.
-# Only the nets whose pins changed lose their wires. The detailed router
-# routes them beside the routed wires, which keep theirs and lose their
-# guides, so that the router takes them as they are.
+# The nets whose pins changed, and the scan enable nets (below), lose their
+# wires. The detailed router routes them beside the routed wires, which keep
+# theirs and lose their guides, so that the router takes them as they are.
+# The Makefile runs this stage only with SLEW_ECO=1: in run rel-14 its route
+# left 53 violations after six passes and ran out of the machine's memory in
+# the seventh, at 8 threads and at 6.
 source [file dirname [info script]]/setup.tcl
 
 set from 17_eco_route
