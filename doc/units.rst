@@ -88,8 +88,10 @@ configuration.
        completion or record write for a packet of that endpoint that started
        before it, and drop what they hold of its ring. A packet already
        in the TX FIFO or the output buffer ends whole, and ring_ctrl keeps the
-       ring's pointers until its end. sched and retry_queue decode the same
-       write themselves: sched clears the endpoint's reservations two cycles
+       ring's pointers until its end. A later write of EP_CFG_LO while the
+       enable is 0 starts the ring empty at offset 0 and cancels that release,
+       unless it keeps the held ring's base and size. sched and retry_queue
+       decode the same write themselves: sched clears the endpoint's reservations two cycles
        later and picks none of its bursts until its enable has fallen, and
        retry_queue discards its records.
 

@@ -1,5 +1,6 @@
 # Threshold swap on the routed database: the combinational cells of the paths
-# that miss the setup margin at SS, in func, move to their SLVT twins
+# that miss the setup margin at SS, in func, and the drivers of nets over the
+# slew target move to their SLVT twins
 #
 # An RVT or LVT cell and its SLVT twin have the same outline and pins, so the
 # swap moves no cell and changes no wire; only the GDS takes the other cell.
@@ -80,6 +81,75 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   log_step "round $round: [dict size $candidates] cells swapped to SLVT; setup [format %.1f [worst ss max]] ps at SS, hold [format %.1f [worst ff min]] ps at FF"
 }
+
+# Drivers of nets over the slew target at SS take their SLVT twins as well.
+# Run rel-13's ECO route left 11 pins 3.2 to 19.7 ps over the 320 ps limit,
+# and on that route the slew ECO's swap of 3 RVT drivers brought 6 of 19
+# pins over 310 ps under it. The target lies 10 ps under the limit for the
+# difference between this extraction and sign-off's. The test pins are freed,
+# as in the ECO func stage, since sign-off times their nets' slew.
+set slew_target_ps 310.0
+set test_pins [get_ports {scan_mode scan_en scan_in[*]}]
+unset_case_analysis $test_pins
+set_max_transition $slew_target_ps [current_design]
+
+# Load pins over the target at SS; the block's ports have no limit of their own
+proc slew_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes ss -violators -max_count 10000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack*" $line] || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      error "vt_swap: unparsed slew report line '$line'"
+    }
+    if {![llength [get_pins -quiet $pin]]} {
+      if {![llength [get_ports -quiet $pin]]} {
+        error "vt_swap: $pin in the slew report is neither a pin nor a port"
+      }
+      continue
+    }
+    lappend pins [list $pin $slew]
+  }
+  return $pins
+}
+
+set slew_before [slew_loads]
+log_step "[llength $slew_before] pins over $slew_target_ps ps at SS before the slew swap"
+set slew_swaps [dict create]
+foreach item $slew_before {
+  lassign $item pin slew
+  puts "  $pin [format %.1f $slew] ps"
+  set net [[sta::sta_to_db_pin [get_pins [lindex $item 0]]] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match spare_* [$inst getName]] || [string match clk* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base tag]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $base]} continue
+    set twin ${base}_ASAP7_75t_SL
+    if {[dont_use $twin] || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+    dict set slew_swaps [$inst getName] $twin
+  }
+}
+dict for {name twin} $slew_swaps {
+  set inst [$block findInst $name]
+  lappend swapped "$name [[$inst getMaster] getName] $twin"
+  lappend swap_items [list $name [[$inst getMaster] getName] $twin]
+  $inst swapMaster [[ord::get_db] findMaster $twin]
+}
+set slew_after [slew_loads]
+log_step "slew swap: [dict size $slew_swaps] drivers to SLVT, [llength $slew_after] pins over $slew_target_ps ps at SS left"
+foreach item $slew_after {
+  puts "  [lindex $item 0] [format %.1f [lindex $item 1]] ps"
+}
+# back to the cells' own limit
+set_max_transition 320 [current_design]
+set_case_analysis 0 $test_pins
+
 set setup [worst ss max]
 set hold [worst ff min]
 log_step "[llength $swapped] cells swapped in all: setup [format %.1f $setup] ps at SS, hold [format %.1f $hold] ps at FF"

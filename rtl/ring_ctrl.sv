@@ -141,6 +141,20 @@ module ring_ctrl
 
   assign emptying = cfg_hit_q & {ENDPOINTS{!cfg_data_q[CTX_ENABLE]}};
 
+  // Restarts
+  // A context write to a disabled endpoint starts its ring empty at offset 0, so that a new
+  // base or size never works from the old ring's offsets. The one exception is a ring whose
+  // packet is still held, with the held ring's base and size, whose new packets follow the
+  // held words. Comparing the fields a cycle early keeps the compare off the pointers' selects;
+  // cfg_regs leaves at least two cycles between writes, so a hold that starts is registered
+  // before the next write is compared.
+  logic [ENDPOINTS-1:0] restart;
+  logic [ENDPOINTS-1:0] clearing;
+  logic                 cfg_tx_same_q;
+  logic                 cfg_eg_same_q;
+  logic [15:0]          tx_hold_geometry_q;
+  logic [15:0]          eg_hold_geometry_q;
+
   // Packets that end whole across an emptying
   // The streamer and the egress go on reading a packet of the endpoint that they have started.
   // Such an emptying keeps the ring's pointers, so no word from the release pointer on is free,
@@ -211,15 +225,28 @@ module ring_ctrl
     end
   end
 
+  // a restart of the held ring cancels its release
   always_ff @(posedge clk) begin
     if (tx_holding) begin
-      tx_hold_ring_q <= tx_holds[ENDPOINTS-1:RINGS];
-      tx_hold_next_q <= in_cfg_wr;
+      tx_hold_ring_q     <= tx_holds[ENDPOINTS-1:RINGS];
+      tx_hold_next_q     <= in_cfg_wr;
+      tx_hold_geometry_q <= cfg_data_q[CTX_BASE_LSB +: 16];
+    end else begin
+      tx_hold_ring_q <= tx_hold_ring_q & ~restart[ENDPOINTS-1:RINGS];
     end
     if (eg_holding) begin
-      eg_hold_ring_q <= eg_holds[RINGS-1:0];
-      eg_hold_next_q <= cfg_wr;
+      eg_hold_ring_q     <= eg_holds[RINGS-1:0];
+      eg_hold_next_q     <= cfg_wr;
+      eg_hold_geometry_q <= cfg_data_q[CTX_BASE_LSB +: 16];
+    end else begin
+      eg_hold_ring_q <= eg_hold_ring_q & ~restart[RINGS-1:0];
     end
+  end
+
+  // compare a write's base and size with the held rings'
+  always_ff @(posedge clk) begin
+    cfg_tx_same_q <= cfgw_data[CTX_BASE_LSB +: 16] == tx_hold_geometry_q;
+    cfg_eg_same_q <= cfgw_data[CTX_BASE_LSB +: 16] == eg_hold_geometry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -233,14 +260,14 @@ module ring_ctrl
       cfg_hit_q     <= '0;
     end else begin
       for (int i = 0; i < RINGS; i++) begin
-        ing_hit_q[i]     <= ing_commit & ing_commit_ep[EP_DIR_BIT] & (ing_commit_ep[3:0] == i) & !emptying[RINGS+i];
-        rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & rxr_select[i] & !emptying[i];
+        ing_hit_q[i]     <= ing_commit & ing_commit_ep[EP_DIR_BIT] & (ing_commit_ep[3:0] == i) & !clearing[RINGS+i];
+        rx_hit_q[i]      <= rx_commit & !rx_commit_ep[EP_DIR_BIT] & rxr_select[i] & !clearing[i];
         tx_hit_q[i]      <= ((tx_pkt_done & tx_pkt_ep[EP_DIR_BIT] & (tx_pkt_ep[3:0] == i)) | (tx_hold_release & tx_hold_ring_q[i]))
-                            & !emptying[RINGS+i];
+                            & !clearing[RINGS+i];
         eg_hit_q[i]      <= ((eg_pkt_done & !eg_pkt_ep[EP_DIR_BIT] & (eg_pkt_ep[3:0] == i)) | (eg_hold_release & eg_hold_ring_q[i]))
-                            & !emptying[i];
-        release_hit_q[i] <= rq_release & rq_release_ep[EP_DIR_BIT] & (rq_release_ep[3:0] == i) & !emptying[RINGS+i];
-        rewind_hit_q[i]  <= rq_rewind & rq_rewind_ep[EP_DIR_BIT] & (rq_rewind_ep[3:0] == i) & !emptying[RINGS+i];
+                            & !clearing[i];
+        release_hit_q[i] <= rq_release & rq_release_ep[EP_DIR_BIT] & (rq_release_ep[3:0] == i) & !clearing[RINGS+i];
+        rewind_hit_q[i]  <= rq_rewind & rq_rewind_ep[EP_DIR_BIT] & (rq_rewind_ep[3:0] == i) & !clearing[RINGS+i];
       end
       for (int e = 0; e < ENDPOINTS; e++) begin
         cfg_hit_q[e] <= cfg_write_hit & (cfgw_addr[7:3] == e);
@@ -312,6 +339,17 @@ module ring_ctrl
   logic [ENDPOINTS-1:0]       wr_zero_q;
   logic [ENDPOINTS-1:0]       context_valid_q;
 
+  // restarts of disabled endpoints
+  for (genvar e = 0; e < ENDPOINTS; e++) begin : g_restart
+    if (e >= RINGS) begin : g_in
+      assign restart[e] = cfg_hit_q[e] & !enable_q[e] & !(tx_hold_q & tx_hold_ring_q[e - RINGS] & cfg_tx_same_q);
+    end else begin : g_out
+      assign restart[e] = cfg_hit_q[e] & !enable_q[e] & !(eg_hold_q & eg_hold_ring_q[e] & cfg_eg_same_q);
+    end
+  end
+
+  assign clearing = emptying | restart;
+
   // next counts, one adder per update source
   logic [12:0] in_up_count;
   logic [12:0] in_down_count;
@@ -336,11 +374,13 @@ module ring_ctrl
   // context fields
   logic [ENDPOINTS-1:0] cfg_load;
   logic                 cfg_clear;
+  logic                 cfg_empty;
   logic [8:0]           cfg_size;
   logic [2:0]           cfg_flags;
 
   assign cfg_load  = cfg_hit_q | ~endpoint_rst_n;
   assign cfg_clear = !cfg_data_q[CTX_ENABLE];
+  assign cfg_empty = cfg_clear | (|restart[RINGS-1:0]);
   assign cfg_size  = {1'b0, cfg_data_q[CTX_SIZE_LSB +: 8]} + 9'd1;
   assign cfg_flags = {cfg_data_q[CTX_EVENTS], cfg_data_q[CTX_INTERRUPT], cfg_data_q[CTX_ENABLE]};
 
@@ -420,8 +460,8 @@ module ring_ctrl
     room_size_q[ROOM_DONE] <= done_size;
     room_need_q[ROOM_DONE] <= done_need;
 
-    room_wr_q[ROOM_CFG]   <= cfg_clear ? (eg_holding ? cfg_wr : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
-    room_rel_q[ROOM_CFG]  <= cfg_clear ? (eg_holding ? cfg_rel : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
+    room_wr_q[ROOM_CFG]   <= cfg_empty ? (eg_holding ? cfg_wr : '0) : (cfg_and_commit ? rx_ptr_q : cfg_wr);
+    room_rel_q[ROOM_CFG]  <= cfg_empty ? (eg_holding ? cfg_rel : '0) : (cfg_and_done ? eg_next_q : cfg_rel);
     room_size_q[ROOM_CFG] <= cfg_size;
     room_need_q[ROOM_CFG] <= cfg_need_words;
   end
@@ -489,8 +529,8 @@ module ring_ctrl
       assign down_count    = out_down_count;
     end
 
-    // reset and a context write with enable 0 empty the ring; one that holds a packet keeps the pointers
-    assign zero = !ring_rst_n | emptying[e];
+    // reset, a context write with enable 0 and a restart empty the ring; a hold keeps the pointers
+    assign zero = !ring_rst_n | clearing[e];
 
     // write pointer
     always_ff @(posedge clk) begin
@@ -734,6 +774,9 @@ module ring_ctrl
       assert (!(eg_pkt_done && eg_hold_release));
       assert (!(tx_holding && tx_hit_q != '0));
       assert (!(eg_holding && eg_hit_q != '0));
+      assert (!(tx_holding && restart != '0));
+      assert (!(eg_holding && restart != '0));
+      assert (!(cfgw_valid && cfg_hit_q != '0));
     end
   end
 
