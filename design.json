@@ -91,7 +91,7 @@
       "+test=crc,framing_endpoint,framing_cut +seed=1",
       "+test=retry,nrdy_erdy +seed=1",
       "+test=rings,intervals +seed=1",
-      "+test=stalls,clear_drain,clear_other_pages,clear_transmit_whole,clear_whole_more +seed=2",
+      "+test=stalls,clear_drain,clear_other_pages,clear_transmit_whole,clear_whole_more,clear_new_ring +seed=2",
       "+test=regs +seed=1",
       "+test=random,clear_receive,transmit_depth,clear_egress_whole +seed=3",
       "+test=flush_select +seed=1",

@@ -153,6 +153,17 @@ Each change after commit 44b5c7d names its reason in its commit message.
        and then enable 1 while a 1,024-byte packet was leaving sent or
        delivered it with the next packet's bytes from byte 184 to 736 on.
        Bench tests ``clear_transmit_whole`` and ``clear_egress_whole``
+   * - 6842bf6
+     - a write of EP_CFG_LO while the endpoint's enable is 0 starts its ring
+       empty at offset 0, unless the ring's packet is still held and the
+       write keeps the held ring's base and size; such a restart cancels the
+       held packet's release
+     - a fault report against main after these mends: after a disable that
+       met a leaving packet, the ring kept the old ring's offsets (129 after
+       a 1,024-byte packet), so a new ring of 128 words was written from
+       word 129 on, inside the next endpoint's ring, and the egress refused
+       the host's packets. Bench test ``clear_new_ring``, which fails on
+       commit 9c67c25 in all six of its new-ring cases
 
 Reset distribution after route-screen
 -------------------------------------

@@ -229,6 +229,15 @@ module usb_ep_engine_tb;
   int packer_out_capture = -1;
   byte_queue_t packer_out_captured[$];
 
+  // Lanes beyond pk_out_tkeep must carry 0; a test turns the check on
+  bit packer_out_lanes_checked = 0;
+
+  function automatic logic [63:0] lane_mask(logic [7:0] keep);
+    logic [63:0] mask;
+    for (int lane = 0; lane < 8; lane++) mask[8 * lane +: 8] = {8{keep[lane]}};
+    return mask;
+  endfunction
+
   always @(posedge clk_core) begin
     if (packer_hold) pk_out_tready <= 0;
     else if (packer_stall_percent > 0) pk_out_tready <= $urandom_range(99) >= packer_stall_percent;
@@ -257,6 +266,9 @@ module usb_ep_engine_tb;
           fail($sformatf("pk_out_tkeep %02h on the last beat is not contiguous from lane 0", pk_out_tkeep));
         if (pk_out_tlast && pk_out_tkeep == 8'h00 && packer_out_bytes.size() > 0)
           fail("pk_out last beat with no bytes after a data beat");
+        if (packer_out_lanes_checked && (pk_out_tdata & ~lane_mask(pk_out_tkeep)) != 64'h0)
+          fail($sformatf("pk_out beat %016h keep %02h of endpoint %0d carries bytes beyond pk_out_tkeep", pk_out_tdata, pk_out_tkeep,
+                         pk_out_tdest));
         for (int lane = 0; lane < 8; lane++) if (pk_out_tkeep[lane]) packer_out_bytes.push_back(pk_out_tdata[8 * lane +: 8]);
         if (pk_out_tlast) begin
           if (trace) $display("[%0t] pk_out packet of %0d bytes from endpoint %0d", $realtime, packer_out_bytes.size(), packer_out_dest);

@@ -4982,6 +4982,394 @@
     model.capture_endpoint = -1;
   endtask
 
+  // New rings after a disable that met a leaving packet
+
+  task automatic expect_ring_ptr(string what, int endpoint, logic [31:0] expected);
+    logic [31:0] pointers;
+    reg_read(REG_RING_PTR + 12'(4 * endpoint), pointers);
+    check_count++;
+    if (pointers != expected) fail($sformatf("%s: RING_PTR[%0d] reads %08h, expected %08h", what, endpoint, pointers, expected));
+  endtask
+
+  // A held ring of 129 words: the write offset stays at P0's end and the release offset at or before it
+  task automatic expect_ring_held(string what, int endpoint);
+    logic [31:0] pointers;
+    reg_read(REG_RING_PTR + 12'(4 * endpoint), pointers);
+    check_count++;
+    if (pointers[12:0] != 13'd129 || pointers[28:16] > 13'd129 || (pointers & 32'hE000_E000) != 0)
+      fail($sformatf("%s: RING_PTR[%0d] reads %08h, expected write offset 081h and the release offset at most 081h",
+                     what, endpoint, pointers));
+  endtask
+
+  task automatic wait_slot_unreserved(string what, int slot, output int reads);
+    logic [31:0] status;
+    reads = 0;
+    do begin
+      reg_read(REG_SLOT_STAT + 12'(4 * slot), status);
+      reads++;
+    end while (status[9:5] != 0 && reads < 40);
+    check_count++;
+    if (status[9:5] != 0)
+      fail($sformatf("%s: SLOT_STAT[%0d] still reads %08h (%0d packets reserved) after %0d reads", what, slot, status,
+                     status[9:5], reads));
+  endtask
+
+  function automatic int dp_words_taken();
+    return link_tx_open ? link_tx_packet.size() : 0;
+  endfunction
+
+  // Isochronous IN endpoint 26 moves to a ring of 128 words at word 0, below the ring of endpoint 27, while its
+  // DP of 1,024 bytes leaves. Way 4 gives the held ring its own base and size again.
+  task automatic clear_new_ring_transmit(int way);
+    byte_queue_t first;
+    byte_queue_t fresh[$];
+    byte_queue_t neighbour[$];
+    byte_queue_t payload;
+    word_queue_t expected;
+    logic [31:0] setting;
+    logic [31:0] pointers;
+    logic [31:0] neighbour_pointers;
+    string what;
+    string setting_text;
+    string release_text;
+    string flag_text;
+    int start;
+    int fresh_words;
+    int neighbour_words;
+    int reads;
+    int errors;
+    int seen;
+    int index;
+    bit leaving;
+    bit taken;
+    what = $sformatf("a%0d", way);
+    setting = 32'h20E0_0401;
+    setting_text = "20E00401h";
+    if (way == 4) begin
+      setting = 32'h23F4_1001;
+      setting_text = "23F41001h";
+    end
+    start = way == 4 ? 129 : 0;
+    fresh_words = 0;
+    neighbour_words = 0;
+
+    phase($sformatf("%s: EP_CFG_LO[26] 23F41001h, EP_CFG_LO[27] 20E10401h with three packets of 150 to 256 bytes, SLOT_CFG[0] 00000035h",
+                    what));
+    reg_write(REG_EP_CFG + 12'd212, 32'h0);
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1001);
+    reg_write(REG_EP_CFG + 12'd220, 32'h0);
+    reg_write(REG_EP_CFG + 12'd216, 32'h20E1_0401);
+    model.capture_endpoint = 26;
+    model.events_unjudged = 1;
+    for (int packet = 0; packet < 3; packet++) begin
+      neighbour.push_back(random_bytes($urandom_range(256, 150)));
+      neighbour_words += model.packet_ring_words(neighbour[packet].size());
+      send_packer(27, neighbour[packet]);
+    end
+    wait_packer_idle();
+    reg_write(REG_SLOT_CFG, 32'h0000_0035);
+    send_itp();
+
+    phase($sformatf("%s: P0 of 1,024 bytes to endpoint 26, ACK Seq 0 NumP 1, lnk_tx ready in 5%% of cycles", what));
+    first = random_bytes(1024);
+    send_packer(26, first);
+    wait_packer_idle();
+    wait_core(100);
+    link_stall_percent = 95;
+    host_ack(26, 0, 1);
+    wait_dp_taken(1, taken);
+    if (!taken) begin
+      link_stall_percent = 0;
+      forget_endpoint(26);
+      return;
+    end
+    reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1000);
+
+    // Way to the new context
+    case (way)
+      1: phase($sformatf("%s: EP_CFG_LO[26] 23F41000h after DP word 1, then 20E00401h and SLOT_CFG[0] 00003C35h at once", what));
+      2: begin
+        phase($sformatf("%s: EP_CFG_LO[26] 23F41000h after DP word 1, SLOT_CFG[0] 00000034h, SLOT_STAT[0], EP_CFG_LO[26] 23F41000h",
+                        what));
+        reg_write(REG_SLOT_CFG, 32'h0000_0034);
+        wait_slot_unreserved(what, 0, reads);
+        reg_write(REG_EP_CFG + 12'd208, 32'h23F4_1000);
+        expect_ring_held($sformatf("%s: EP_CFG_LO[26] 23F41000h written again with P0 still leaving", what), 26);
+        phase($sformatf("%s: SLOT_STAT[0] showed no packet reserved at read %0d, %0d DP words taken; EP_CFG_LO[26] 20E00401h, SLOT_CFG[0] 00003C35h",
+                        what, reads, dp_words_taken()));
+      end
+      3: begin
+        phase($sformatf("%s: EP_CFG_LO[26] 23F41000h after DP word 1, lnk_tx ready held high until P0 has left", what));
+        link_stall_percent = 0;
+        wait_lnk_tx_quiet(200);
+        reg_write(REG_SLOT_CFG, 32'h0000_0034);
+        wait_slot_unreserved(what, 0, reads);
+        expect_ring_ptr($sformatf("%s: once P0 has left", what), 26, 32'h0081_0081);
+        phase($sformatf("%s: SLOT_CFG[0] 00000034h, no packet reserved at SLOT_STAT[0] read %0d; EP_CFG_LO[26] 20E00401h, SLOT_CFG[0] 00003C35h",
+                        what, reads));
+      end
+      default: phase($sformatf("%s: EP_CFG_LO[26] 23F41000h after DP word 1, then 23F41001h and SLOT_CFG[0] 00003C35h at once", what));
+    endcase
+    reg_write(REG_EP_CFG + 12'd208, setting);
+    leaving = model.captured.size() == 0;
+    if (way != 4) expect_ring_ptr($sformatf("%s: EP_CFG_LO[26] %s just written", what, setting_text), 26, 32'h0);
+    reg_write(REG_SLOT_CFG, 32'h0000_3C35);
+    check_count++;
+    if (way != 3 && !leaving)
+      fail($sformatf("%s: P0 had left lnk_tx before EP_CFG_LO[26] %s, so the write did not meet a leaving DP", what, setting_text));
+
+    phase($sformatf("%s: three packets of 200 to 256 bytes to endpoint 26, %0d DP words of P0 taken", what, dp_words_taken()));
+    for (int packet = 0; packet < 3; packet++) begin
+      fresh.push_back(random_bytes($urandom_range(256, 200)));
+      fresh_words += model.packet_ring_words(fresh[packet].size());
+      send_packer(26, fresh[packet]);
+    end
+    wait_packer_idle();
+    wait_core(20);
+    reg_read(REG_RING_PTR + 12'd104, pointers);
+    release_text = "000h";
+    if (way == 4) release_text = "at most 081h";
+    check_count++;
+    if (pointers[12:0] != 13'(start + fresh_words) || (pointers & 32'hE000_E000) != 0 ||
+        (way == 4 ? pointers[28:16] > 13'd129 : pointers[28:16] != 0))
+      fail($sformatf("%s: RING_PTR[26] reads %08h once the three packets are written, expected write offset %03h and release offset %s",
+                     what, pointers, start + fresh_words, release_text));
+    link_stall_percent = 0;
+    wait_lnk_tx_quiet(200);
+
+    // The slot write restarts endpoint 26 at sequence 0, so the host asks from Seq 0
+    phase($sformatf("%s: SLOT_CFG[1] 00003C37h, ITP, ACK Seq 0 NumP 3 to endpoints 27 and 26", what));
+    seen = data_packets_seen[27];
+    errors = error_count;
+    reg_write(REG_SLOT_CFG + 12'd4, 32'h0000_3C37);
+    send_itp();
+    host_ack(27, 0, 3);
+    host_ack(26, 0, 3);
+    wait_host_idle();
+    wait_lnk_tx_quiet(300);
+    errors = error_count - errors;
+    reg_read(REG_RING_PTR + 12'd104, pointers);
+    reg_read(REG_RING_PTR + 12'd108, neighbour_pointers);
+
+    // Judge what endpoints 26 and 27 sent
+    check_count++;
+    if (model.captured.size() != 4)
+      fail($sformatf("%s: endpoint 26 sent %s, expected P0 and the three new packets", what, captured_list()));
+    foreach (model.captured[packet]) begin
+      if (packet > 3) break;
+      if (packet == 0) expected = make_dp(DEVICE, 1'b1, 4'd10, 5'd0, 1'b1, first);
+      else expected = make_dp(DEVICE, 1'b1, 4'd10, 5'(packet - 1), packet == 3, fresh[packet - 1]);
+      if (model.captured[packet] == expected) continue;
+      payload = words_to_bytes(model.captured[packet], 4, int'(model.captured[packet][1][31:16]));
+      if (packet == 0) begin
+        fail($sformatf("%s: the DP in flight at the disable is %s and carries %s, expected P0 whole, Seq 0 with LPF", what,
+                       describe(model.captured[packet]), payload_mix(payload, first, fresh[0])));
+      end else begin
+        index = packet_index(neighbour, payload);
+        flag_text = "";
+        if (packet == 3) flag_text = " with LPF";
+        fail($sformatf("%s: DP %0d of endpoint 26 is %s%s%s, expected new packet %0d of %0d bytes whole, Seq %0d%s", what, packet,
+                       describe(model.captured[packet]), index >= 0 ? $sformatf(" with packet %0d of endpoint 27", index) : "",
+                       model.first_difference(expected, model.captured[packet]), packet - 1, fresh[packet - 1].size(),
+                       packet - 1, flag_text));
+      end
+    end
+    check_count++;
+    if (data_packets_seen[27] - seen != 3 || errors != 0)
+      fail($sformatf("%s: endpoint 27 sent %0d DPs for ACK Seq 0 NumP 3 with %0d errors above, expected its three packets as written",
+                     what, data_packets_seen[27] - seen, errors));
+    check_count++;
+    if (pointers != ring_pointer(start + fresh_words, way == 4 ? 512 : 128))
+      fail($sformatf("%s: RING_PTR[26] reads %08h once every packet has been sent, expected %08h", what, pointers,
+                     ring_pointer(start + fresh_words, way == 4 ? 512 : 128)));
+    if (neighbour_pointers != ring_pointer(neighbour_words, 128))
+      fail($sformatf("%s: RING_PTR[27] reads %08h once its packets have been sent, expected %08h", what, neighbour_pointers,
+                     ring_pointer(neighbour_words, 128)));
+    forget_endpoint(26);
+  endtask
+
+  // Isochronous OUT endpoint 10 moves to a ring of 128 words at word 0, below the ring of endpoint 11, while its
+  // packet of 1,024 bytes leaves to the packer
+  task automatic clear_new_ring_egress(int way);
+    byte_queue_t first;
+    byte_queue_t fresh[$];
+    byte_queue_t neighbour[$];
+    logic [31:0] pointers;
+    logic [31:0] neighbour_pointers;
+    logic [31:0] status;
+    logic [31:0] status_after;
+    longint beats;
+    string what;
+    int fresh_words;
+    int neighbour_words;
+    int boundary;
+    int sequence_number;
+    int reads;
+    int errors;
+    int delivered;
+    int index;
+    bit leaving;
+    bit on_boundary;
+    what = $sformatf("b%0d", way);
+    fresh_words = 0;
+    neighbour_words = 0;
+
+    phase($sformatf("%s: EP_CFG_LO[10] 23F81001h, EP_CFG_LO[11] 20E10401h with three DPs of 150 to 256 bytes, SLOT_CFG[0] 00000015h",
+                    what));
+    reg_write(REG_EP_CFG + 12'd84, 32'h0);
+    reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1001);
+    reg_write(REG_EP_CFG + 12'd92, 32'h0);
+    reg_write(REG_EP_CFG + 12'd88, 32'h20E1_0401);
+    packer_out_capture = 10;
+    packer_out_captured.delete();
+    model.events_unjudged = 1;
+    for (int packet = 0; packet < 3; packet++) begin
+      neighbour.push_back(random_bytes($urandom_range(256, 150)));
+      neighbour_words += model.packet_ring_words(neighbour[packet].size());
+      host_out(11, packet, neighbour[packet]);
+    end
+    wait_host_idle();
+    wait_link(100);
+    reg_write(REG_SLOT_CFG, 32'h0000_0015);
+    send_itp();
+
+    phase($sformatf("%s: DP P0 of 1,024 bytes to endpoint 10, pk_out ready in 5%% of cycles", what));
+    first = random_bytes(1024);
+    packer_stall_percent = 95;
+    beats = packer_out_beats;
+    host_out(10, 0, first);
+    wait_out_beats(beats + 1);
+    check_count++;
+    if (packer_out_beats < beats + 1) begin
+      fail($sformatf("%s: no beat of P0 left at pk_out within 8000 core cycles", what));
+      packer_stall_percent = 0;
+      packer_out_capture = -1;
+      forget_endpoint(10);
+      return;
+    end
+    reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1000);
+
+    // Way to the new context
+    case (way)
+      1: phase($sformatf("%s: EP_CFG_LO[10] 23F81000h after beat 1 of P0, then 20E00401h and SLOT_CFG[0] 00003C15h at once", what));
+      2: begin
+        phase($sformatf("%s: EP_CFG_LO[10] 23F81000h after beat 1 of P0, SLOT_CFG[0] 00000014h, SLOT_STAT[0], EP_CFG_LO[10] 23F81000h",
+                        what));
+        reg_write(REG_SLOT_CFG, 32'h0000_0014);
+        wait_slot_unreserved(what, 0, reads);
+        reg_write(REG_EP_CFG + 12'd80, 32'h23F8_1000);
+        expect_ring_held($sformatf("%s: EP_CFG_LO[10] 23F81000h written again with P0 still leaving", what), 10);
+        phase($sformatf("%s: SLOT_STAT[0] showed no packet reserved at read %0d, %0d beats of P0 taken; EP_CFG_LO[10] 20E00401h, SLOT_CFG[0] 00003C15h",
+                        what, reads, packer_out_beats - beats));
+      end
+      default: begin
+        phase($sformatf("%s: EP_CFG_LO[10] 23F81000h after beat 1 of P0, pk_out ready held high until P0 has left", what));
+        packer_stall_percent = 0;
+        wait_pk_out_quiet(200, 8000);
+        reg_write(REG_SLOT_CFG, 32'h0000_0014);
+        wait_slot_unreserved(what, 0, reads);
+        expect_ring_ptr($sformatf("%s: once P0 has left", what), 10, 32'h0081_0081);
+        phase($sformatf("%s: SLOT_CFG[0] 00000014h, no packet reserved at SLOT_STAT[0] read %0d; EP_CFG_LO[10] 20E00401h, SLOT_CFG[0] 00003C15h",
+                        what, reads));
+      end
+    endcase
+    reg_write(REG_EP_CFG + 12'd80, 32'h20E0_0401);
+    leaving = packer_out_captured.size() == 0;
+    expect_ring_ptr($sformatf("%s: EP_CFG_LO[10] 20E00401h just written", what), 10, 32'h0);
+    reg_write(REG_SLOT_CFG, 32'h0000_3C15);
+    check_count++;
+    if (way != 3 && !leaving)
+      fail($sformatf("%s: P0 had left pk_out before EP_CFG_LO[10] 20E00401h, so the write did not meet a leaving packet", what));
+
+    // Isochronous OUT does not check the number, but the host follows EP_STAT all the same
+    reg_read(REG_EP_STAT + 12'd40, status);
+    sequence_number = int'(status[4:0]);
+    phase($sformatf("%s: three DPs of 200 to 256 bytes to endpoint 10 from Seq %0d (EP_STAT[10] %08h), %0d beats of P0 taken",
+                    what, sequence_number, status, packer_out_beats - beats));
+    for (int packet = 0; packet < 3; packet++) begin
+      fresh.push_back(random_bytes($urandom_range(256, 200)));
+      fresh_words += model.packet_ring_words(fresh[packet].size());
+      host_out(10, (sequence_number + packet) % 32, fresh[packet]);
+    end
+    wait_host_idle();
+    wait_link(100);
+    reg_read(REG_RING_PTR + 12'd40, pointers);
+    reg_read(REG_EP_STAT + 12'd40, status_after);
+    check_count++;
+    if (status_after[31:20] != status[31:20] || status_after[19:8] != 12'(status[19:8] + 3))
+      fail($sformatf("%s: EP_STAT[10] reads %08h after the three DPs and read %08h before, expected 3 more kept and none more discarded",
+                     what, status_after, status));
+
+    // Packets may already leave, so the release offset may sit at the end of any of them
+    on_boundary = 0;
+    boundary = 0;
+    for (int packet = 0; packet <= 3; packet++) begin
+      if (pointers[28:16] == 13'(boundary)) on_boundary = 1;
+      if (packet < 3) boundary += model.packet_ring_words(fresh[packet].size());
+    end
+    check_count++;
+    if (pointers[12:0] != 13'(fresh_words) || !on_boundary || (pointers & 32'hE000_E000) != 0)
+      fail($sformatf("%s: RING_PTR[10] reads %08h once the three DPs are kept, expected write offset %03h and the release offset at a packet's end from 000h",
+                     what, pointers, fresh_words));
+    packer_stall_percent = 0;
+    wait_pk_out_quiet(200, 8000);
+
+    phase($sformatf("%s: SLOT_CFG[1] 00003C17h, ITP", what));
+    errors = error_count;
+    delivered = packer_out_packets[11];
+    reg_write(REG_SLOT_CFG + 12'd4, 32'h0000_3C17);
+    send_itp();
+    wait_pk_out_quiet(300, 4000);
+    errors = error_count - errors;
+    reg_read(REG_RING_PTR + 12'd40, pointers);
+    reg_read(REG_RING_PTR + 12'd44, neighbour_pointers);
+
+    // Judge what endpoints 10 and 11 delivered
+    check_count++;
+    if (packer_out_captured.size() != 4)
+      fail($sformatf("%s: endpoint 10 gave %0d packets at pk_out, expected P0 and the three new DPs", what, packer_out_captured.size()));
+    if (packer_out_captured.size() > 0 && packer_out_captured[0] != first)
+      fail($sformatf("%s: the first packet of endpoint 10 at pk_out has %s, expected P0 whole", what,
+                     payload_mix(packer_out_captured[0], first, fresh[0])));
+    for (int packet = 1; packet < packer_out_captured.size() && packet < 4; packet++) begin
+      if (packer_out_captured[packet] == fresh[packet - 1]) continue;
+      index = packet_index(neighbour, packer_out_captured[packet]);
+      fail($sformatf("%s: packet %0d of endpoint 10 at pk_out has %0d bytes%s%s, expected new DP %0d of %0d bytes whole", what, packet,
+                     packer_out_captured[packet].size(), index >= 0 ? $sformatf(", those of endpoint 11's DP %0d", index) : "",
+                     model.first_byte_difference(fresh[packet - 1], packer_out_captured[packet]), packet - 1,
+                     fresh[packet - 1].size()));
+    end
+    check_count++;
+    if (packer_out_packets[11] - delivered != 3 || model.delivery[11].size() != 0 || errors != 0)
+      fail($sformatf("%s: endpoint 11 gave %0d packets at pk_out with %0d errors above, expected its three DPs as received", what,
+                     packer_out_packets[11] - delivered, errors));
+    check_count++;
+    if (pointers != ring_pointer(fresh_words, 128))
+      fail($sformatf("%s: RING_PTR[10] reads %08h once every packet has left, expected %08h", what, pointers,
+                     ring_pointer(fresh_words, 128)));
+    if (neighbour_pointers != ring_pointer(neighbour_words, 128))
+      fail($sformatf("%s: RING_PTR[11] reads %08h once its packets have left, expected %08h", what, neighbour_pointers,
+                     ring_pointer(neighbour_words, 128)));
+    packer_out_captured.delete();
+    packer_out_capture = -1;
+    forget_endpoint(10);
+  endtask
+
+  task automatic test_clear_new_ring();
+    setup_device();
+    for (int way = 1; way <= 4; way++) begin
+      if (way > 1) fresh_engine();
+      clear_new_ring_transmit(way);
+    end
+    packer_out_lanes_checked = 1;
+    for (int way = 1; way <= 3; way++) begin
+      fresh_engine();
+      clear_new_ring_egress(way);
+    end
+    packer_out_lanes_checked = 0;
+    model.capture_endpoint = -1;
+  endtask
+
   // Interrupt IN endpoints 17 to 31 reconfigured after two acknowledged packets each. Every IN endpoint keeps
   // its own sequence state, so all of them take part.
   task automatic test_slot_sequence();
@@ -5141,8 +5529,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole", "clear_whole_more"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE, TEST_CLEAR_WHOLE_MORE} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole", "clear_whole_more", "clear_new_ring"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE, TEST_CLEAR_WHOLE_MORE, TEST_CLEAR_NEW_RING} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -5370,6 +5758,12 @@
   initial begin
     wait (test_turn == TEST_CLEAR_WHOLE_MORE);
     test_clear_whole_more();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_CLEAR_NEW_RING);
+    test_clear_new_ring();
     tests_finished++;
   end
 
