@@ -824,15 +824,15 @@ RING_PTR still shows the discarded words and none of them is free. Packets
 written after the next enable follow them, and the packet's end releases
 them. The write with enable 0 must keep the ring's base and size.
 
-While the enable is 0, a write of EP_CFG_LO starts the ring empty at offset 0,
-so a new base or size takes effect with empty pointers. The exception is a
-ring whose packet still ends whole, written with the same base and size,
-which keeps its pointers as above. A write that gives such a ring another
-base or size starts it empty at once, and the packet's end then releases
-nothing in the new ring. Until that packet has left, the new ring must not
-overlap the old one. A write of EP_CFG_LO while the enable is 1 keeps the
-ring's pointers, so change the base and size only after a write with enable
-0.
+While the enable is 0, a write of EP_CFG_LO with either enable starts the
+ring empty at offset 0, so a new base or size takes effect with empty
+pointers. The exception is a ring whose packet still ends whole, written
+with the same base and size, which keeps its pointers as above. A write that
+gives such a ring another base or size starts it empty at once, and the
+packet's end then releases nothing in the new ring. Until that packet has
+left, the new ring must not overlap the old one. A write of EP_CFG_LO while
+the enable is 1 keeps the ring's pointers, so change the base and size only
+after a write with enable 0.
 
 .. list-table:: Protocol state (EP_STAT)
    :header-rows: 1
