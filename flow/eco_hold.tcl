@@ -267,7 +267,7 @@ foreach item $long_guides {
       lappend drivers "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
     }
   }
-  puts "  $item um, [llength [$net getITerms]] pins, driven by [join $drivers {, }]"
+  puts "  [join $item] um, [llength [$net getITerms]] pins, driven by [join $drivers {, }]"
 }
 set detoured [guide_detours 70.0]
 log_step "[llength $detoured] nets without wires guided more than 70 um beyond their pins"
@@ -301,7 +301,7 @@ if {[llength $missed]} {
   error "routed nets lost the guides over their pins"
 }
 if {[llength $detoured]} {
-  puts [join [lrange $detoured 0 19] \n]
+  puts [join [lmap item [lrange $detoured 0 19] {join $item}] \n]
   error "nets without wires are guided far beyond their pins"
 }
 if {[llength $unguided] || [llength $uncovered]} {

@@ -1,5 +1,6 @@
 # The nets without wires whose guides reach more than limit_um beyond the box
-# of their pins, as "net excess_um" items. In run mend-2 the ECO stage's
+# of their pins, as {net excess_um} lists, which keep a name's escaped
+# brackets for findNet. In run mend-2 the ECO stage's
 # global routing guided the nets of cells that it had moved in a crowded spot
 # over up to 100 um of the die's height, and after the ECO route they broke
 # the slew limit at SS.
@@ -18,7 +19,7 @@ proc guide_detours {limit_um} {
       set excess [expr {max($excess, [$pins xMin] - [$box xMin], [$box xMax] - [$pins xMax], [$pins yMin] - [$box yMin], [$box yMax] - [$pins yMax])}]
     }
     if {$excess > $limit} {
-      lappend detoured "[$net getName] [format %.1f [microns $excess]]"
+      lappend detoured [list [$net getName] [format %.1f [microns $excess]]]
     }
   }
   return $detoured
