@@ -72,7 +72,7 @@ if {$mode eq "func"} {
   # Slew, capacitance and fanout first, on the extracted wires: the routed
   # wires are longer than global routing's estimate, and in run closure-1
   # 279 pins at SS exceeded the 320 ps limit with no repair after routing.
-  # The margin is wider than global routing's 20%, because the ECO route routes
+  # The margin is 20%, as at global routing, because the ECO route routes
   # every net again and its wires differ from the ones extracted here. At 5%
   # (run closure-5) two single-load nets of the bank read data selection,
   # below 304 ps here, came out of the ECO route at 331.3 and 325.7 ps; at
@@ -84,11 +84,16 @@ if {$mode eq "func"} {
   # scan_in_buffer_11 (BUFx2 beside its pin) drove the chain's first flop
   # 127 um away at 320.9 ps after the ECO route, unrepaired. Run rel-13's
   # ECO route still left 11 pins up to 19.7 ps over the limit on nets that
-  # this repair had passed under 256 ps, so the margin is now 30% (224 ps).
+  # this repair had passed under 256 ps. A 30% margin on run rel-15's
+  # detailed route repaired 556 pins with 682 buffers on 377 nets, most of
+  # them repeaters in ring control, and the incremental global route guided
+  # 35 changed nets more than 40 um and 3 more than 70 um beyond their
+  # pins, which stops the stage below. The margin stays at 20%, and the
+  # threshold swap takes the drivers of the nets still over.
   set test_pins [get_ports {scan_mode scan_en scan_in[*]}]
   unset_case_analysis $test_pins
   log_step "repairing slew, capacitance and fanout"
-  repair_design -slew_margin 30 -cap_margin 5
+  repair_design -slew_margin 20 -cap_margin 5
   set_case_analysis 0 $test_pins
   log_step "repairing setup"
   repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
