@@ -778,6 +778,24 @@ instances with taps, without macros.
      -
      -
      - rel_14.rst
+   * - rel-15
+     - 87,123
+     - commit 6842bf6 (the ring restart; the ECO func slew repair at 30%;
+       SLVT drivers for slew in the threshold swap) from an empty build in
+       a clean clone: detailed route 2 violations after pass 24, in one
+       spot of ring control; the ECO func stage stopped on a guide listing
+       bug (fixed in 6c7590d), then on 3 changed nets guided 71.7 to 79.4
+       um beyond their pins at the 30% margin; taken on at a3873ff (20%).
+       Not signed off
+     - -3.9 (global route, after repair)
+     - met
+     - -10.3 (global route)
+     - +10.0 (global route, FF)
+     - 0
+     - 2 after pass 24 of detailed routing
+     -
+     -
+     - rel_15.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

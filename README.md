@@ -75,10 +75,15 @@ packet credit returns to the endpoint that its burst was issued
 for; SLOT_STAT of a disabled slot shows its endpoint's reserved packets; the
 transmit engine holds at most one executing and one waiting burst; an
 interrupt IN ACK past a retry's resent packets keeps the endpoint sending; a
-link reset keeps the ITP receiver's toggle; and framing errors post one event
-for each packet with its own endpoint. Each mend has its bench test. On the
-last mend (commit 50b3a4b, runs/mend_4.rst) the bench, coverage and mutant
-checks passed.
+link reset keeps the ITP receiver's toggle; framing errors post one event
+for each packet with its own endpoint; and a write of EP_CFG_LO to a
+disabled endpoint starts its ring empty at offset 0 unless the ring still
+holds a leaving packet with the same base and size (commit 6842bf6), so a
+new ring after a disable that met a leaving packet no longer works from the
+old ring's offsets. Each mend has its bench test. On commit 812f077, with
+the last mend's test `clear_new_ring`, the bench (18 of 18 items),
+coverage and mutant checks passed, the mutants with the three survivors
+listed in `signoff/pending`.
 
 The mends are laid out as a new layout run, not as an ECO on release 1.2's
 database, so no ECO script or metal patch was written for them and the tree
@@ -114,18 +119,37 @@ without access points until the scan enable nets were routed again from
 their guides too, and then ran out of the machine's memory in its seventh
 pass, at 8 and at 6 threads, with 53 violations left after six. The stage
 wrote no database, and sign-off was not run on the run. The flow now leaves
-the stage out unless `SLEW_ECO=1`, so `make signoff` builds run rel-13's
-layout again, with its 11 slew pins. The mended RTL therefore has no
-signed-off layout yet, and the table above is release 1.2's.
+the stage out unless `SLEW_ECO=1`.
+
+Run rel-15 (runs/rel_15.rst) lays out commit 6842bf6, with the ring
+restart, from an empty build. The threshold swap now also gives the drivers
+of nets over 310 ps at SS their SLVT twins, for rel-13's slew pins.
+Detailed routing took 187 minutes and ended at 2 violations in one spot of
+ring control. At a 30% slew margin the ECO func stage doubled its repair
+and guided 3 changed nets 71.7 to 79.4 um beyond their pins, so it stopped
+on its own check, and the margin is back at 20% (commit a3873ff).
+At 20% the stage stopped again, on one repeater net in ring control guided
+82.2 um beyond its pins, so the run ended before the ECO route and was not
+signed off. Both that detour and detailed routing's last violations lie at
+x 40 to 50 um, y 90 to 100 um, just north of the placement's density
+screen. The mended RTL therefore has no signed-off layout yet, and the
+table above is release 1.2's.
 
 What stays open or unchecked:
 
 - The RTL mends after release 1.2 are not signed off as a layout. Run
   rel-13's 11 slew misses after the ECO route (3.2 to 19.7 ps over 320 ps
-  at SS, 9 in ring control and 2 on 100 um bank array nets) stay. The
-  slew ECO's edits for them are written, but its route does not finish
-  on this machine (run rel-14), and the edits were not measured on routed
-  wires.
+  at SS, 9 in ring control and 2 on 100 um bank array nets) are not yet
+  shown mended: the threshold swap's SLVT drivers for them have not run on
+  a routed database. The slew ECO's route does not finish on this machine
+  (run rel-14).
+- Run rel-15's detailed route ended at 2 violations at x 44.6, y 93.4 um in
+  ring control, which has 763 cells more with the ring restart, and its
+  ECO func stage stops on a changed net guided 82.2 um beyond its pins in
+  the same area. A placement change there (a wider density screen) has not
+  been tried. A full
+  layout from an empty build now takes longer than 6 hours before sign-off
+  (detailed routing alone 187 minutes).
 - The ECO route's retry after a stop at a pin without access point
   (`flow/eco_route.tcl`) reads the pin from the error that the command
   returns, which holds only the message's number (seen in run rel-14's
@@ -186,7 +210,7 @@ bad input that must fail.
 | `make check-floorplan` | the layout, constraint, floorplan and scan checks |
 | `make coverage` | the coverage check of `signoff` |
 | `make layout` | every stage from synthesis through detailed routing to the final database, netlist, GDS and layout picture in `build/final` |
-| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, the ECO route, the slew ECO, and the threshold swap), whose result the final stage takes; the ECO route takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone); `ECO_ROUTE=changed` routes only the changed nets beside the old wires, which did not converge (runs/closure_4.rst); the slew ECO, only with `SLEW_ECO=1`, mends the pins that the ECO route's wires leave over the slew target with SLVT drivers and spare buffers, and routes the nets that it changes beside the routed wires, whose guides it clears (doc/plan.rst, section Spare cells); its route has not finished on this machine (runs/rel_14.rst); the threshold swap moves the gates of paths within 15 ps of the setup limit to SLVT, which changes no wire. `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
+| `make -C flow eco` | the ECO stages after detailed routing (slew and setup in func, hold in each mode, the ECO route, the slew ECO, and the threshold swap), whose result the final stage takes; the ECO route takes every signal wire off and routes the block again from the guides (about as long as detailed routing, about 33 GB, alone); `ECO_ROUTE=changed` routes only the changed nets beside the old wires, which did not converge (runs/closure_4.rst); the slew ECO, only with `SLEW_ECO=1`, mends the pins that the ECO route's wires leave over the slew target with SLVT drivers and spare buffers, and routes the nets that it changes beside the routed wires, whose guides it clears (doc/plan.rst, section Spare cells); its route has not finished on this machine (runs/rel_14.rst); the threshold swap moves the gates of paths within 15 ps of the setup limit, and the drivers of nets over 310 ps of slew at SS, to SLVT, which changes no wire. `FINAL_FROM=13_detail_route` leaves them out and gives the final stage the detailed route |
 | `make views` | the hand-off views of the final database in `build/views`: GDS, both netlists, abstract LEF, Liberty and SPEF at SS, TT and FF, the SDC of each mode, the scan chain description and the spare cell list (doc/integration.rst) |
 | `make area` | the final layout's standard cells by class (logic, flops, clock tree, hold, repair, ties, spares) and the utilization |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree (at SS, TT and FF), SLVT share, the frozen outline and the views check on the final layout |
