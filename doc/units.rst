@@ -196,7 +196,8 @@ fields of every ring and a decode inside ring_ctrl would lengthen the lookup.
        sent, cancelled or dropped. An emptying of the open packet's ring
        keeps its write and release pointers, sets the count to 0 and the
        read pointer to the write pointer, and the next ``tx_end`` moves the
-       release pointer there without changing the count.
+       release pointer there without changing the count, unless a restart
+       of the ring (see ``ep_clear``) has cancelled it.
    * - ``egr_ep``, ``egr_rd_ptr``, ``egr_base``, ``egr_size``
      - lookup for pk_egress
      - as for tx_engine
@@ -210,8 +211,8 @@ fields of every ring and a decode inside ring_ctrl would lengthen the lookup.
        pulses the cycle after every packet's last word. An emptying of that
        packet's ring keeps its pointers and sets the count to 0, and the
        next ``eg_end`` moves the release pointer to the write pointer of the
-       emptying without changing the count. pk_egress starts no burst of the
-       endpoint until then.
+       emptying without changing the count, unless a restart has cancelled
+       it. pk_egress starts no burst of the endpoint until then.
    * - ``rq_release``, ``rq_release_ep``, ``rq_release_ptr[12:0]``
      - in, from retry_queue
      - pulse: acknowledged interrupt IN packets free their ring space up to
