@@ -89,7 +89,7 @@
       "+test=reset_core,reset_cfg,retry_ahead +seed=1",
       "+test=reset_link,itp_link_reset +seed=1",
       "+test=crc,framing_endpoint,framing_cut +seed=1",
-      "+test=retry,nrdy_erdy +seed=1",
+      "+test=retry,nrdy_erdy,nrdy_acknowledge +seed=1",
       "+test=rings,intervals +seed=1",
       "+test=stalls,clear_drain,clear_other_pages,clear_transmit_whole,clear_whole_more,clear_new_ring +seed=2",
       "+test=regs +seed=1",

@@ -1196,6 +1196,63 @@
     check_events_done();
   endtask
 
+  // An ACK answered with NRDY still acknowledges the packets before its Sequence Number (Ports and registers,
+  // Interrupt IN): one EV_IN_DONE reports them, and their ring space is released at once. The 32-word ring of
+  // endpoint 20 takes three more packets of 64 bytes (9 words each) only once the two NRDY answers have released
+  // the packets that they acknowledged. Held, those packets would keep pk_in_tready low, with no ERDY to bring the
+  // host's next ACK.
+  task automatic test_nrdy_acknowledge();
+    logic [31:0] pointers;
+    setup_device();
+    configure_endpoint(20, 1, 64, 0, 32, 1);
+    configure_slot(0, 20, 0, 3, 0);
+
+    phase("interrupt IN endpoint 20: packets 0 and 1 sent for ACK Seq 0 NumP 2");
+    for (int packet = 0; packet < 2; packet++) send_packer(20, random_bytes(64));
+    wait_packer_idle();
+    wait_core(100);
+    send_itp();
+    host_ack(20, 0, 2);
+    wait_host_idle();
+    wait_drained(3000, "packets 0 and 1");
+    check_events_done();
+
+    phase("ACK Seq 1 NumP 2 with nothing unsent: NRDY, packet 0 acknowledged");
+    host_ack(20, 1, 2);
+    wait_host_idle();
+    wait_drained(3000, "NRDY for ACK Seq 1 NumP 2");
+    wait_core(40);
+    check_events_done();
+    reg_read(REG_RING_PTR + 12'd80, pointers);
+    check_count++;
+    if (ring_words_held(pointers, 32) != 9 || pointers[12:0] != 13'd18)
+      fail($sformatf("RING_PTR[20] reads %08h after ACK Seq 1 NumP 2 was answered with NRDY, expected packet 1 alone held (00090012h)",
+                     pointers));
+
+    phase("ACK Seq 2 NumP 1 with nothing unsent: NRDY, packet 1 acknowledged, the ring empty");
+    host_ack(20, 2, 1);
+    wait_host_idle();
+    wait_drained(3000, "NRDY for ACK Seq 2 NumP 1");
+    wait_core(40);
+    check_events_done();
+    reg_expect(REG_RING_PTR + 12'd80, ring_pointer(18, 32), 32'h1FFF_1FFF);
+
+    phase("three packets of 64 bytes fill the space that the NRDY answers released: ERDY, then Seq 2 to 4");
+    for (int packet = 0; packet < 3; packet++) send_packer(20, random_bytes(64));
+    wait_packer_idle(3000);
+    wait_drained(3000, "ERDY after the three packets");
+    send_itp();
+    host_ack(20, 2, 3);
+    wait_host_idle();
+    wait_drained(3000, "packets 2 to 4");
+    host_ack(20, 5, 0, 0, 0);
+    wait_host_idle();
+    wait_link(100);
+    wait_core(40);
+    check_events_done();
+    reg_expect(REG_RING_PTR + 12'd80, ring_pointer(45, 32), 32'h1FFF_1FFF);
+  endtask
+
   // Rings full and empty, zero-length answers, short bursts
 
   function automatic logic [31:0] ring_pointer(int words, int size_words);
@@ -5529,8 +5586,8 @@
 
   // Each test runs in its own process, which keeps the compiled processes small. A run may name several tests,
   // separated by commas; they run in turn, with every domain reset between them.
-  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole", "clear_whole_more", "clear_new_ring"};
-  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE, TEST_CLEAR_WHOLE_MORE, TEST_CLEAR_NEW_RING} test_turn_t;
+  string known_tests[$] = '{"workload", "reset_core", "reset_link", "reset_cfg", "crc", "retry", "nrdy_erdy", "rings", "stalls", "intervals", "regs", "random", "rx_fifo_full", "flush_select", "reset_once", "reset_first_access", "framing_endpoint", "framing_cut", "retry_ahead", "transmit_depth", "slot_credit", "slot_stat", "itp_link_reset", "clear_stream", "clear_receive", "clear_drain", "clear_full_ring", "clear_other_pages", "slot_sequence", "request_sequence", "clear_transmit_whole", "clear_egress_whole", "clear_whole_more", "clear_new_ring", "nrdy_acknowledge"};
+  typedef enum int {TEST_NONE, TEST_WORKLOAD, TEST_RESET_CORE, TEST_RESET_LINK, TEST_RESET_CFG, TEST_CRC, TEST_RETRY, TEST_NRDY_ERDY, TEST_RINGS, TEST_STALLS, TEST_INTERVALS, TEST_REGS, TEST_RANDOM, TEST_RX_FIFO_FULL, TEST_FLUSH_SELECT, TEST_RESET_ONCE, TEST_RESET_FIRST_ACCESS, TEST_FRAMING_ENDPOINT, TEST_FRAMING_CUT, TEST_RETRY_AHEAD, TEST_TRANSMIT_DEPTH, TEST_SLOT_CREDIT, TEST_SLOT_STAT, TEST_ITP_LINK_RESET, TEST_CLEAR_STREAM, TEST_CLEAR_RECEIVE, TEST_CLEAR_DRAIN, TEST_CLEAR_FULL_RING, TEST_CLEAR_OTHER_PAGES, TEST_SLOT_SEQUENCE, TEST_REQUEST_SEQUENCE, TEST_CLEAR_TRANSMIT_WHOLE, TEST_CLEAR_EGRESS_WHOLE, TEST_CLEAR_WHOLE_MORE, TEST_CLEAR_NEW_RING, TEST_NRDY_ACKNOWLEDGE} test_turn_t;
   test_turn_t test_turn = TEST_NONE;
   int tests_finished = 0;
 
@@ -5764,6 +5821,12 @@
   initial begin
     wait (test_turn == TEST_CLEAR_NEW_RING);
     test_clear_new_ring();
+    tests_finished++;
+  end
+
+  initial begin
+    wait (test_turn == TEST_NRDY_ACKNOWLEDGE);
+    test_nrdy_acknowledge();
     tests_finished++;
   end
 
