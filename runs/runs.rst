@@ -796,6 +796,21 @@ instances with taps, without macros.
      -
      -
      - rel_15.rst
+   * - nrdy-bench
+     -
+     - bench, coverage and mutants with the test nrdy_acknowledge (commit
+       d290a7a): 18 of 18 bench items, 98.465% of lines and 97.882% of
+       branches, 93.3% and 95% of mutants; the test fails on a copy of the
+       RTL whose NRDY answer drops the ACK
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - nrdy_bench.rst
    * - gr-screen-trial
      - 84,915
      - closure-2's scan-swapped database placed with screens from global

@@ -83,7 +83,12 @@ new ring after a disable that met a leaving packet no longer works from the
 old ring's offsets. Each mend has its bench test. On commit 812f077, with
 the last mend's test `clear_new_ring`, the bench (18 of 18 items),
 coverage and mutant checks passed, the mutants with the three survivors
-listed in `signoff/pending`.
+listed in `signoff/pending`. The test `nrdy_acknowledge` checks that an
+interrupt IN ACK answered with NRDY still acknowledges the packets before
+its Sequence Number (EV_IN_DONE, ring space released); on commit d290a7a the
+bench (18 of 18 items), coverage (98.465% of lines, 97.882% of branches)
+and mutant checks (93.3% and 95%) passed (run nrdy-bench,
+[runs/nrdy_bench.rst](runs/nrdy_bench.rst)).
 
 The mends are laid out as a new layout run, not as an ECO on release 1.2's
 database, so no ECO script or metal patch was written for them and the tree
