@@ -42,67 +42,100 @@ log_step [format "cells %.1f um2 in %.1f um2 of rows (%.1f%%), global placement 
 # after global placement, so that legalization and repair see none.
 set screen_limit 0.9
 set screen_density 60
-log_step "global placement, first pass"
-global_placement -density $place_density
+# A screen moves the cells that it thins to its edges, and in run rel-15 the
+# crowding moved north of the one screen, into the mouth of the first north
+# bank channel (x 40 to 50 um, y 90 to 100 um), where the detailed route's last
+# violations and the ECO func stage's detoured nets lay. So the screened
+# placement is routed again, each new group of bins over the limit gets a
+# screen too, and the placement starts again with all of them, for at most
+# $screen_rounds rounds of screening.
+set screen_rounds 2
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
-log_step "global routing of the first pass"
-global_route -allow_congestion
 set block [ord::get_db_block]
-set guide_file $build/6_global_place_guides.txt
-set out [open $guide_file w]
-set guides 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    puts $out [format "%s %.4f %.4f %.4f %.4f" [[$guide getLayer] getName] \
-      [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-    incr guides
-  }
-  $net clearGuides
-}
-close $out
-if {$guides == 0} {
-  error "density screens: the first pass's global route left no guides"
-}
 set congestion [file normalize [file dirname [info script]]/../scripts/route_congestion.py]
-log_step [lindex [split [exec python3 $congestion $guide_file] \n] 0]
+set guide_file $build/6_global_place_guides.txt
 set screens {}
-foreach line [split [string trim [exec python3 $congestion --screens $screen_limit $guide_file]] \n] {
-  if {$line eq ""} continue
-  if {[llength $line] != 4} {
-    error "density screens: unparsed line '$line'"
+set hot_bins ""
+log_step "global placement, first pass"
+global_placement -density $place_density
+for {set round 1} {$round <= $screen_rounds} {incr round} {
+  log_step "global routing of the placement with [llength $screens] screens"
+  global_route -allow_congestion
+  set out [open $guide_file w]
+  set guides 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $out [format "%s %.4f %.4f %.4f %.4f" [[$guide getLayer] getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      incr guides
+    }
+    $net clearGuides
   }
-  lassign $line x0 y0 x1 y1
-  set screen [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-  $screen setMaxDensity $screen_density
-  lappend screens $screen
-  log_step [format "density screen of %d%% over x %.1f to %.1f um, y %.1f to %.1f um" $screen_density $x0 $x1 $y0 $y1]
+  close $out
+  if {$guides == 0} {
+    error "density screens: the global route of round $round left no guides"
+  }
+  set map [exec python3 $congestion $guide_file]
+  log_step "round $round: [lindex [split $map \n] 0]"
+  set report [open $build/reports/6_congestion_round$round.txt w]
+  puts $report $map
+  close $report
+  set hot_bins [string trim [exec python3 $congestion --bins 0.85 $guide_file]]
+  set added 0
+  foreach line [split [string trim [exec python3 $congestion --screens $screen_limit $guide_file]] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 4} {
+      error "density screens: unparsed line '$line'"
+    }
+    lassign $line x0 y0 x1 y1
+    # a group already screened in an earlier round is left as it is
+    set known 0
+    foreach screen $screens {
+      set box [$screen getBBox]
+      if {[$box xMin] == [dbu $x0] && [$box yMin] == [dbu $y0] && [$box xMax] == [dbu $x1] && [$box yMax] == [dbu $y1]} {
+        set known 1
+      }
+    }
+    if {$known} continue
+    set screen [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $screen setMaxDensity $screen_density
+    lappend screens $screen
+    incr added
+    log_step [format "round %d: density screen of %d%% over x %.1f to %.1f um, y %.1f to %.1f um" \
+      $round $screen_density $x0 $x1 $y0 $y1]
+  }
+  file delete $guide_file
+  if {$added == 0} {
+    log_step "round $round added no screen; the placement stands"
+    break
+  }
+  # Timing-driven mode was stopped after six minutes in its first repair pass at
+  # 64,000 endpoints; timing is repaired after stitching instead.
+  log_step "global placement again from the start, with [llength $screens] screens"
+  global_placement -density $place_density
+}
+if {$round > $screen_rounds} {
+  log_step "the placement of the last round's screens is not routed again"
 }
 
-# Keep the screens and the bins over 0.85 for the spare cells of detailed
-# placement, which stay out of both
+# Keep the screens and the last routed round's bins over 0.85 for the spare
+# cells of detailed placement, which stay out of both
 set out [open $build/spare_keepouts.txt w]
-puts $out "# spare cell keepouts: the density screens and the first pass bins over 0.85, x0 y0 x1 y1 in um"
+puts $out "# spare cell keepouts: the density screens and the bins over 0.85 of the last routed placement, x0 y0 x1 y1 in um"
 foreach screen $screens {
   set box [$screen getBBox]
   puts $out [format "%.3f %.3f %.3f %.3f" [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
-set hot_bins [string trim [exec python3 $congestion --bins 0.85 $guide_file]]
 if {$hot_bins ne ""} {
   puts $out $hot_bins
 }
 close $out
 log_step "[llength [split $hot_bins \n]] bins over 0.85 kept free of spare cells"
-file delete $guide_file
-
-# Timing-driven mode was stopped after six minutes in its first repair pass at
-# 64,000 endpoints; timing is repaired after stitching instead.
-log_step "global placement, second pass with [llength $screens] screens"
-global_placement -density $place_density
 foreach screen $screens {
   odb::dbBlockage_destroy $screen
 }
