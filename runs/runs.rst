@@ -796,6 +796,23 @@ instances with taps, without macros.
      -
      -
      - rel_15.rst
+   * - rel-16
+     - 87,123
+     - commit f80e577 (main's RTL with every mend; a second round of
+       density screens at global placement) from an empty build: detailed
+       route 0 violations after pass 14 in 151 minutes; the ECO func,
+       shift and capture stages passed their checks (no changed net guided
+       beyond 70 um). The ECO route was stopped unfinished at the end of
+       the working session. Not signed off
+     - +21.5 (ECO func, after repair)
+     - met
+     - -96.4 (global route)
+     - +9.1 (global route, FF)
+     - 0
+     - 0 after pass 14 of detailed routing
+     -
+     -
+     - rel_16.rst
    * - nrdy-bench
      -
      - bench, coverage and mutants with the test nrdy_acknowledge (commit

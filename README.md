@@ -62,112 +62,89 @@ runs/release_1_2.rst sets them beside release 1.1's.
 
 ## Status
 
-Release 1.2 (commit 375a0c0, run release-1.2) is signed off in func, shift
-and capture at SS, TT and FF, and its figures stand for the design as handed
-off. To rebuild release 1.1, the base without spares, check out commit
-36c6f5b.
+Release 1.2 (commit 375a0c0, run release-1.2) is the last signed-off
+layout, in func, shift and capture at SS, TT and FF, and its figures stand
+for the design as handed off. To rebuild release 1.1, the base without
+spares, check out commit 36c6f5b.
 
-Main's RTL is release 1.2's with the mends listed in
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst): an EP_CFG_LO write with enable 0
-now reaches every unit that holds the endpoint's ring, and one that meets a
-packet still leaving keeps the ring's pointers until that packet's end; each
-packet credit returns to the endpoint that its burst was issued
-for; SLOT_STAT of a disabled slot shows its endpoint's reserved packets; the
-transmit engine holds at most one executing and one waiting burst; an
-interrupt IN ACK past a retry's resent packets keeps the endpoint sending; a
-link reset keeps the ITP receiver's toggle; framing errors post one event
-for each packet with its own endpoint; and a write of EP_CFG_LO to a
-disabled endpoint starts its ring empty at offset 0 unless the ring still
-holds a leaving packet with the same base and size (commit 6842bf6), so a
-new ring after a disable that met a leaving packet no longer works from the
-old ring's offsets. Each mend has its bench test. On commit 812f077, with
-the last mend's test `clear_new_ring`, the bench (18 of 18 items),
-coverage and mutant checks passed, the mutants with the three survivors
-listed in `signoff/pending`. The test `nrdy_acknowledge` checks that an
-interrupt IN ACK answered with NRDY still acknowledges the packets before
-its Sequence Number (EV_IN_DONE, ring space released); on commit d290a7a the
-bench (18 of 18 items), coverage (98.465% of lines, 97.882% of branches)
-and mutant checks (93.3% and 95%) passed (run nrdy-bench,
-[runs/nrdy_bench.rst](runs/nrdy_bench.rst)).
+Release 1.2 holds the faults below, serious first. Main's RTL mends each of
+them (commits 6188eae to 50b3a4b and 6842bf6, listed with their reasons in
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst)), and each mend has its test in
+the bench; no layout of those mends has been signed off yet.
+
+- A write of EP_CFG_LO with enable 0 that meets a leaving packet leaves
+  the ring's pointers at the old ring's offsets, so the next ring is written
+  outside its bounds, into another endpoint's ring.
+- A write of EP_CFG_LO with enable 0 does not reach every unit that holds
+  the endpoint's ring: packets complete before the disable are sent after
+  it, a corrupt OUT packet reaches the packer, the egress and the transmit
+  side corrupt the ring's pointers, and pk_in stays blocked for every
+  endpoint until rst_core_n.
+- Enable 0 and then enable 1 at once: the packet that ends whole is read
+  from the emptied ring after new packets have been written there.
+- SLOT_CFG written 0 during the slot's burst gives the burst's credits to
+  endpoint 0, and its own endpoint keeps packets reserved for ever.
+- SLOT_STAT of a slot whose enable was just cleared shows no packets
+  reserved while its burst is still served.
+- The transmit engine holds up to five issued bursts, not one executing and
+  one waiting.
+- Interrupt IN: an ACK past a retry's rewind point is ignored, and the
+  endpoint never sends again.
+- A link reset alone starts bus interval 0, after an ITP and through the
+  race of the two reset copies.
+- Framing events carry the wrong endpoint, and one event stands for two
+  framing errors.
+
+On commit 812f077, with the last mend's test `clear_new_ring`, the bench
+(18 of 18 items), coverage and mutant checks passed, the mutants with the
+three survivors listed in `signoff/pending`. The test `nrdy_acknowledge`
+checks that an interrupt IN ACK answered with NRDY still acknowledges the
+packets before its Sequence Number (EV_IN_DONE, ring space released); on
+commit d290a7a the bench (18 of 18 items), coverage (98.465% of lines,
+97.882% of branches) and mutant checks (93.3% and 95%) passed (run
+nrdy-bench, [runs/nrdy_bench.rst](runs/nrdy_bench.rst)).
 
 The mends are laid out as a new layout run, not as an ECO on release 1.2's
 database, so no ECO script or metal patch was written for them and the tree
-holds none. Runs mend-1 to mend-4 (runs/runs.rst) laid out earlier forms of
-the mends and stopped or failed in routing, mostly in ring control's crowded
-area. The flow now leaves OA33x2 out of synthesis and repair: in run mend-4
-most of the cells under detailed routing's last violations were OA33x2 in
-ring control, and without them the fullest 5 um bin at global routing fell
-from 1.04 to 0.94 of the horizontal tracks (runs/ring_room.rst, with the
-trials that did not help).
-
-Run rel-13 (runs/rel_13.rst) laid out the mended RTL from an empty build
-(commit b901a3e, then edfbd5e from the ECO stages on): detailed routing and
-the ECO route each ended at 0 violations, and the threshold swap met setup
-(+15.3 ps at SS, hold +6.5 ps at FF, in the flow's extraction). The ECO
-route left 11 pins 3.2 to 19.7 ps over the 320 ps slew limit at SS in ring
-control and the bank array, which no stage of the flow repairs after the
-ECO route. Its sign-off ended SIGNOFF FAIL: routing, drc, lvs and
-electrical failed, and the other 23 checks passed, slack among them in
-every mode and corner (setup +15.3 ps at SS, hold +6.5 ps at FF). The
-routing and DRC failures came from the threshold swap stage, which wrote
-its database after an extraction that drops the router's patch wires; the
-stage now writes the swap into a copy of the routed database read without
-extraction, and on run rel-13's build that stage and the final stage,
-run again, passed sign-off's routing, drc and lvs checks
-(runs/rel_13.rst).
-
-Run rel-14 (runs/rel_14.rst) took run rel-13's build on from the ECO route
-with a new stage, the slew ECO (`flow/eco_slew.tcl`): it gave 3 drivers
-their SLVT twins and split 4 nets with spare buffers, and routed only the
-changed nets beside the routed wires. Its route stopped at scan flops' pins
-without access points until the scan enable nets were routed again from
-their guides too, and then ran out of the machine's memory in its seventh
-pass, at 8 and at 6 threads, with 53 violations left after six. The stage
-wrote no database, and sign-off was not run on the run. The flow now leaves
-the stage out unless `SLEW_ECO=1`.
-
-Run rel-15 (runs/rel_15.rst) lays out commit 6842bf6, with the ring
-restart, from an empty build. The threshold swap now also gives the drivers
-of nets over 310 ps at SS their SLVT twins, for rel-13's slew pins.
-Detailed routing took 187 minutes and ended at 2 violations in one spot of
-ring control. At a 30% slew margin the ECO func stage doubled its repair
-and guided 3 changed nets 71.7 to 79.4 um beyond their pins, so it stopped
-on its own check, and the margin is back at 20% (commit a3873ff).
-At 20% the stage stopped again, on one repeater net in ring control guided
-82.2 um beyond its pins, so the run ended before the ECO route and was not
-signed off. Both that detour and detailed routing's last violations lie at
-x 40 to 50 um, y 90 to 100 um, just north of the placement's density
-screen. The mended RTL therefore has no signed-off layout yet, and the
-table above is release 1.2's.
+holds none. Run rel-16 ([runs/rel_16.rst](runs/rel_16.rst)) lays out
+commit f80e577, main's RTL with every mend, from an empty build. Its
+global placement screens crowded bins in a second round: in run rel-15 the
+one screen moved ring control's crowding into the mouth of the first north
+bank channel, where that run's detailed route ended at 2 violations and its
+ECO func stage stopped on a detoured net.
+Detailed routing ended at 0 violations after pass 14 (151 minutes), and the
+ECO func, shift and capture stages passed their own checks, with setup
++21.5 ps after the func repair in the flow's extraction. The ECO route, which routes the
+whole block again from the guides, had not ended when the run was stopped
+for the end of the working session, so the threshold swap, the final stage,
+the views and sign-off did not run: main's layout is not signed off, and
+the table above is release 1.2's.
 
 What stays open or unchecked:
 
-- The RTL mends after release 1.2 are not signed off as a layout. Run
-  rel-13's 11 slew misses after the ECO route (3.2 to 19.7 ps over 320 ps
-  at SS, 9 in ring control and 2 on 100 um bank array nets) are not yet
-  shown mended: the threshold swap's SLVT drivers for them have not run on
-  a routed database. The slew ECO's route does not finish on this machine
-  (run rel-14).
-- Run rel-15's detailed route ended at 2 violations at x 44.6, y 93.4 um in
-  ring control, which has 763 cells more with the ring restart, and its
-  ECO func stage stops on a changed net guided 82.2 um beyond its pins in
-  the same area. A placement change there (a wider density screen) has not
-  been tried. A full
-  layout from an empty build now takes longer than 6 hours before sign-off
-  (detailed routing alone 187 minutes).
+- The RTL mends after release 1.2 have no signed-off layout (above). From
+  an empty build, run rel-16 took 4 hours 17 minutes from synthesis
+  through the ECO capture stage; with the ECO route (1 hour 53 minutes in run rel-13,
+  longer on this machine) and sign-off, the whole run takes longer than a
+  working session of 6 hours, so it is taken on from the databases of a
+  build folder that holds them: `make signoff SIGNOFF_ARGS=--record`
+  rebuilds only the stages whose inputs' content changed.
+- Run rel-13's 11 slew misses after the ECO route (3.2 to 19.7 ps over 320
+  ps at SS, 9 in ring control and 2 on bank array nets) are not yet shown
+  mended: the threshold swap's SLVT drivers for nets over 310 ps have not
+  run on a routed database. The slew ECO stage (`SLEW_ECO=1`) is left out,
+  as its route ran out of the machine's memory (run rel-14).
 - The ECO route's retry after a stop at a pin without access point
   (`flow/eco_route.tcl`) reads the pin from the error that the command
   returns, which holds only the message's number (seen in run rel-14's
   slew ECO, whose own retry reads the router's output instead), so that
   retry cannot name a net; it stops the stage instead.
-- In run rel-13 the ECO func stage guided 8 changed nets in ring control
-  40.4 to 65.0 um beyond their pins, and two of the slew misses lie on or
-  next to them; the stage lists such nets and stops only beyond 70 um.
-- The repairs at global routing do not repeat exactly from run to run:
-  run rel-13 and the no-OA33x2 trial gave the same figures through the
-  clock trees and clk_core -2.1 and -20.6 ps after the global route's
-  repair. The register port's south-west corner needs the flow's wider
-  legalization window after each of those repairs.
+- The ECO func stage lists the changed nets that it guides more than 40 um
+  beyond their pins, and stops only beyond 70 um; in run rel-16 one net,
+  a slew repeater's in ring control, was guided 46.1 um beyond.
+- The repairs at global routing do not repeat exactly from run to run, and
+  the register port's south-west corner needs the flow's wider
+  legalization window after each of them.
 - No spare has been used yet. The rule for an ECO flop's clock, reset and
   chain link (doc/plan.rst, section Spare cells; design review row T3) is
   checked only when an ECO uses a spare flop.
@@ -220,7 +197,7 @@ bad input that must fail.
 | `make area` | the final layout's standard cells by class (logic, flops, clock tree, hold, repair, ties, spares) and the utilization |
 | `make own-checks` | scan shift, four-state reset, OCC, ITP latency, clock tree (at SS, TT and FF), SLVT share, the frozen outline and the views check on the final layout |
 | `make own-tests` | each of those checks on its bad inputs, which it must reject, and the flow's spare count and the area report on theirs |
-| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 25 to 39 minutes from an empty build with the ECO stages and route (runs closure-5 to closure-7 and release-1.2), and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make signoff` | `make layout`, `make views`, the renewal of the scan chain ends in `signoff/crossings.toml`, the whole `signoff run`, then the own checks and their tests; it took 4 hours 25 to 39 minutes from an empty build with the ECO stages and route (runs closure-5 to closure-7 and release-1.2); run rel-16, on main's RTL, took 4 hours 17 minutes from synthesis through the ECO capture stage alone, and 2 hours 53 minutes without them (`FINAL_FROM=13_detail_route`, run closure-4). `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models, outside CI |
 
 `build/` holds every result and is not committed. A check of the project's
