@@ -38,7 +38,8 @@ start with every screen, for two rounds at most.
 
 Round 1 gave run rel-15's screen, from the same first pass (807,203 guides;
 7 bins over 0.85 and 1 over 0.9, 0.92 at x 45 to 50 um, y 80 to 85 um).
-Round 2, on the placement that run rel-15 kept, found 5 bins over 0.85 and
+Round 2, on the one-screen placement, which run rel-15 kept (the same
+first pass and screen at the same thread count), found 5 bins over 0.85 and
 1 over 0.9 (0.90 at x 55 to 60 um, y 80 to 85 um, east of the first screen)
 and added a screen of 60% over x 50 to 65 um, y 75 to 90 um. The third
 placement, with both screens, is the stage's result. Both rounds' maps are

@@ -115,20 +115,20 @@ ECO func stage stopped on a detoured net.
 Detailed routing ended at 0 violations after pass 14 (151 minutes), and the
 ECO func, shift and capture stages passed their own checks, with setup
 +21.5 ps after the func repair in the flow's extraction. The ECO route, which routes the
-whole block again from the guides, had not ended when the run was stopped
-for the end of the working session, so the threshold swap, the final stage,
-the views and sign-off did not run: main's layout is not signed off, and
-the table above is release 1.2's.
+whole block again from the guides, was stopped before it ended, so the
+threshold swap, the final stage, the views and sign-off did not run:
+main's layout is not signed off, and the table above is release 1.2's.
 
 What stays open or unchecked:
 
 - The RTL mends after release 1.2 have no signed-off layout (above). From
   an empty build, run rel-16 took 4 hours 17 minutes from synthesis
-  through the ECO capture stage; with the ECO route (1 hour 53 minutes in run rel-13,
-  longer on this machine) and sign-off, the whole run takes longer than a
-  working session of 6 hours, so it is taken on from the databases of a
-  build folder that holds them: `make signoff SIGNOFF_ARGS=--record`
-  rebuilds only the stages whose inputs' content changed.
+  through the ECO capture stage; with the ECO route (1 hour 53 minutes in
+  run rel-13, longer on this machine) and sign-off, the whole run takes
+  more than 6 hours. In a build folder that holds a run's databases,
+  `make signoff SIGNOFF_ARGS=--record` rebuilds only the stages whose
+  inputs' content changed, so run rel-16 can be taken on from its ECO
+  route.
 - Run rel-13's 11 slew misses after the ECO route (3.2 to 19.7 ps over 320
   ps at SS, 9 in ring control and 2 on bank array nets) are not yet shown
   mended: the threshold swap's SLVT drivers for nets over 310 ps have not
