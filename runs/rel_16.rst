@@ -147,7 +147,13 @@ State at the end of the record
 ------------------------------
 
 The ECO route started at 03:28 on the machine's clock, at 12 threads, with
-1,190 nets without wires and 100,943 signal wires taken off. It had not ended at the time of this record.
+1,190 nets without wires and 100,943 signal wires taken off. Its router
+reported 62,300 violations after pass 0 (at 04:10) and 19,335 after pass 1
+(at 04:37), close to detailed routing's 61,444 and 18,954, whose passes
+had taken as long. The run was stopped at 04:40, in pass 2, when no time
+was left for the ECO route's remaining passes (detailed routing needed
+twelve more after pass 2, about 55 minutes) and for the stages after it,
+so the ECO route wrote no database.
 The threshold swap, the final stage, the views, sign-off and the project's
 own checks did not run, and no figure of this run was recorded in
 ``runs/signoff.csv``. In a build folder that still holds this run's

@@ -802,7 +802,7 @@ instances with taps, without macros.
        density screens at global placement) from an empty build: detailed
        route 0 violations after pass 14 in 151 minutes; the ECO func,
        shift and capture stages passed their checks (no changed net guided
-       beyond 70 um). The ECO route was stopped unfinished. Not signed
+       beyond 70 um). The ECO route was stopped in its third pass. Not signed
        off
      - +21.5 (ECO func, after repair)
      - met

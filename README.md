@@ -115,7 +115,8 @@ ECO func stage stopped on a detoured net.
 Detailed routing ended at 0 violations after pass 14 (151 minutes), and the
 ECO func, shift and capture stages passed their own checks, with setup
 +21.5 ps after the func repair in the flow's extraction. The ECO route, which routes the
-whole block again from the guides, was stopped before it ended, so the
+whole block again from the guides, was stopped in its third pass (19,335
+violations after the second, as in detailed routing), so the
 threshold swap, the final stage, the views and sign-off did not run:
 main's layout is not signed off, and the table above is release 1.2's.
 
@@ -123,9 +124,10 @@ What stays open or unchecked:
 
 - The RTL mends after release 1.2 have no signed-off layout (above). From
   an empty build, run rel-16 took 4 hours 17 minutes from synthesis
-  through the ECO capture stage; with the ECO route (1 hour 53 minutes in
-  run rel-13, longer on this machine) and sign-off, the whole run takes
-  more than 6 hours. In a build folder that holds a run's databases,
+  through the ECO capture stage. Its ECO route took its first two passes
+  in 69 minutes, as long as detailed routing's, whose whole route took 151
+  minutes; with the ECO route and sign-off, the whole run takes more than
+  7 hours. In a build folder that holds a run's databases,
   `make signoff SIGNOFF_ARGS=--record` rebuilds only the stages whose
   inputs' content changed, so run rel-16 can be taken on from its ECO
   route.
